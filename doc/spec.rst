@@ -1,0 +1,532 @@
+Haweswater-RTG specification
+============================
+
+``rtg`` is the target synthesis core of a radar test set. It captures the
+radar's echo pulse and replays it for each simulated target after that
+target's range delay and with its Doppler shift. Each replay is turned into
+monopulse sum, azimuth difference and elevation difference channels, the
+targets are summed per channel, and the three channels leave on the DAC port
+with one complex sample per channel in every core cycle.
+
+A trajectory engine steps each target's range, Doppler and angles once per
+microsecond and looks up the target's angle-error ratios and pattern gain in
+the azimuth and elevation tables. A target whose sum-pattern gain falls below
+a programmed threshold is blanked, as it would be in the radar's sidelobes. An
+alignment loop keeps the three analog channels phase-coherent. It compares
+the calibration receiver's return of the three channels with what was
+transmitted and trims each channel's complex gain ahead of the DAC port. The
+host reaches the registers and tables through a byte-wide register ring.
+
+The block is one flat level, ``rtg``, in sky130hd at 100 MHz with ten SRAM
+macros. The parameter ``TARGETS`` sets the number of targets (2 to 5,
+planned 4), and the per-target units are generated from it. The netlist is
+planned at about 90,000 cells at four targets and 60,000 at two. At five
+targets the RTL works but the block does not fit this outline (see
+`Floorplan`_).
+
+What you see at the ports and registers, cycle by cycle, is specified in
+Interface. This document describes how the block is built and where its sizes
+and margins come from.
+
+Units
+-----
+
+The units are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``echo_rx``
+     - clk_echo
+     - Registers ``echo_data`` and ``echo_pulse`` at the pins and frames a
+       pulse of at most 1,024 samples from the flag's rising edge
+   * - ``echo_fifo``
+     - clk_echo to clk_core
+     - Crossing FIFO of 8 words, written only inside a pulse and drained
+       between pulses
+   * - ``capture_ctrl``
+     - clk_core
+     - Starts a capture once two words are buffered, writes the store of
+       every enabled target and queues each target's replay
+   * - ``target_replay``, one per target
+     - clk_core, read side gated
+     - Pulse store, queue of 8 due times, replay and Doppler rotation
+   * - ``target_synth``, one per target
+     - clk_core, gated
+     - Sum and difference products, blanking
+   * - ``trajectory``
+     - clk_core
+     - Steps the trajectories, looks up the tables and forms each target's
+       gain and ratios
+   * - ``angle_tables``
+     - clk_core
+     - Azimuth and elevation tables, written and read through the ring
+   * - ``channel_sum``
+     - clk_core
+     - Sums the targets per channel with saturation
+   * - ``align_trim``
+     - clk_core
+     - Multiplies each channel by its complex trim coefficient
+   * - ``dac_tx``
+     - clk_core
+     - DAC output registers, ``dac_frame`` and the ``dac_sync`` input
+   * - ``cal_rx``
+     - clk_cal
+     - Registers ``cal_data`` at the pins
+   * - ``cal_fifo``
+     - clk_cal to clk_core
+     - Crossing FIFO of 8 words of 72 bits that drops or repeats whole words
+       to match rates
+   * - ``correlator``
+     - clk_core, gated
+     - Accumulates the transmitted and returned statistics of each window
+   * - ``loop_filter``
+     - clk_core
+     - Forms each channel's error and accumulates it into a 24-bit saturating
+       coefficient
+   * - ``ring_node``
+     - clk_ring
+     - Passes frames for other nodes and executes frames for this node
+   * - ``ring_bridge``
+     - clk_ring to clk_core
+     - Request and acknowledge handshake that carries one access at a time
+   * - ``reg_file``
+     - clk_core
+     - Control and status registers
+
+The library cells that the RTL uses sit behind wrappers: ``sram_512x32``
+and ``sram_256x32`` for the macros, ``clock_gate`` (sky130_fd_sc_hd__sdlclkp),
+``sync_2ff`` and ``reset_sync``.
+
+Data flow and latency
+---------------------
+
+``echo_rx`` registers the echo at the pins and passes the samples of a pulse
+through ``echo_fifo``. ``capture_ctrl`` starts a capture once the FIFO holds
+the pulse's first two words and then writes one word in each cycle to the
+store of every enabled target. A capture does not pause within a pulse. Each
+target's store is two ``sram_512x32`` macros, addresses 0 to 511 in the first
+and 512 to 1,023 in the second, one sample in each word. In the capture's
+first cycle each enabled target queues a replay due after its range delay.
+
+Each ``target_replay`` compares all entries of its queue with the cycle number
+in each cycle. A due entry starts a replay, which reads the newest pulse
+from the store's read port and rotates it by the target's Doppler phase. The
+phase accumulator runs on the ungated clock, so the Doppler phase is
+continuous from pulse to pulse. Because sine and cosine are looked up a
+cycle ahead of the sample, the sample path holds only the complex multiply.
+Each target sends one rotated sample per cycle east to its ``target_synth``,
+which multiplies it by the sum gain and the two complex ratios that
+``trajectory`` forms once per microsecond.
+
+A valid bit travels with each sample. The read-side clock gate opens one cycle
+before the first read and closes only when the last valid sample has left
+``target_synth``. A target with no valid sample sends zero to
+``channel_sum``. The write port, the due-time queue, the phase accumulator and
+the coefficient registers stay on the ungated clock.
+
+``correlator`` takes the summed channels ahead of ``align_trim`` and the
+returned channels after ``cal_fifo``. Over each window it accumulates the
+transmitted statistics, and the returned ones over a window that opens
+``LOOP_DELAY`` cycles later. No delay line is needed. ``loop_filter``
+compares the two sets by the law in Interface, section Alignment loop, whose
+direction does not depend on the target's angle. The scaled error is
+registered to let the 24-bit saturating accumulate close alone in one cycle. A
+window makes no update if its transmitted sum power is too low (the loop holds
+between pulses) or if the calibration link was down during its returned part.
+The sums are cleared when the loop is enabled, which opens the correlator's
+gate.
+
+``ring_node`` passes each byte on after 24 ring cycles. A frame for this node
+carries one access through ``ring_bridge``. The fixed latency covers the round
+trip, and the reply leaves in the same frame with an accepted bit.
+
+The latency from the echo pin to ``dac_data`` is counted in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Core cycles
+   * - Echo pin register
+     - 1
+   * - ``echo_fifo`` write, pointer synchronizer and read register
+     - 4 or 5, by the phase of the two clocks
+   * - Second buffered word
+     - 1
+   * - Store write
+     - 1
+   * - Echo pin to store write
+     - At most 8
+   * - Range delay
+     - R
+   * - Store read (address register, data after the falling edge, read
+       register)
+     - 2
+   * - Doppler rotation
+     - 3
+   * - Channel synthesis and blanking
+     - 3
+   * - Summation
+     - 2
+   * - Alignment trim
+     - 3
+   * - DAC output register
+     - 1
+   * - Echo pin to ``dac_data``
+     - At most R + 22
+
+The total equals the specification's limit of R + 22 and leaves no spare
+cycle. The second buffered word keeps a capture from pausing when clk_echo is
+200 ppm slow, and it costs one cycle. A pipeline stage that placement asks for
+must therefore be found inside an existing stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``sram_512x32``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 8
+     - 683.1 x 416.54
+     - Capture writes
+     - Replay reads
+   * - ``sram_256x32``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 2
+     - 479.78 x 397.5
+     - Ring writes and reads
+     - Lookups
+
+The macros cover 8 x 0.2845 + 2 x 0.1907 = 2.66 mm2. Both ports of each
+macro are clocked by clk_core. The read data of port 0 of the store macros is
+unused.
+
+The macros return read data after the falling edge of their clock. Read data
+is therefore registered at the macro with no logic in front. Each macro's
+clock pin hangs on the same leaf net as the registers that drive its inputs.
+
+The macros have a typical-only Liberty view. They are timed at every corner
+from that view with a 10% derate. A figure that rests on SRAM pin timing is
+therefore an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Edge
+   * - clk_core
+     - 10 ns
+     - Test-set reference
+     - East
+   * - clk_echo
+     - 10 ns
+     - Echo ADC, asynchronous
+     - West
+   * - clk_cal
+     - 10 ns
+     - Calibration receiver, asynchronous
+     - West
+   * - clk_ring
+     - 40 ns
+     - Register ring, asynchronous
+     - North
+   * - clk_shift
+     - 40 ns
+     - All four clock ports, shift mode only
+     -
+
+clk_echo and clk_cal may differ from clk_core by up to 200 ppm either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - The four clocks, asynchronous to each other
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_shift`` on all four clock ports, every path between the trees
+       timed
+
+While ``test_mode`` is 1 each reset comes straight from its pin and each
+clock gate is held open.
+
+A signal that changes domain goes through one of these schemes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Echo samples
+     - clk_echo to clk_core
+     - ``echo_fifo``, Gray-coded pointers through ``sync_2ff``
+   * - Returned samples
+     - clk_cal to clk_core
+     - ``cal_fifo``, Gray-coded pointers through ``sync_2ff``, read from 4
+       words
+   * - Register and table accesses
+     - clk_ring to clk_core and back
+     - ``ring_bridge``, request and acknowledge through ``sync_2ff``
+   * - Link state
+     - Both ways across each of the three crossings
+     - Link handshake through ``sync_2ff``
+   * - Reset release
+     - Pin to its own domain
+     - ``reset_sync``, two edges of the domain's clock
+
+In ``func`` the crossing paths are bounded in delay and are not timed as
+synchronous paths. In ``shift`` they are timed like any other path.
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_echo_n``,
+``rst_cal_n``, ``rst_ring_n``), asserted asynchronously and released on its
+own clock. A side in reset sends its state through the link handshake, and
+neither side of a crossing leaves its reset state until it has seen the other
+side's reset and its acknowledgement has returned. A reset pulse of any width
+(10 ns included) therefore reaches both sides. While a link is down, its
+crossing holds nothing on either side and its port accepts no transfer.
+Interface, section Resets, gives what each reset does.
+
+Every flip-flop is a scan flip-flop. There are 16 chains on ``scan_in`` and
+``scan_out``, 13 on clk_core and one each on clk_echo, clk_cal and clk_ring.
+A chain never leaves its domain. Chains are stitched by location after global
+placement and balanced within their domain. A chain never ends on a
+synchronizer's first stage, to avoid driving a port from a flip-flop that can
+go metastable.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist so that cells and macros fill
+56% of it at the start. With about 0.9 mm2 of cells (planned) and 2.66 mm2 of
+macros the core is (0.9 + 2.66) / 0.56 = 6.36 mm2. At 1.4:1, with west and
+east the long edges, the core is about 2,130 um wide and 2,980 um tall. The
+7 mm2 ceiling allows a die of about 2,236 x 3,130 um at the same ratio, which
+leaves about 50 um a side for the margin around the core. The routed cells
+are planned at about 1.1 mm2 (after scan, clock trees and repair), which
+brings utilization to (1.1 + 2.66) / 6.36 = 59%.
+
+At five targets the macros take 10 x 0.2845 + 2 x 0.1907 = 3.23 mm2, and with
+about 1.05 mm2 of cells the core would need (3.23 + 1.05) / 0.56 = 7.6 mm2.
+This outline therefore holds two to four targets.
+
+The final outline is fixed at RTL freeze from the measured area. It stands in
+the README and in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um from the core's south-west corner)
+     - Contents
+   * - West band
+     - x 0 to 200
+     - Echo and calibration pin registers, both crossing FIFOs, the clk_echo
+       and clk_cal trees
+   * - Store array
+     - x 200 to 1,640, y 0 to about 2,420
+     - The eight store macros in two columns and four rows, one row per
+       target
+   * - Read channels
+     - Between rows 0 and 1 and between rows 2 and 3, about 250 um tall
+     - Read registers, replay control and Doppler rotation of the two facing
+       targets
+   * - East band
+     - x 1,640 to the east edge
+     - ``target_synth`` of all targets, summation, trim, DAC registers,
+       correlator, loop filter, capture control
+   * - North band
+     - Above the store array, about 550 um
+     - Both table macros, ring node and bridge, register file, trajectory
+       engine
+
+Two columns of 683.1 um fill the 1,440 um of the store array with a gap of
+1,440 - 2 x 683.1 = 73.8 um. Four rows of 416.54 um and two read channels of
+250 um take 2,166 um of its 2,420 um. The remaining 254 um serves the write
+side of the macros, below row 0 and between rows 1 and 2. The store array and
+the north band together take 2,970 um of the core's 2,980 um height.
+
+Rows 0 and 2 are placed R0 and rows 1 and 3 MX, so the read data pins of each
+pair of rows face their shared read channel. Macro pins lie on these edges in
+R0 (MX swaps north and south).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge in R0
+     - ``sram_512x32``
+     - ``sram_256x32``
+   * - West (met3)
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+     - ``addr0[7:1]``, ``csb0``, ``web0``
+   * - South (met4)
+     - ``addr0[1:0]``, ``din0``, ``wmask0``, ``dout0``, ``addr1[8:7]``
+     - ``addr0[0]``, ``clk0``, ``din0``, ``wmask0``, ``dout0``,
+       ``addr1[7:4]``
+   * - East (met3)
+     - ``addr1[6:2]``, ``csb1``
+     - ``addr1[3:1]``, ``csb1``
+   * - North (met4)
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - ``dout1``, ``addr1[0]``, ``clk1``
+
+The read port's address reaches three edges of the store macro. Between the
+columns, the west macro's read address and select face the east macro's write
+address, select and clock, and the read address registers sit by their pins.
+The column gap is kept at 70 um or more for those pins and registers. No
+signal crosses a macro, because met1 to met4 are blocked over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - West
+     - ``echo_data``, ``echo_pulse``, ``clk_echo``, ``rst_echo_n``,
+       ``cal_data``, ``clk_cal``, ``rst_cal_n``
+     - Around their FIFOs
+   * - East
+     - ``dac_data``, ``dac_frame``, ``dac_sync``, ``clk_core``,
+       ``rst_core_n``
+     - Around the middle, with ``clk_core`` at the centre
+   * - North
+     - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
+       ``ring_out_valid``, ``clk_ring``, ``rst_ring_n``
+     - Middle of the edge
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Along the edge
+
+Signals route on met1 to met4. Power is carried by met5 and the met4 straps.
+
+Power grid and IR
+-----------------
+
+The standard cells are fed by met4 vertical straps that stop at the macros'
+halos and by met5 horizontal straps over the whole core. Each SRAM has its own
+met4 supply ring, and a macro grid joins it to the met5 straps. The block's
+supply pins are on met5.
+
+Static IR drop must stay within 3% of the supply on each rail. The macros draw
+8 x 4 mW + 2 x 3 mW = 38 mW (about 21 mA at 1.80 V), most of it in the store
+array. The cells' power comes from the activity of the sustained workload run
+of the testbench. Because ``rtg`` is one flat level, the whole 3% belongs to
+its own grid. In a hierarchy the drops of the levels add, so the limit would
+be shared out between them.
+
+Timing budgets
+--------------
+
+Setup is closed at ss_100C_1v60 with 5% OCV on cells and nets, 10% on the
+SRAMs' typical view, and 0.3 ns of setup uncertainty. Hold is closed at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in both modes with 0.05 ns of
+hold uncertainty. Port budgets count from the clock edge at the block's clock
+pin and include the tree's insertion delay.
+
+A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for clk_core's insertion delay,
+the register's clock-to-output and the port buffer. A scan flip-flop's
+clock-to-output at ss is 0.74 ns and the buffer is about 0.3 ns. With the 5%
+late derate the DAC registers need their clock by 3.2 / 1.05 - 0.74 - 0.3 =
+2.0 ns at ss. They are placed beside their pins on the earliest leaves of
+the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion limit
+     - Skew limit
+     - Planned at ss
+   * - clk_core
+     - 4.5 ns
+     - 0.6 ns
+     - 2.2 ns mean, latest sink 2.5 ns, DAC registers by 2.0 ns
+   * - clk_echo, clk_cal
+     - 3.5 ns
+     - 0.5 ns
+     - Under 0.9 ns, at every corner
+
+clk_core is an H-tree rooted at the centre of the east band and fed straight
+from the pin. With the latest sink at 2.5 ns and 0.6 ns of skew no sink is
+earlier than 1.9 ns, so the DAC registers must land between 1.9 and 2.0 ns.
+Registers on port paths must also lie within 0.5 ns of their tree's mean. A
+trial tree on the first placement measures these figures before RTL freeze.
+
+The echo and calibration inputs have a minimum input delay of 1.0 ns. With
+their trees under 0.9 ns the capture clock arrives by 1.05 x 0.9 + 0.05 =
+0.995 ns. The input registers hold without padding, and the input path's own
+delay is the margin. ``dac_sync`` (0.5 ns minimum) and the ring inputs
+(0 ns) are padded by about their tree's insertion delay.
+
+In ``shift`` the four trees run from one clock, and the difference between
+clk_core's deep tree and the short trees falls on each path that crosses
+domains. It is planned at about 1.0 ns at ff and 1.4 ns at ss. The endpoints
+are the crossings' first registers, about 250 of them, and each is padded
+beside its capture register. Because the scan chains stay within their
+domain, no chain link joins two trees.
+
+Hold-buffer budget
+------------------
+
+Hold buffers may take 2% of the standard-cell area, counted on the routed
+netlist. With the routed cells planned at about 1.1 mm2 that is about 22,000
+um2, or 2,200 ``dlygate4sd3_1`` at about 10 um2 each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Planned cells
+   * - Crossings in ``shift``, three on each of about 250 endpoints at ff
+     - 750
+   * - Ports and SRAM pins
+     - 100
+   * - Scan links
+     - 1,350
+   * - Total
+     - 2,200
+
+Scan links stay short because the chains follow the placement within one
+domain. If the routed cells stay near 0.9 mm2, the budget is 18,000 um2 and
+the scan links keep about 950 cells.
+
+Decisions
+---------
+
+- One flat level. About 90,000 cells fit one sign-off level on this machine,
+  and one clk_core tree is needed for the DAC budget and for balanced SRAM
+  clock pins.
+- Both store ports on clk_core. The echo crossing is a small FIFO ahead of the
+  store, and the macros take no part in any crossing.
+- Scan chains per domain. No chain link joins two trees in ``shift``.
+- Channel synthesis in the east band beside the summation. The read channels
+  stay sparse around their 128 read data pins, and most clk_core registers
+  sit near the clock pin.
+- The loop compares returned with transmitted statistics, over windows offset
+  by the loop delay. It follows the targets' own angles and needs no delay
+  line.
