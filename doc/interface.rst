@@ -206,7 +206,7 @@ shorter than 1,024 writes its end word at address ``n``. The store word is:
    * - [23:12]
      - Q
    * - [24]
-     - End marker (no sample)
+     - End marker (no sample; I and Q are 0)
    * - [31:25]
      - 0
 
@@ -221,10 +221,13 @@ Replay
 
 Every queue entry is compared with the cycle number in every cycle, so entries
 fall due in the order of their due times, whatever order they were queued in.
-When an entry falls due in cycle ``D`` and the target is not replaying, a
-replay starts: it reads store address ``k`` in cycle ``D + k``, from 0
-upwards, until it has read an end word or address 1,023. The entry is then
-free. An entry that falls due while the target is
+An entry is freed in the cycle it falls due. When an entry falls due in
+cycle ``D`` and the target is not replaying, a replay starts: it reads store
+address ``k`` in cycle ``D + k``, from 0 upwards, until it has read an end
+word or address 1,023. If ``D`` is the start cycle of a capture that writes
+this target's store, the replay starts in cycle ``D + 1`` instead, reads
+address ``k`` in cycle ``D + 1 + k`` and sends the new pulse, so that a read
+and a write never meet on one address in one cycle. An entry that falls due while the target is
 replaying, or while its store holds no valid pulse, is freed without a replay
 and counts in ``REPLAY_DROPS``. ``REPLAYS`` counts the replays started.
 
@@ -292,7 +295,8 @@ Trajectory
 ----------
 
 Each target has these registers (see `Register map`_). In the cycle where
-``u`` is 0:
+``u`` is 0 they take one step, and hold the stepped values from the next
+cycle:
 
 - ``RANGE`` += ``RANGE_RATE`` (32 bits, modulo 2\ :sup:`32`)
 - ``DOPPLER`` += ``DOPPLER_RATE`` (24 bits, modulo 2\ :sup:`24`)
@@ -324,7 +328,10 @@ crossing, one returned sample ``t'`` per channel is taken in every core cycle.
 The transmitted sample ``t`` of each channel is the summed channel before the
 trim, shifted to 12 bits (``y >>> 4``). ``LOOP_DELAY`` (``L``) is the loop
 delay in core cycles from a summed sample to its return after the crossing,
-which the host measures and programs.
+which the host measures and programs. It includes the trim and DAC registers
+(4 cycles), the analog loop, the calibration pin register and the calibration
+FIFO, whose fill sets 5 to 9 cycles of it. The loop needs ``L`` only to within
+a few cycles, because each set's products are formed from one word.
 
 Statistics
 ~~~~~~~~~~
@@ -375,9 +382,13 @@ difference channel whose transmitted ratio is smaller holds.
 With ``u`` the ratio of the difference channel's loop gain to the sum
 channel's, ``Z`` is a positive multiple of ``(1 - u) * conj(u) * k``, so each
 update moves ``u`` toward 1 within 45 degrees, whatever the target's angle or
-the loop's phase. The loop converges from any phase error and from any gain
-error whose converged coefficient lies inside the 24-bit range, and then holds
-within one step. ``LOOP_UPDATES`` counts the valid windows.
+the loop's phase. The loop converges from phase errors up to 170 degrees
+either way and from any gain error whose converged coefficient lies inside the
+24-bit range and keeps the trimmed channels below saturation. It then holds
+within two steps, because each sum update moves the difference channels'
+aim. At 180 degrees a difference coefficient can walk to zero, where its
+returned channel and so ``Z`` vanish, and it stays there until the host writes
+it. ``LOOP_UPDATES`` counts the valid windows.
 
 Register ring
 -------------
@@ -422,11 +433,15 @@ While ``rst_ring_n`` is low and for 24 ring cycles after it,
 Register map
 ------------
 
-Addresses are word addresses. Reads of unused addresses return 0 and writes
-to them, or to read-only registers, are ignored; both are accepted. Counters
-count up to 65,535 and stay there. Every register returns to its default on a
-core reset. Fields are right-aligned; signed fields read back sign-extended
-to 32 bits.
+Addresses are word addresses. Reads of unused addresses and unused bits
+return 0, and writes to them, or to read-only registers, are ignored; both are
+accepted. A ring write executed in cycle ``n`` holds its new value from cycle
+``n + 1``. Counters count up to 65,535 and stay there. Every register returns
+to its default on a core reset. Fields are right-aligned. ``RANGE_RATE``,
+``DOPPLER``, ``DOPPLER_RATE``, ``AZIMUTH_RATE``, ``ELEVATION_RATE`` and the
+trim coefficients are signed and read back sign-extended to 32 bits. Every
+other field, ``RANGE``, ``AZIMUTH``, ``ELEVATION`` and ``BLANK_THRESHOLD``
+among them, is unsigned.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +642,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - Capture write and replay read of one store address in one cycle
-     - Cannot happen: the replay of the running capture trails it by at least
-       2 cycles, and an older replay is ahead of it.
+     - Cannot happen: a replay of the running capture trails it by at least
+       2 cycles, a replay that started earlier is ahead of it, and a replay due
+       in the capture's start cycle starts one cycle late.
    * - Ring access to a table and a lookup of the same table
      - Cannot meet: lookups use cycles 1 to 15 of the microsecond and ring
        accesses cycles 16 to 99.
