@@ -350,7 +350,9 @@ cycles, ``N`` from ``LOOP_CONFIG``. Over window ``j``, which starts in cycle
 ``S_(j+1) = S_j + W``. All sums start from zero when the loop is enabled, so
 no statistic survives a disable. A window is invalid, and makes no update, if
 the calibration link was down in any cycle of its returned part, or if ``P``
-is below ``POWER_THRESHOLD * 256``.
+is below ``POWER_THRESHOLD * 256``. ``N`` and ``L`` are taken when the loop is
+enabled, so a change to them takes effect at the next enable. ``STEP`` and
+``POWER_THRESHOLD`` are read at each update.
 
 Update
 ~~~~~~
@@ -680,10 +682,12 @@ never pauses. If the echo FIFO were still to run empty or full within a pulse,
 the capture is discarded as below.
 
 The calibration FIFO is an elastic buffer of 8 words. The core starts reading
-once it holds 4 words and then reads one word in every cycle. When it is empty
-the core repeats the last word and ``CAL_REPEATS`` counts one. When it is full
-a new word is dropped and ``CAL_DROPS`` counts one. At 200 ppm a slip happens
-about once in 20,000 cycles after the first.
+once it sees 2 words through its pointer synchronizer, when the buffer holds
+4 to 6, and then reads one word in every cycle. When it is empty the core
+repeats the last word and ``CAL_REPEATS`` counts one. When it is full a new
+word is dropped and ``CAL_DROPS`` counts one, when the word after it is read.
+At 200 ppm a slip happens once in 5,000 cycles, after a first one that comes
+5,000 to 15,000 cycles after the link comes up.
 
 Resets
 ------
