@@ -214,7 +214,8 @@ In cycle ``T`` each enabled target also queues a replay due at
 ``T + R``, where ``R`` is the integer part of its ``RANGE`` register in cycle
 ``T``, raised to 2 if smaller. Cycle numbers for due times are kept modulo
 2\ :sup:`20`. A target's queue has 8 entries. If it is full, the replay is not
-queued and the target's ``QUEUE_OVERFLOWS`` counter counts one.
+queued and the target's ``QUEUE_OVERFLOWS`` counter counts one. An entry that
+falls due in cycle ``T`` leaves its place free for this capture.
 
 Replay
 ~~~~~~
@@ -227,7 +228,9 @@ address ``k`` in cycle ``D + k``, from 0 upwards, until it has read an end
 word or address 1,023. If ``D`` is the start cycle of a capture that writes
 this target's store, the replay starts in cycle ``D + 1`` instead, reads
 address ``k`` in cycle ``D + 1 + k`` and sends the new pulse, so that a read
-and a write never meet on one address in one cycle. An entry that falls due while the target is
+and a write never meet on one address in one cycle. The store holds a valid
+pulse from cycle ``T`` on, so this replay is sent even if the store held none
+before. An entry that falls due while the target is
 replaying, or while its store holds no valid pulse, is freed without a replay
 and counts in ``REPLAY_DROPS``. ``REPLAYS`` counts the replays started.
 
@@ -329,8 +332,8 @@ The transmitted sample ``t`` of each channel is the summed channel before the
 trim, shifted to 12 bits (``y >>> 4``). ``LOOP_DELAY`` (``L``) is the loop
 delay in core cycles from a summed sample to its return after the crossing,
 which the host measures and programs. It includes the trim and DAC registers
-(4 cycles), the analog loop, the calibration pin register and the calibration
-FIFO, whose fill sets 5 to 9 cycles of it. The loop needs ``L`` only to within
+(4 cycles), the analog loop, and the calibration pin register and FIFO,
+which take 5 to 9 cycles between them depending on the FIFO's fill. The loop needs ``L`` only to within
 a few cycles, because each set's products are formed from one word.
 
 Statistics
@@ -386,9 +389,9 @@ channel's, ``Z`` is a positive multiple of ``(1 - u) * conj(u) * k``, so each
 update moves ``u`` toward 1 within 45 degrees, whatever the target's angle or
 the loop's phase. The loop converges from phase errors up to 170 degrees
 either way and from any gain error whose converged coefficient lies inside the
-24-bit range and keeps the trimmed channels below saturation. It then holds
-within two steps, because each sum update moves the difference channels'
-aim. At 180 degrees a difference coefficient can walk to zero, where its
+24-bit range and keeps the trimmed channels below saturation. It then dithers
+about the converged value by a few steps (up to 3 in the model's trials of
+1,500 windows), because each sum update moves the difference channels' aim. At 180 degrees a difference coefficient can walk to zero, where its
 returned channel and so ``Z`` vanish, and it stays there until the host writes
 it. ``LOOP_UPDATES`` counts the valid windows.
 
