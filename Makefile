@@ -1,0 +1,90 @@
+# rtg implementation
+
+DESIGN := rtg
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 4
+SYNTH_THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= constraints/func.sdc
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+include tools/tools.mk
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+SYNTH_DIR := $(BUILD_DIR)/synth
+MACRO_VIEWS := $(BUILD_DIR)/macros
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+export DESIGN BUILD_DIR PDK_ROOT RTL_FILES SDC_FILE MACROS MACRO_VIEWS SYNTH_DIR SYNTH_THREADS NETLIST
+
+.PHONY: synth floorplan place cts-trial flow check-floorplan clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/2_5_pdn.odb
+place: $(BUILD_DIR)/reports/place_timing.txt
+cts-trial: $(BUILD_DIR)/4_1_cts_trial.odb
+flow: place cts-trial
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(BUILD_DIR)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Content stamps: each holds the digests of a step's inputs and is rewritten only when they
+# change, so a step reruns on a change of content and never on a change of date alone
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# SRAM views for the flow
+$(STAMPS)/views.md5: flow/macro_views.py FORCE
+	$(call write_stamp,flow/macro_views.py,$(MACROS))
+
+$(MACRO_VIEWS)/done: $(STAMPS)/views.md5
+	python3 flow/macro_views.py $(MACRO_VIEWS)
+	touch $@
+
+# Synthesis
+$(STAMPS)/synth.md5: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILE) $(STAMPS)/views.md5 FORCE
+	$(call write_stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILE) $(STAMPS)/views.md5,$(DESIGN))
+
+$(NETLIST): $(STAMPS)/synth.md5 | $(MACRO_VIEWS)/done
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(RUN_SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log
+
+# Layout stages: name, script, previous stage, previous output
+define layout_stage
+$(STAMPS)/$(1).md5: $(FLOW_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 $(SDC_FILE) FORCE
+	$$(call write_stamp,$(FLOW_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 $(SDC_FILE),threads $(THREADS) $(CTS_ARGS))
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).md5 | $(4)
+	@mkdir -p $(LOGS)
+	$$(RUN_STAGE) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@tail -1 $(BUILD_DIR)/reports/stages.txt
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,synth,$(NETLIST)))
+$(eval $(call layout_stage,2_2_macros,macros,2_1_floorplan,$(BUILD_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_tapcell,tapcell,2_2_macros,$(BUILD_DIR)/2_2_macros.odb))
+$(eval $(call layout_stage,2_4_pins,pins,2_3_tapcell,$(BUILD_DIR)/2_3_tapcell.odb))
+$(eval $(call layout_stage,2_5_pdn,pdn,2_4_pins,$(BUILD_DIR)/2_4_pins.odb))
+$(eval $(call layout_stage,3_1_scan_swap,scan_swap,2_5_pdn,$(BUILD_DIR)/2_5_pdn.odb))
+$(eval $(call layout_stage,3_2_global_place,global_place,3_1_scan_swap,$(BUILD_DIR)/3_1_scan_swap.odb))
+$(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,3_2_global_place,$(BUILD_DIR)/3_2_global_place.odb))
+$(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch,$(BUILD_DIR)/3_3_scan_stitch.odb))
+$(eval $(call layout_stage,4_1_cts_trial,cts_trial,3_4_detail_place,$(BUILD_DIR)/3_4_detail_place.odb))
+
+# Placed timing report
+$(STAMPS)/report_place.md5: $(FLOW_COMMON) flow/report_place.tcl $(STAMPS)/3_4_detail_place.md5 FORCE
+	$(call write_stamp,$(FLOW_COMMON) flow/report_place.tcl $(STAMPS)/3_4_detail_place.md5,threads $(THREADS))
+
+$(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report_place.md5 | $(BUILD_DIR)/3_4_detail_place.odb
+	$(RUN_STAGE) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
+	@head -2 $@

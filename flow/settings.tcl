@@ -1,0 +1,83 @@
+# Flow settings for rtg
+
+# Kit and views
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set track_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set store_master sky130_sram_2kbyte_1rw1r_32x512_8
+set table_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_masters [list $store_master $table_master]
+
+# Cells the flow never places
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__and2_0
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__fa_4 sky130_fd_sc_hd__mux4_4 sky130_fd_sc_hd__o21ai_0
+    sky130_fd_sc_hd__o311ai_0 sky130_fd_sc_hd__or2_0 sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_*
+}
+
+# Floorplan
+set site unithd
+set core_utilization 0.56
+set core_aspect 1.4
+set core_margin 12.0
+set die_area_limit 7000000
+
+# Macros
+set store_array_x 200.0
+set store_column_gap 73.8
+set read_channel 250.0
+set write_channel 250.0
+set table_north_gap 40.0
+set macro_channel_min 60.0
+set macro_halo 10.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# Taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell sky130_fd_sc_hd__decap_3
+set tap_distance 14.0
+
+# Pins
+set pin_layer_east_west met3
+set pin_layer_north_south met2
+set pin_tracks 6
+set echo_pins_centre 0.62
+set cal_pins_centre 0.38
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 140.0
+set strap_offset 20.0
+set top_layer met5
+set top_width 3.2
+set top_pitch 140.0
+set top_offset 20.0
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Placement
+set place_density 0.5
+set placement_padding_cell sky130_fd_sc_hd__conb_1
+
+# Scan
+set scan_chains {clk_core 13 clk_echo 1 clk_cal 1 clk_ring 1}
+
+# Global routing, set ahead of global_route only, since the placer would read them too
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set dac_clock_target 2.0
