@@ -730,7 +730,8 @@ accepts no transfer.
 
 A discarded capture writes an end word at the next address in the cycle
 after its last written word, so a replay that trails it stops there. Each
-target's store then holds no valid pulse until the next capture starts: an
+store that the capture wrote then holds no valid pulse until the next capture
+starts: an
 entry that falls due meanwhile is freed and counted in ``REPLAY_DROPS``. The
 entry that the discarded capture queued is removed, and ``DISCARDS`` counts
 one.
