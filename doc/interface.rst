@@ -432,8 +432,9 @@ when byte 7 arrives or if the previous access has not finished by then. Frames
 for this node must therefore start at least 12 bytes apart. An access that has
 not finished when reply byte 1 leaves is marked not accepted (this needs
 ``dac_sync`` edges closer than 100 cycles, or a core reset during the access).
-While ``rst_ring_n`` is low and for 24 ring cycles after it,
-``ring_out_valid`` is 0.
+While ``rst_ring_n`` is low ``ring_out_valid`` is 0. The node takes bytes
+again from the second ring cycle after ``rst_ring_n`` rises, so
+``ring_out_valid`` stays 0 for 26 ring cycles after the reset.
 
 Register map
 ------------
@@ -726,7 +727,9 @@ accepts no transfer.
        are invalid
    * - ``rst_ring_n``
      - Ring pipeline empty, ``ring_out_valid`` 0
-     - An access in flight finishes in the core; no reply is sent
+     - An access that reached the core finishes there, and one handed over
+       in the last ring cycle before the reset may be cancelled; no reply is
+       sent
 
 A discarded capture writes an end word at the next address in the cycle
 after its last written word, so a replay that trails it stops there. Each
