@@ -88,3 +88,75 @@ $(STAMPS)/report_place.md5: $(FLOW_COMMON) flow/report_place.tcl $(STAMPS)/3_4_d
 $(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report_place.md5 | $(BUILD_DIR)/3_4_detail_place.odb
 	$(RUN_STAGE) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
 	@head -2 $@
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Hold repair, routing, fill and hand-off views
+SHIFT_SDC_FILE ?= constraints/shift.sdc
+ROUTE_THREADS ?= 8
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PYTHON_EXE ?= python3
+IMAGE_TOOL ?= openroad
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+export SHIFT_SDC_FILE ROUTE_THREADS HANDOFF_DIR
+
+.PHONY: route finish gds views hold-table hold-share
+
+route: $(BUILD_DIR)/5_3_detail_route.odb
+gds: $(HANDOFF_DIR)/$(DESIGN).gds
+views: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/reports/layout.png
+finish: gds views
+
+# Stages after the tree: name, script, previous stage, previous output, stamp note
+define route_stage
+$(STAMPS)/$(1).md5: $(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 FORCE
+	$$(call write_stamp,$(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5,threads $(THREADS) $(5))
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).md5 | $(4)
+	@mkdir -p $(LOGS)
+	$$(RUN_STAGE) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@tail -1 $(BUILD_DIR)/reports/stages.txt
+endef
+
+$(eval $(call route_stage,5_1_hold,hold,4_2_cts_repair,$(BUILD_DIR)/4_2_cts_repair.odb))
+$(eval $(call route_stage,5_2_global_route,global_route,5_1_hold,$(BUILD_DIR)/5_1_hold.odb))
+$(eval $(call route_stage,5_3_detail_route,detail_route,5_2_global_route,$(BUILD_DIR)/5_2_global_route.odb,route threads $(ROUTE_THREADS)))
+$(eval $(call route_stage,6_1_finish,finish,5_3_detail_route,$(BUILD_DIR)/5_3_detail_route.odb))
+
+# GDS merge and the block's abstract and timing views, one corner a session
+$(STAMPS)/6_2_gds.md5: flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5 FORCE
+	$(call write_stamp,flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5,$(MACROS) $(VIEW_CORNERS))
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.odb
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/6_1_finish.def $@ --design $(DESIGN) --macro-views $(MACRO_VIEWS) \
+		--macros $(MACROS) > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_2_gds.log
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.odb
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(RUN_STAGE) flow/views.tcl > $(LOGS)/6_2_views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/6_2_views_$$corner.log; exit 1; }; \
+		grep '^views:' $(LOGS)/6_2_views_$$corner.log; \
+	done
+
+# Layout picture
+$(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/6_1_finish.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+		$(IMAGE_TOOL) -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 \
+		|| { tail -20 $(LOGS)/layout_image.log; exit 1; }
+	@tail -1 $(LOGS)/layout_image.log
+
+# Hold table by mode, corner and path group, and the hold buffers' share of the cell area
+hold-table: $(BUILD_DIR)/6_1_finish.odb
+	@rm -f $(BUILD_DIR)/reports/hold_table.txt
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		HOLD_CORNER=$$corner $(RUN_STAGE) scripts/hold_table.tcl > $(LOGS)/hold_table_$$corner.log 2>&1 || status=1; \
+		grep '^hold_table:' $(LOGS)/hold_table_$$corner.log || { tail -5 $(LOGS)/hold_table_$$corner.log; status=1; }; \
+	done; exit $$status
+
+hold-share: $(BUILD_DIR)/6_1_finish.odb
+	$(PYTHON_EXE) scripts/hold_buffer_share.py $(HANDOFF_DIR)/$(DESIGN).v --report $(BUILD_DIR)/reports/hold_buffer_share.txt

@@ -83,3 +83,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[power]
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

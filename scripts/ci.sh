@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing checks of rtg
+
+set -u
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+export THREADS=${THREADS:-4}
+
+run_step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Judge a sign-off run by its verdict line, since OPEN and PARTIAL also exit 0
+signoff_verdict() {
+    local out=$1
+    shift
+    signoff run signoff/rtg.toml --out "$out" "$@" | tee "$out.log"
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
+}
+
+mkdir -p build/ci
+
+# Reference model and test cases
+run_step model python3 -m pytest -q tests/test_model.py
+run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+
+# Sign-off's function checks on the RTL
+run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench
+
+# Flow at full size, as far as it goes
+run_step flow make place
+run_step floorplan-check make check-floorplan
+run_step signoff-early signoff_verdict build/ci/early --early build/rtg/3_4_detail_place.def
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
