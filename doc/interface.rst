@@ -156,9 +156,9 @@ Microsecond counter
 ~~~~~~~~~~~~~~~~~~~
 
 The microsecond counter ``u`` is 0 in cycle 0 and counts 0 to 99 and round
-again. A rising edge of ``dac_sync`` (sampled 0 in cycle ``n - 1`` and 1 in
-cycle ``n``) makes ``u`` 0 in cycle ``n + 1``; holding ``dac_sync`` high has
-no further effect. Rising edges of ``dac_sync`` must be at least 100 cycles
+again. A rising edge of ``dac_sync`` (0 on the pin in cycle ``n - 1`` and 1 in
+cycle ``n``) makes ``u`` 0 in cycle ``n + 2``, because the pin is registered
+before the edge is found; holding ``dac_sync`` high has no further effect. Rising edges of ``dac_sync`` must be at least 100 cycles
 apart.
 
 ``dac_frame`` is 1 in every cycle ``n`` in which ``u(n - 14)`` was 0, so it
