@@ -733,11 +733,11 @@ accepts no transfer.
 
 A discarded capture writes an end word at the next address in the cycle
 after its last written word, so a replay that trails it stops there. Each
-store that the capture wrote then holds no valid pulse until the next capture
-starts: an
-entry that falls due meanwhile is freed and counted in ``REPLAY_DROPS``. The
-entry that the discarded capture queued is removed, and ``DISCARDS`` counts
-one.
+store that the capture wrote holds no valid pulse from the cycle of that end
+word until the next capture starts: an entry that falls due meanwhile, the
+end word's own cycle included, is freed and counted in ``REPLAY_DROPS``. The
+entry that the discarded capture queued is removed without a count, and
+``DISCARDS`` counts one.
 
 No port accepts a transfer while the logic behind it is in reset: the first
 sample taken after ``rst_echo_n`` ends belongs to a pulse whose rising edge is
