@@ -125,6 +125,7 @@ class LoopResult:
     history: list
     updates: int
     windows: int
+    updated: list = field(default_factory=list)
 
 
 def simulate(summed, path, enable, trims=None, log2_window=10, step=8, power_threshold=0x1000,
@@ -144,6 +145,7 @@ def simulate(summed, path, enable, trims=None, log2_window=10, step=8, power_thr
     width = 1 << max(10, log2_window)
     changes = [(0, list(trims))]
     history = []
+    updated = []
     updates = 0
     windows = 0
     start = enable + 4
@@ -168,11 +170,12 @@ def simulate(summed, path, enable, trims=None, log2_window=10, step=8, power_thr
         trims, valid = window_update(tx, rx, trims, step, power_threshold, link_down)
         if valid:
             updates += 1
+            updated.append(returned_end + update_latency)
             changes.append((returned_end + update_latency, list(trims)))
             changes = changes[-4:]
         history.append((returned_end + update_latency, list(trims)))
         start += width
-    return LoopResult(trims, history, updates, windows)
+    return LoopResult(trims, history, updates, windows, updated)
 
 
 def gain_word(magnitude, degrees):

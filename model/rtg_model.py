@@ -9,6 +9,9 @@ DUE_MODULUS = 1 << 20
 COUNTER_MAX = 65535
 END_MARKER = 1 << 24
 
+# dac_sync is registered at the pin before its edge is found, so u restarts two cycles on
+SYNC_DELAY = 2
+
 # register word addresses
 ID = 0x0000
 STATUS = 0x0001
@@ -211,7 +214,7 @@ def microsecond_starts(length, syncs, core_resets):
             continue
         if u is None or cycle in reset_end:
             u = 0
-        elif cycle - 1 in sync_set:
+        elif cycle - SYNC_DELAY in sync_set:
             u = 0
         else:
             u = (u + 1) % 100
@@ -397,12 +400,9 @@ class RtgModel:
         for target in enabled:
             unit = self.units[target]
             delay = max(2, unit.registers[RANGE] >> 15)
-            if len(unit.queue) >= QUEUE_DEPTH:
-                # Stop on a full queue that frees an entry in this same cycle, because
-                # the specification does not say whether the freed entry makes room.
-                if any(entry[0] == now for entry in unit.queue):
-                    raise ModelError(f"target {target} has a full queue in cycle {self.cycle}, "
-                                     f"where a capture starts and an entry falls due")
+            # free the places of entries that fall due now
+            waiting = [entry for entry in unit.queue if entry[0] != now]
+            if len(waiting) >= QUEUE_DEPTH:
                 unit.count("overflows")
             else:
                 unit.queue.append(((self.cycle + delay) % DUE_MODULUS, self.capture_id))
@@ -546,7 +546,7 @@ class Run:
                 model.reset_core()
                 model.u = 0
                 fresh = False
-            elif cycle - 1 in sync_set:
+            elif cycle - SYNC_DELAY in sync_set:
                 model.u = 0
             else:
                 model.u = (model.u + 1) % 100

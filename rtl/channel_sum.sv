@@ -31,16 +31,13 @@ module channel_sum #(
   // Pad an odd target count with a silent target
   assign padded = (2 * PAIRS * 96)'(target_channels);
 
-  // Add targets in pairs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_sum <= '0;
-    end else begin
-      for (int part = 0; part < 6; part++) begin
-        for (int pair = 0; pair < PAIRS; pair++) begin
-          pair_sum[part][pair] <= extend17(padded[2 * pair][16 * part +: 16])
-                                + extend17(padded[2 * pair + 1][16 * part +: 16]);
-        end
+  // Add targets in pairs. The targets send zero in reset, so these sums are zero by the
+  // time the reset synchronizer lets go and need no reset of their own.
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 6; part++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_sum[part][pair] <= extend17(padded[2 * pair][16 * part +: 16])
+                              + extend17(padded[2 * pair + 1][16 * part +: 16]);
       end
     end
   end

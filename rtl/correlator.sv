@@ -31,8 +31,10 @@ module correlator (
   logic                  enable_seen;
   logic                  start;
   logic [14:0]           window_mask;
+  logic [14:0]           mask_next;
   logic [1:0][71:0]      set_input;
   logic [1:0][15:0]      timer;
+  logic [1:0][15:0]      timer_next;
   logic [1:0]            first;
   logic [1:0]            last;
   logic [1:0][4:0][39:0] total;
@@ -67,36 +69,57 @@ module correlator (
 
   // Restart both window timers when the gate opens, so no sum survives a
   // disable, and hold N and L for as long as the loop stays enabled
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_mask <= '0;
-      timer <= '0;
-    end else if (start) begin
-      window_mask <= 15'((17'd1 << window_order) - 17'd1);
-      timer[0] <= 16'd0 - PIPELINE_OFFSET;
-      timer[1] <= 16'd0 - PIPELINE_OFFSET - {6'd0, loop_delay};
+  always_comb begin
+    if (start) begin
+      mask_next = 15'((17'd1 << window_order) - 17'd1);
+      timer_next[0] = 16'd0 - PIPELINE_OFFSET;
+      timer_next[1] = 16'd0 - PIPELINE_OFFSET - {6'd0, loop_delay};
     end else begin
+      mask_next = window_mask;
       for (int set = 0; set < 2; set++) begin
-        timer[set] <= last[set] ? 16'd0 : timer[set] + 16'd1;
+        timer_next[set] = last[set] ? 16'd0 : timer[set] + 16'd1;
       end
     end
   end
 
-  always_comb begin
-    for (int set = 0; set < 2; set++) begin
-      first[set] = (timer[set] == 16'd0);
-      last[set] = !timer[set][15] && ((timer[set][14:0] | ~window_mask) == 15'h7FFF);
+  // Decode the first and last cycle of each window into registers, because
+  // they steer every accumulator
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_mask <= '0;
+      timer <= '0;
+      first <= '1;
+      last <= '1;
+    end else begin
+      window_mask <= mask_next;
+      timer <= timer_next;
+      for (int set = 0; set < 2; set++) begin
+        first[set] <= (timer_next[set] == 16'd0);
+        last[set] <= !timer_next[set][15] && ((timer_next[set][14:0] | ~mask_next) == 15'h7FFF);
+      end
     end
   end
 
   // Per set: input registers, products, accumulators
   for (genvar set = 0; set < 2; set++) begin : u_set
-    logic signed [11:0] sum_i;
-    logic signed [11:0] sum_q;
-    logic signed [11:0] azimuth_i;
-    logic signed [11:0] azimuth_q;
-    logic signed [11:0] elevation_i;
-    logic signed [11:0] elevation_q;
+    logic signed [11:0] power_i;
+    logic signed [11:0] power_q;
+    logic signed [11:0] azimuth_ii_difference;
+    logic signed [11:0] azimuth_ii_sum;
+    logic signed [11:0] azimuth_qq_difference;
+    logic signed [11:0] azimuth_qq_sum;
+    logic signed [11:0] azimuth_qi_difference;
+    logic signed [11:0] azimuth_qi_sum;
+    logic signed [11:0] azimuth_iq_difference;
+    logic signed [11:0] azimuth_iq_sum;
+    logic signed [11:0] elevation_ii_difference;
+    logic signed [11:0] elevation_ii_sum;
+    logic signed [11:0] elevation_qq_difference;
+    logic signed [11:0] elevation_qq_sum;
+    logic signed [11:0] elevation_qi_difference;
+    logic signed [11:0] elevation_qi_sum;
+    logic signed [11:0] elevation_iq_difference;
+    logic signed [11:0] elevation_iq_sum;
     logic signed [23:0] sum_ii;
     logic signed [23:0] sum_qq;
     logic signed [23:0] azimuth_ii;
@@ -107,44 +130,59 @@ module correlator (
     logic signed [23:0] elevation_qq;
     logic signed [23:0] elevation_qi;
     logic signed [23:0] elevation_iq;
-    logic [4:0][24:0]   term;
+    logic [4:0][39:0]   base;
     logic [4:0][39:0]   accumulator;
 
+    // Take each product's operands into registers of its own, so that every register
+    // sits by its multiplier
     always_ff @(posedge gated_clk) begin
-      sum_i <= set_input[set][11:0];
-      sum_q <= set_input[set][23:12];
-      azimuth_i <= set_input[set][35:24];
-      azimuth_q <= set_input[set][47:36];
-      elevation_i <= set_input[set][59:48];
-      elevation_q <= set_input[set][71:60];
+      power_i <= set_input[set][11:0];
+      power_q <= set_input[set][23:12];
+      azimuth_ii_difference <= set_input[set][35:24];
+      azimuth_ii_sum <= set_input[set][11:0];
+      azimuth_qq_difference <= set_input[set][47:36];
+      azimuth_qq_sum <= set_input[set][23:12];
+      azimuth_qi_difference <= set_input[set][47:36];
+      azimuth_qi_sum <= set_input[set][11:0];
+      azimuth_iq_difference <= set_input[set][35:24];
+      azimuth_iq_sum <= set_input[set][23:12];
+      elevation_ii_difference <= set_input[set][59:48];
+      elevation_ii_sum <= set_input[set][11:0];
+      elevation_qq_difference <= set_input[set][71:60];
+      elevation_qq_sum <= set_input[set][23:12];
+      elevation_qi_difference <= set_input[set][71:60];
+      elevation_qi_sum <= set_input[set][11:0];
+      elevation_iq_difference <= set_input[set][59:48];
+      elevation_iq_sum <= set_input[set][23:12];
     end
 
-    assign sum_ii = sum_i * sum_i;
-    assign sum_qq = sum_q * sum_q;
-    assign azimuth_ii = azimuth_i * sum_i;
-    assign azimuth_qq = azimuth_q * sum_q;
-    assign azimuth_qi = azimuth_q * sum_i;
-    assign azimuth_iq = azimuth_i * sum_q;
-    assign elevation_ii = elevation_i * sum_i;
-    assign elevation_qq = elevation_q * sum_q;
-    assign elevation_qi = elevation_q * sum_i;
-    assign elevation_iq = elevation_i * sum_q;
-
-    // Form |sum|^2 and each difference times conj(sum)
+    // Multiply
     always_ff @(posedge gated_clk) begin
-      term[0] <= {sum_ii[23], sum_ii} + {sum_qq[23], sum_qq};
-      term[1] <= {azimuth_ii[23], azimuth_ii} + {azimuth_qq[23], azimuth_qq};
-      term[2] <= {azimuth_qi[23], azimuth_qi} - {azimuth_iq[23], azimuth_iq};
-      term[3] <= {elevation_ii[23], elevation_ii} + {elevation_qq[23], elevation_qq};
-      term[4] <= {elevation_qi[23], elevation_qi} - {elevation_iq[23], elevation_iq};
+      sum_ii <= power_i * power_i;
+      sum_qq <= power_q * power_q;
+      azimuth_ii <= azimuth_ii_difference * azimuth_ii_sum;
+      azimuth_qq <= azimuth_qq_difference * azimuth_qq_sum;
+      azimuth_qi <= azimuth_qi_difference * azimuth_qi_sum;
+      azimuth_iq <= azimuth_iq_difference * azimuth_iq_sum;
+      elevation_ii <= elevation_ii_difference * elevation_ii_sum;
+      elevation_qq <= elevation_qq_difference * elevation_qq_sum;
+      elevation_qi <= elevation_qi_difference * elevation_qi_sum;
+      elevation_iq <= elevation_iq_difference * elevation_iq_sum;
     end
 
     // Restart each sum from zero on the first sample of a window
     always_comb begin
       for (int k = 0; k < 5; k++) begin
-        total[set][k] = (first[set] ? 40'd0 : accumulator[k]) + {{15{term[k][24]}}, term[k]};
+        base[k] = first[set] ? 40'd0 : accumulator[k];
       end
     end
+
+    // Add |sum|^2 and each difference times conj(sum), both products in one adder
+    assign total[set][0] = base[0] + 40'(sum_ii) + 40'(sum_qq);
+    assign total[set][1] = base[1] + 40'(azimuth_ii) + 40'(azimuth_qq);
+    assign total[set][2] = base[2] + 40'(azimuth_qi) - 40'(azimuth_iq);
+    assign total[set][3] = base[3] + 40'(elevation_ii) + 40'(elevation_qq);
+    assign total[set][4] = base[4] + 40'(elevation_qi) - 40'(elevation_iq);
 
     always_ff @(posedge gated_clk) begin
       accumulator <= total[set];

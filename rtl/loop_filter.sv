@@ -57,6 +57,7 @@ module loop_filter (
   logic                    done_seen;
   logic                    start;
   logic [5:0]              sequence_step;
+  logic [5:0]              sequence_next;
   logic [9:0][39:0]        member;
   logic [23:0]             transmitted_excess;
   logic [23:0]             returned_excess;
@@ -89,7 +90,10 @@ module loop_filter (
   logic signed [15:0]      operand_a [4];
   logic signed [15:0]      operand_b [4];
   logic signed [15:0]      multiplicand [4];
-  logic signed [15:0]      multiplier [4];
+  logic signed [7:0]       multiplier_high [4];
+  logic [7:0]              multiplier_low [4];
+  logic signed [23:0]      product_high [4];
+  logic signed [23:0]      product_low [4];
   logic signed [31:0]      product [4];
   logic signed [32:0]      result_i;
   logic signed [32:0]      result_q;
@@ -208,17 +212,37 @@ module loop_filter (
   assign start = window_done && !done_seen;
   assign window_valid = power_enough && link_good;
 
+  always_comb begin
+    if (start) begin
+      sequence_next = 6'd1;
+    end else if (sequence_step == 6'd1 && !window_valid) begin
+      sequence_next = '0;
+    end else if (sequence_step == LAST_STEP) begin
+      sequence_next = '0;
+    end else if (sequence_step != 6'd0) begin
+      sequence_next = sequence_step + 6'd1;
+    end else begin
+      sequence_next = '0;
+    end
+  end
+
+  // Decode the next step into registers, so that the selects of the shared
+  // datapath leave flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_step <= '0;
-    end else if (start) begin
-      sequence_step <= 6'd1;
-    end else if (sequence_step == 6'd1 && !window_valid) begin
-      sequence_step <= '0;
-    end else if (sequence_step == LAST_STEP) begin
-      sequence_step <= '0;
-    end else if (sequence_step != 6'd0) begin
-      sequence_step <= sequence_step + 6'd1;
+      member_phase <= 1'b0;
+      member_index <= 4'hF;
+      channel_active <= 1'b0;
+      channel_elevation <= 1'b0;
+      channel_step <= 5'(6'd0 - AZIMUTH_BASE);
+    end else begin
+      sequence_step <= sequence_next;
+      member_phase <= (sequence_next >= 6'd1) && (sequence_next <= 6'd10);
+      member_index <= 4'(sequence_next - 6'd1);
+      channel_active <= (sequence_next >= AZIMUTH_BASE);
+      channel_elevation <= (sequence_next >= ELEVATION_BASE);
+      channel_step <= 5'(sequence_next - ((sequence_next >= ELEVATION_BASE) ? ELEVATION_BASE : AZIMUTH_BASE));
     end
   end
 
@@ -254,13 +278,6 @@ module loop_filter (
       link_good <= window_link_up;
     end
   end
-
-  // Decode the step
-  assign member_phase = (sequence_step >= 6'd1) && (sequence_step <= 6'd10);
-  assign member_index = 4'(sequence_step - 6'd1);
-  assign channel_active = (sequence_step >= AZIMUTH_BASE);
-  assign channel_elevation = (sequence_step >= ELEVATION_BASE);
-  assign channel_step = 5'(sequence_step - (channel_elevation ? ELEVATION_BASE : AZIMUTH_BASE));
 
   // Pick the channel's normalized products and its coefficient K = k >>> 8
   assign tx_p = normalized[0];
@@ -338,8 +355,23 @@ module loop_filter (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       multiplicand[k] <= operand_a[k];
-      multiplier[k] <= operand_b[k];
-      product[k] <= multiplicand[k] * multiplier[k];
+      multiplier_high[k] <= operand_b[k][15:8];
+      multiplier_low[k] <= operand_b[k][7:0];
+    end
+  end
+
+  // Multiply by each byte of the second operand apart, because a whole 16 by 16 product
+  // does not fit the cycle once placed. The halves are joined in the sums step.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      product_high[k] <= multiplicand[k] * multiplier_high[k];
+      product_low[k] <= multiplicand[k] * signed'({1'b0, multiplier_low[k]});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      product[k] = (32'(product_high[k]) <<< 8) + 32'(product_low[k]);
     end
   end
 

@@ -62,6 +62,7 @@ module rtg #(
   logic [19:0] cycle_count;
   logic        step;
   logic        access_window;
+  logic        coefficient_load;
   logic        sync_rise;
 
   // Echo path
@@ -225,7 +226,7 @@ module rtg #(
   );
 
   // Trajectory engine and angle tables
-  // The trajectory loads the targets' coefficients itself, so u and its load strobe stay inside
+  // No other unit counts in microseconds, so u stays inside the trajectory
   /* verilator lint_off PINCONNECTEMPTY */
   trajectory #(
     .TARGETS (TARGETS)
@@ -236,7 +237,7 @@ module rtg #(
     .microsecond              (),
     .step                     (step),
     .access_window            (access_window),
-    .coefficient_load         (),
+    .coefficient_load         (coefficient_load),
     .bus_valid                (bus_valid),
     .bus_write                (bus_write),
     .bus_address              (bus_address),
@@ -306,10 +307,12 @@ module rtg #(
 
     target_synth u_synth (
       .clk               (gated_clk),
+      .ungated_clk       (clk_core),
       .rst_n             (core_rst_n),
       .rotated_i         (rotated_i),
       .rotated_q         (rotated_q),
       .rotated_valid     (rotated_valid),
+      .coefficient_load  (coefficient_load),
       .sum_gain          (target_sum_gain[t]),
       .azimuth_ratio_i   (target_azimuth_ratio[t][11:0]),
       .azimuth_ratio_q   (target_azimuth_ratio[t][23:12]),

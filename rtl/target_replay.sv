@@ -31,9 +31,11 @@ module target_replay #(
   localparam logic [15:0] DROPS_ADDRESS = BASE_ADDRESS + 16'h0009;
   localparam logic [15:0] REPLAYS_ADDRESS = BASE_ADDRESS + 16'h000A;
 
-  // Due-time queue. Each entry holds its due cycle minus one, so a start is
-  // known a cycle ahead and the read address can leave a register.
+  // Due-time queue. A start is known a cycle ahead, so that the read address
+  // can leave a register. Each entry holds its due cycle minus two, and its
+  // compare with the cycle count is registered in hit.
   logic [19:0]         due [ENTRIES];
+  logic [ENTRIES-1:0]  hit;
   logic [ENTRIES-1:0]  waiting;
   logic [ENTRIES-1:0]  match;
   logic [2:0]          free_slot;
@@ -45,7 +47,6 @@ module target_replay #(
   logic                capture_queued;
   logic                remove;
   logic [3:0]          match_count;
-  logic [3:0]          drop_count;
   logic                due_free;
 
   // Store state
@@ -85,10 +86,15 @@ module target_replay #(
   logic [24:0]         read_word;
   logic                valid_3;
   logic                valid_4;
-  logic signed [11:0]  sample_i;
-  logic signed [11:0]  sample_q;
-  logic signed [11:0]  cosine;
-  logic signed [11:0]  sine;
+  logic signed [11:0]  sample_ic;
+  logic signed [11:0]  sample_qs;
+  logic signed [11:0]  sample_is;
+  logic signed [11:0]  sample_qc;
+  logic signed [11:0]  cosine_ic;
+  logic signed [11:0]  sine_qs;
+  logic signed [11:0]  sine_is;
+  logic signed [11:0]  cosine_qc;
+  logic [9:0]          table_phase;
   logic [11:0]         table_cosine;
   logic [11:0]         table_sine;
   logic signed [23:0]  product_ic;
@@ -102,14 +108,16 @@ module target_replay #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic                gate_enable;
 
+  logic [23:0]         doppler_copy;
   logic [23:0]         phase;
+  logic [23:0]         phase_next;
   logic [15:0]         overflows;
   logic [15:0]         drops;
   logic [15:0]         replays;
   logic [16:0]         drops_sum;
   logic                overflow_event;
   logic                replay_event;
-  logic [3:0]          drop_event;
+  logic [3:0]          due_count;
 
   // Pick the first free slot
   always_comb begin
@@ -125,13 +133,28 @@ module target_replay #(
   assign full = &waiting;
   assign push = queue_push & ~full;
   assign delay = (range_integer < 17'd2) ? 17'd2 : range_integer;
-  assign due_entry = cycle_count + {3'd0, delay} - 20'd1;
+  assign due_entry = cycle_count + {3'd0, delay} - 20'd2;
   assign remove = capture_discard & capture_queued & waiting[capture_slot];
 
-  // Compare every entry with the cycle count
+  // Compare every entry with the cycle count a cycle ahead. An entry queued
+  // now is not in due yet, and with the least delay it falls due at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= '0;
+    end else begin
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        if (push && free_slot == 3'(slot)) begin
+          hit[slot] <= (delay == 17'd2);
+        end else begin
+          hit[slot] <= (due[slot] == cycle_count);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      match[slot] = waiting[slot] & (due[slot] == cycle_count);
+      match[slot] = waiting[slot] & hit[slot];
     end
     if (remove) begin
       match[capture_slot] = 1'b0;
@@ -159,7 +182,6 @@ module target_replay #(
   assign late = due_free & queue_push;
   assign empty_start = due_free & ~read_active & queue_push;
   assign empty_drop = due_free & ~read_active & ~queue_push;
-  assign drop_count = match_count - {3'd0, claim};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +263,7 @@ module target_replay #(
         end else begin
           read_address <= read_address + 10'd1;
         end
-        if (!copy_known && !queue_push) begin
+        if (!copy_known) begin
           copy_known <= end_known;
           copy_address <= end_address;
         end
@@ -307,7 +329,7 @@ module target_replay #(
   assign read_word = high_2 ? read_high : read_low;
 
   sincos_table u_table (
-    .phase  (phase[23:14]),
+    .phase  (table_phase),
     .cosine (table_cosine),
     .sine   (table_sine)
   );
@@ -324,19 +346,24 @@ module target_replay #(
     end
   end
 
+  // Give each product its own operand registers, so that each sits by its multiplier
   always_ff @(posedge gated_clk) begin
-    sample_i <= read_word[11:0];
-    sample_q <= read_word[23:12];
-    cosine <= table_cosine;
-    sine <= table_sine;
+    sample_ic <= read_word[11:0];
+    sample_qs <= read_word[23:12];
+    sample_is <= read_word[11:0];
+    sample_qc <= read_word[23:12];
+    cosine_ic <= table_cosine;
+    sine_qs <= table_sine;
+    sine_is <= table_sine;
+    cosine_qc <= table_cosine;
   end
 
   // Rotate
   always_ff @(posedge gated_clk) begin
-    product_ic <= sample_i * cosine;
-    product_qs <= sample_q * sine;
-    product_is <= sample_i * sine;
-    product_qc <= sample_q * cosine;
+    product_ic <= sample_ic * cosine_ic;
+    product_qs <= sample_qs * sine_qs;
+    product_is <= sample_is * sine_is;
+    product_qc <= sample_qc * cosine_qc;
   end
 
   // Keep 24 bits because a rotated 12-bit sample never exceeds 2^23 in magnitude
@@ -348,31 +375,49 @@ module target_replay #(
     rotated_q <= rotated_q_full[23:8];
   end
 
-  // Accumulate the Doppler phase
+  // Accumulate the Doppler phase. The trajectory hands over each Doppler step
+  // a cycle early, so the copy holds the value of this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doppler_copy <= '0;
+    end else begin
+      doppler_copy <= doppler;
+    end
+  end
+
+  assign phase_next = phase + doppler_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= phase + doppler;
+      phase <= phase_next;
     end
   end
 
+  // Keep the table's index in a register of its own, beside the table
+  always_ff @(posedge clk) begin
+    table_phase <= phase_next[23:14];
+  end
+
   // Count a cycle after the event, to keep the queue decision off the adders.
-  // A claim that met an empty store is settled a cycle later and counts at
-  // once, so that it shows in the same cycle as a claim on a valid store.
+  // The claimed entry is taken off the due entries there, registered as
+  // due_free. A claim that met an empty store is settled a cycle later and
+  // counts at once, so that it shows in the same cycle as a claim on a valid
+  // store.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_event <= 1'b0;
       replay_event <= 1'b0;
-      drop_event <= '0;
+      due_count <= '0;
     end else begin
       overflow_event <= queue_push & full;
       replay_event <= start;
-      drop_event <= drop_count;
+      due_count <= match_count;
     end
   end
 
-  assign drops_sum = {1'b0, drops} + {13'd0, drop_event} + {16'd0, empty_drop};
+  assign drops_sum = {1'b0, drops} + {13'd0, due_count} - {16'd0, due_free} + {16'd0, empty_drop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,10 +2,12 @@
 
 module target_synth (
   input  logic        clk,
+  input  logic        ungated_clk,
   input  logic        rst_n,
   input  logic [15:0] rotated_i,
   input  logic [15:0] rotated_q,
   input  logic        rotated_valid,
+  input  logic        coefficient_load,
   input  logic [11:0] sum_gain,
   input  logic [11:0] azimuth_ratio_i,
   input  logic [11:0] azimuth_ratio_q,
@@ -24,18 +26,32 @@ module target_synth (
   logic               valid_6;
   logic               valid_7;
   logic               output_valid;
-  logic               send_6;
   logic               send_7;
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-  logic signed [12:0] gain;
-  logic signed [11:0] azimuth_ratio_i_signed;
-  logic signed [11:0] azimuth_ratio_q_signed;
-  logic signed [11:0] elevation_ratio_i_signed;
-  logic signed [11:0] elevation_ratio_q_signed;
+  logic signed [15:0] sum_sample_i;
+  logic signed [15:0] sum_sample_q;
+  logic signed [15:0] azimuth_sample_i;
+  logic signed [15:0] azimuth_sample_q;
+  logic signed [15:0] elevation_sample_i;
+  logic signed [15:0] elevation_sample_q;
+  logic [11:0]        gain_i;
+  logic [11:0]        gain_q;
+  logic signed [12:0] gain_i_signed;
+  logic signed [12:0] gain_q_signed;
+  logic signed [11:0] azimuth_factor_ii;
+  logic signed [11:0] azimuth_factor_qq;
+  logic signed [11:0] azimuth_factor_iq;
+  logic signed [11:0] azimuth_factor_qi;
+  logic signed [11:0] elevation_factor_ii;
+  logic signed [11:0] elevation_factor_qq;
+  logic signed [11:0] elevation_factor_iq;
+  logic signed [11:0] elevation_factor_qi;
+  logic               blanked_copy;
 
-  logic signed [16:0] product_sum_i;
-  logic signed [16:0] product_sum_q;
+  // The low eleven bits fall off in the scaling
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [27:0] product_sum_i;
+  logic signed [27:0] product_sum_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [27:0] product_azimuth_ii;
   logic signed [27:0] product_azimuth_qq;
   logic signed [27:0] product_azimuth_iq;
@@ -45,17 +61,8 @@ module target_synth (
   logic signed [27:0] product_elevation_iq;
   logic signed [27:0] product_elevation_qi;
 
-  logic signed [16:0] scaled_sum_i;
-  logic signed [16:0] scaled_sum_q;
-  logic signed [17:0] scaled_azimuth_i;
-  logic signed [17:0] scaled_azimuth_q;
-  logic signed [17:0] scaled_elevation_i;
-  logic signed [17:0] scaled_elevation_q;
-
   // The low eleven bits fall off in the scaling
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] sum_i_full;
-  logic signed [27:0] sum_q_full;
   logic signed [28:0] azimuth_i_full;
   logic signed [28:0] azimuth_q_full;
   logic signed [28:0] elevation_i_full;
@@ -72,64 +79,83 @@ module target_synth (
     return value[15:0];
   endfunction
 
-  assign sample_i = rotated_i;
-  assign sample_q = rotated_q;
-  assign gain = {1'b0, sum_gain};
-  assign azimuth_ratio_i_signed = azimuth_ratio_i;
-  assign azimuth_ratio_q_signed = azimuth_ratio_q;
-  assign elevation_ratio_i_signed = elevation_ratio_i;
-  assign elevation_ratio_q_signed = elevation_ratio_q;
-
-  // Multiply with the gains held in this cycle
-  assign sum_i_full = sample_i * gain;
-  assign sum_q_full = sample_q * gain;
-
-  always_ff @(posedge clk) begin
-    product_sum_i <= sum_i_full[27:11];
-    product_sum_q <= sum_q_full[27:11];
-    product_azimuth_ii <= sample_i * azimuth_ratio_i_signed;
-    product_azimuth_qq <= sample_q * azimuth_ratio_q_signed;
-    product_azimuth_iq <= sample_i * azimuth_ratio_q_signed;
-    product_azimuth_qi <= sample_q * azimuth_ratio_i_signed;
-    product_elevation_ii <= sample_i * elevation_ratio_i_signed;
-    product_elevation_qq <= sample_q * elevation_ratio_q_signed;
-    product_elevation_iq <= sample_i * elevation_ratio_q_signed;
-    product_elevation_qi <= sample_q * elevation_ratio_i_signed;
+  // Copy the coefficients on the ungated clock, one copy for each product, so that each
+  // register sits by its multiplier. They load in the cycle where u is 16 and hold the new
+  // values from the next, when the sample that left the rotator in that cycle meets them.
+  // Only the blanking copy needs a reset, because it keeps the output at zero until the
+  // first load.
+  always_ff @(posedge ungated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blanked_copy <= 1'b1;
+    end else if (coefficient_load) begin
+      blanked_copy <= blanked;
+    end
   end
 
-  // Combine and scale
+  always_ff @(posedge ungated_clk) begin
+    if (coefficient_load) begin
+      gain_i <= sum_gain;
+      gain_q <= sum_gain;
+      azimuth_factor_ii <= azimuth_ratio_i;
+      azimuth_factor_qq <= azimuth_ratio_q;
+      azimuth_factor_iq <= azimuth_ratio_q;
+      azimuth_factor_qi <= azimuth_ratio_i;
+      elevation_factor_ii <= elevation_ratio_i;
+      elevation_factor_qq <= elevation_ratio_q;
+      elevation_factor_iq <= elevation_ratio_q;
+      elevation_factor_qi <= elevation_ratio_i;
+    end
+  end
+
+  // Take the rotated sample into this unit, one copy for each channel
+  always_ff @(posedge clk) begin
+    sum_sample_i <= rotated_i;
+    sum_sample_q <= rotated_q;
+    azimuth_sample_i <= rotated_i;
+    azimuth_sample_q <= rotated_q;
+    elevation_sample_i <= rotated_i;
+    elevation_sample_q <= rotated_q;
+  end
+
+  // Multiply
+  assign gain_i_signed = {1'b0, gain_i};
+  assign gain_q_signed = {1'b0, gain_q};
+
+  always_ff @(posedge clk) begin
+    product_sum_i <= sum_sample_i * gain_i_signed;
+    product_sum_q <= sum_sample_q * gain_q_signed;
+    product_azimuth_ii <= azimuth_sample_i * azimuth_factor_ii;
+    product_azimuth_qq <= azimuth_sample_q * azimuth_factor_qq;
+    product_azimuth_iq <= azimuth_sample_i * azimuth_factor_iq;
+    product_azimuth_qi <= azimuth_sample_q * azimuth_factor_qi;
+    product_elevation_ii <= elevation_sample_i * elevation_factor_ii;
+    product_elevation_qq <= elevation_sample_q * elevation_factor_qq;
+    product_elevation_iq <= elevation_sample_i * elevation_factor_iq;
+    product_elevation_qi <= elevation_sample_q * elevation_factor_qi;
+  end
+
+  // Combine
   assign azimuth_i_full = 29'(product_azimuth_ii) - 29'(product_azimuth_qq);
   assign azimuth_q_full = 29'(product_azimuth_iq) + 29'(product_azimuth_qi);
   assign elevation_i_full = 29'(product_elevation_ii) - 29'(product_elevation_qq);
   assign elevation_q_full = 29'(product_elevation_iq) + 29'(product_elevation_qi);
-
-  always_ff @(posedge clk) begin
-    scaled_sum_i <= product_sum_i;
-    scaled_sum_q <= product_sum_q;
-    scaled_azimuth_i <= azimuth_i_full[28:11];
-    scaled_azimuth_q <= azimuth_q_full[28:11];
-    scaled_elevation_i <= elevation_i_full[28:11];
-    scaled_elevation_q <= elevation_q_full[28:11];
-  end
 
   // Carry valid and blanking alongside
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_6 <= 1'b0;
       valid_7 <= 1'b0;
-      send_6 <= 1'b0;
       send_7 <= 1'b0;
       output_valid <= 1'b0;
     end else begin
       valid_6 <= rotated_valid;
       valid_7 <= valid_6;
-      send_6 <= rotated_valid & ~blanked;
-      send_7 <= send_6;
+      send_7 <= valid_6 & ~blanked_copy;
       output_valid <= valid_7;
     end
   end
 
-  // Saturate, or send zero with no sample or when blanked
+  // Scale and saturate, or send zero with no sample or when blanked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
@@ -139,12 +165,12 @@ module target_synth (
       elevation_i <= '0;
       elevation_q <= '0;
     end else if (send_7) begin
-      sum_i <= saturate(18'(scaled_sum_i));
-      sum_q <= saturate(18'(scaled_sum_q));
-      azimuth_i <= saturate(scaled_azimuth_i);
-      azimuth_q <= saturate(scaled_azimuth_q);
-      elevation_i <= saturate(scaled_elevation_i);
-      elevation_q <= saturate(scaled_elevation_q);
+      sum_i <= saturate({product_sum_i[27], product_sum_i[27:11]});
+      sum_q <= saturate({product_sum_q[27], product_sum_q[27:11]});
+      azimuth_i <= saturate(azimuth_i_full[28:11]);
+      azimuth_q <= saturate(azimuth_q_full[28:11]);
+      elevation_i <= saturate(elevation_i_full[28:11]);
+      elevation_q <= saturate(elevation_q_full[28:11]);
     end else begin
       sum_i <= '0;
       sum_q <= '0;

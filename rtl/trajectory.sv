@@ -117,6 +117,7 @@ module trajectory #(
     logic [31:0] range_value;
     logic [31:0] range_rate;
     logic [23:0] doppler_value;
+    logic [23:0] doppler_next;
     logic [23:0] doppler_rate;
     logic [15:0] azimuth;
     logic [15:0] azimuth_rate;
@@ -127,14 +128,23 @@ module trajectory #(
     logic [23:0] shadow_azimuth;
     logic [23:0] shadow_elevation;
     logic [15:0] gain;
-    logic        blanked;
-    logic [23:0] azimuth_ratio;
-    logic [23:0] elevation_ratio;
     logic [7:0]  write_select;
 
     always_comb begin
       for (int offset = 0; offset < 8; offset++) begin
         write_select[offset] = write_strobe && target_hit[t] && (bus_address[3:0] == 4'(offset));
+      end
+    end
+
+    // Find the next Doppler step, which the target's replay copies so that its
+    // phase accumulator adds a local register
+    always_comb begin
+      if (write_select[2]) begin
+        doppler_next = bus_write_data[23:0];
+      end else if (step) begin
+        doppler_next = doppler_value + doppler_rate;
+      end else begin
+        doppler_next = doppler_value;
       end
     end
 
@@ -158,11 +168,7 @@ module trajectory #(
         if (write_select[1]) begin
           range_rate <= bus_write_data;
         end
-        if (write_select[2]) begin
-          doppler_value <= bus_write_data[23:0];
-        end else if (step) begin
-          doppler_value <= doppler_value + doppler_rate;
-        end
+        doppler_value <= doppler_next;
         if (write_select[3]) begin
           doppler_rate <= bus_write_data[23:0];
         end
@@ -199,18 +205,12 @@ module trajectory #(
       end
     end
 
-    // Present every target's new values together
+    // Show the new gain from the cycle where u is 16
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         gain <= '0;
-        blanked <= 1'b1;
-        azimuth_ratio <= '0;
-        elevation_ratio <= '0;
       end else if (output_load) begin
         gain <= shadow_gain;
-        blanked <= shadow_blanked;
-        azimuth_ratio <= shadow_azimuth;
-        elevation_ratio <= shadow_elevation;
       end
     end
 
@@ -236,11 +236,14 @@ module trajectory #(
     assign azimuth_value[t] = azimuth;
     assign elevation_value[t] = elevation;
     assign target_range[t] = range_value[31:15];
-    assign target_doppler[t] = doppler_value;
-    assign target_sum_gain[t] = {1'b0, gain[15:5]};
-    assign target_azimuth_ratio[t] = azimuth_ratio;
-    assign target_elevation_ratio[t] = elevation_ratio;
-    assign target_blanked[t] = blanked;
+    assign target_doppler[t] = doppler_next;
+
+    // Hand over the lookup results early. Each target copies them on coefficient_load
+    // into registers beside its multipliers.
+    assign target_sum_gain[t] = {1'b0, shadow_gain[15:5]};
+    assign target_azimuth_ratio[t] = shadow_azimuth;
+    assign target_elevation_ratio[t] = shadow_elevation;
+    assign target_blanked[t] = shadow_blanked;
   end
 
   // Return read data in the cycle after the access

@@ -191,7 +191,11 @@ module rtg_tb;
   // runs on through later resets.
   int core_high_edges = 0;
   int micro_history [0:127];
+
+  // The pin is registered before its edge is found, so an edge whose 1 is on the pin in
+  // cycle n makes u 0 in cycle n + 2
   logic dac_sync_last = 1'b1;
+  logic dac_sync_before = 1'b1;
 
   always @(posedge clk_core) begin
     if (abs_cycle >= 0) abs_cycle <= abs_cycle + 1;
@@ -204,6 +208,7 @@ module rtg_tb;
       core_cycle <= -1;
       micro <= 0;
       dac_sync_last <= 1'b1;
+      dac_sync_before <= 1'b1;
     end else if (core_cycle < 0) begin
       core_high_edges <= core_high_edges + 1;
       if (core_high_edges == 1) begin
@@ -212,10 +217,12 @@ module rtg_tb;
         micro_history[0] <= 0;
       end
       dac_sync_last <= dac_sync;
+      dac_sync_before <= dac_sync_last;
     end else begin
       core_cycle <= core_cycle + 1;
       dac_sync_last <= dac_sync;
-      if ((dac_sync && !dac_sync_last) || micro == 99) begin
+      dac_sync_before <= dac_sync_last;
+      if ((dac_sync_last && !dac_sync_before) || micro == 99) begin
         micro <= 0;
         micro_history[(core_cycle + 1) % 128] <= 0;
       end else begin

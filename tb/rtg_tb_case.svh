@@ -1,12 +1,14 @@
 // Case files of the reference model
 
-  localparam logic [31:0] CASE_FORMAT = 32'h52544301;
+  localparam logic [31:0] CASE_FORMAT = 32'h52544302;
+  localparam int TRIM_READS = 7;
 
   bit    case_ok = 1'b0;
   string case_dir = "";
   int    case_length = 0;
   int    case_count [8];
   bit    case_has_loop = 1'b0;
+  int    case_trim_sets = 0;
 
   // Register accesses, writes and reads merged in order of their microsecond
   int        access_micro [$];
@@ -14,6 +16,7 @@
   bit [15:0] access_address [$];
   bit [31:0] access_data [$];
   int        access_tolerance [$];
+  int        access_trim_read [$];
 
   // Echo pulses and their samples
   int        pulse_cycle [$];
@@ -35,13 +38,16 @@
   int        window_offset [$];
   bit [96:0] dac_expect [$];
 
-  // Looped-back path and the expected trims
+  // Looped-back path, and the read-backs of the trims and LOOP_UPDATES
+  localparam int TRIM_HOLD = 1;
+  localparam int TRIM_GROWN = 2;
   int loop_gain_i [3];
   int loop_gain_q [3];
   int loop_delay [3];
-  int loop_read_micro = -1;
-  int loop_trim [6];
   int loop_tolerance = 0;
+  int trim_set_micro [$];
+  int trim_set_flags [$];
+  int trim_read_request [int];
 
   // Read one hex file, skipping comments and blank lines
   function automatic bit case_read(string name, int entries, ref bit [127:0] words [$]);
@@ -94,7 +100,8 @@
     end
     case_length = int'(words[2][31:0]);
     for (int i = 0; i < 8; i++) case_count[i] = int'(words[3 + i][31:0]);
-    case_has_loop = words[11][0];
+    case_trim_sets = int'(words[11][31:0]);
+    case_has_loop = case_trim_sets > 0;
     echo_period = core_period * real'(words[12][31:0]) / 10000.0;
     echo_phase = core_period * real'(words[13][31:0]) / 10000.0;
     cal_period = core_period * real'(words[14][31:0]) / 10000.0;
@@ -121,6 +128,7 @@
         access_address.push_back(writes_address[write_index]);
         access_data.push_back(writes_data[write_index]);
         access_tolerance.push_back(-1);
+        access_trim_read.push_back(-1);
         write_index++;
       end else begin
         access_micro.push_back(reads_micro[read_index]);
@@ -128,6 +136,7 @@
         access_address.push_back(reads_address[read_index]);
         access_data.push_back(reads_data[read_index]);
         access_tolerance.push_back(0);
+        access_trim_read.push_back(-1);
         read_index++;
       end
     end
@@ -162,27 +171,31 @@
     ok &= case_read("dac.hex", case_count[7], words);
     for (int i = 0; i < case_count[7]; i++) dac_expect.push_back(words[i][96:0]);
 
-    // Add the trim read-back, one register a microsecond
+    // Add the trim read-backs, one register a microsecond, LOOP_UPDATES last
     if (case_has_loop) begin
-      ok &= case_read("loop.hex", 17, words);
+      ok &= case_read("loop.hex", 10 + (2 + 6) * case_trim_sets, words);
       if (ok) begin
         for (int c = 0; c < 3; c++) begin
           loop_gain_i[c] = int'($signed(words[3 * c][31:0]));
           loop_gain_q[c] = int'($signed(words[3 * c + 1][31:0]));
           loop_delay[c] = int'(words[3 * c + 2][31:0]);
         end
-        loop_read_micro = int'(words[9][31:0]);
-        for (int p = 0; p < 6; p++) loop_trim[p] = int'($signed(words[10 + p][31:0]));
-        loop_tolerance = int'(words[16][31:0]);
-        for (int p = 0; p < 6; p++) begin
-          int position = 0;
-          int micro_start = loop_read_micro + 100 * p;
-          while (position < access_micro.size() && access_micro[position] <= micro_start) position++;
-          access_micro.insert(position, micro_start);
-          access_write.insert(position, 1'b0);
-          access_address.insert(position, 16'h0008 + 16'(p));
-          access_data.insert(position, 32'(loop_trim[p]));
-          access_tolerance.insert(position, loop_tolerance);
+        loop_tolerance = int'(words[9][31:0]);
+        for (int set = 0; set < case_trim_sets; set++) begin
+          int base = 10 + 8 * set;
+          trim_set_micro.push_back(int'(words[base][31:0]));
+          trim_set_flags.push_back(int'(words[base + 1][31:0]));
+          for (int p = 0; p < TRIM_READS; p++) begin
+            int position = 0;
+            int micro_start = trim_set_micro[set] + 100 * p;
+            while (position < access_micro.size() && access_micro[position] <= micro_start) position++;
+            access_micro.insert(position, micro_start);
+            access_write.insert(position, 1'b0);
+            access_address.insert(position, p < 6 ? 16'h0008 + 16'(p) : 16'h0007);
+            access_data.insert(position, p < 6 ? words[base + 2 + p][31:0] : 32'h0);
+            access_tolerance.insert(position, p < 6 ? loop_tolerance : -1);
+            access_trim_read.insert(position, TRIM_READS * set + p);
+          end
         end
       end
     end else begin
@@ -198,7 +211,7 @@
     if (ok)
       note($sformatf("case %s: %0d cycles, %0d writes, %0d reads, %0d pulses, %0d resets, %0d sync edges, %0d DAC windows (%0d cycles)%s",
                      case_dir, case_length, case_count[0], case_count[1], case_count[2], case_count[5], case_count[4],
-                     case_count[6], case_count[7], pick(case_has_loop, ", looped-back path", "")));
+                     case_count[6], case_count[7], pick(case_has_loop, $sformatf(", looped-back path, %0d trim read-backs", case_trim_sets), "")));
   endfunction
 
   function automatic string reset_name(int domain);

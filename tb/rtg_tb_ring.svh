@@ -333,7 +333,8 @@
                                 access_address[access_next], access_micro[access_next]));
         request = ring_post(access_write[access_next], access_address[access_next], access_data[access_next], 1,
                             access_tolerance[access_next],
-                            pick(access_tolerance[access_next] > 0, "trim read-back", "case"));
+                            pick(access_trim_read[access_next] >= 0, "trim read-back", "case"));
+        if (access_trim_read[access_next] >= 0) trim_read_request[access_trim_read[access_next]] = request;
         access_next++;
       end else if (extra_earliest.size() > 0 && extra_earliest[0] <= arrival && arrival_u >= 20 && arrival_u < 24 &&
                    arrival + 28 <= next_access - 20) begin

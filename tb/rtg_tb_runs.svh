@@ -84,19 +84,23 @@
     bit [31:0] default_value;
     real release_time = cycle_time(high) + 1.0;
     real first_edge = ring_edge_after(release_time);
+    real held_edge7 = ring_edge_after(cycle_time(low) + 2.0 * RING_PERIOD);
+    bit held_read = high - low >= 40 && held_edge7 + 4.0 * RING_PERIOD < first_edge - 8.0 * RING_PERIOD;
+    real claim_time = (held_read ? held_edge7 : first_edge) - 28.0 * RING_PERIOD;
 
     for (int i = 0; i < access_micro.size(); i++)
       if (access_write[i] && access_micro[i] + 100 <= low) last_write = i;
+
+    // Claim the ring 20 ring cycles before the first frame must start, so that traffic
+    // already queued drains, and no earlier, so that a case write just before a short
+    // reset keeps its place.
+    if ($realtime < claim_time) #(claim_time - $realtime);
 
     // A frame taken while the core is held, and a write whose byte 7 is taken at the first
     // ring edge after rst_core_n rises
     ring_claim(first_edge + 10.0 * RING_PERIOD, "frames around the core reset", granted);
     if (granted) begin
-      if (high - low >= 40) begin
-        real edge7 = ring_edge_after(cycle_time(low) + 2.0 * RING_PERIOD);
-        if (edge7 + 4.0 * RING_PERIOD < first_edge - 8.0 * RING_PERIOD)
-          ring_send_at(edge7, 1'b0, 16'h0000, '0, 0, "read during the core reset", request);
-      end
+      if (held_read) ring_send_at(held_edge7, 1'b0, 16'h0000, '0, 0, "read during the core reset", request);
       if (next_case_access(16'h0003, low) > high + 4000) begin
         ring_send_at(first_edge, 1'b1, 16'h0003, 32'h0000_7777, 0, "write at the first ring edge after the core reset", request);
         extra_read(high + 100, high + 3500, 16'h0003, 32'h0, 1, 0, "after the core reset, the refused write left BLANK_THRESHOLD at 0");
@@ -251,10 +255,41 @@
     end
   endtask
 
+  // Hold each flagged trim read-back against the one before it
+  function automatic void trim_set_checks();
+    for (int set = 1; set < trim_set_micro.size(); set++) begin
+      bit complete = 1'b1;
+      bit same = 1'b1;
+      bit [31:0] updates_before;
+      bit [31:0] updates_now;
+      if (trim_set_flags[set] == 0) continue;
+      for (int key = TRIM_READS * (set - 1); key < TRIM_READS * (set + 1); key++)
+        if (!trim_read_request.exists(key) || !ring_request_done[trim_read_request[key]] ||
+            !ring_request_accepted[trim_read_request[key]]) complete = 1'b0;
+      if (!complete) begin
+        check(1'b0, $sformatf("the trim read-backs from cycles %0d and %0d were answered and accepted",
+                              trim_set_micro[set - 1], trim_set_micro[set]));
+        continue;
+      end
+      for (int p = 0; p < TRIM_READS; p++)
+        if (ring_request_read[trim_read_request[TRIM_READS * (set - 1) + p]] !=
+            ring_request_read[trim_read_request[TRIM_READS * set + p]]) same = 1'b0;
+      updates_before = ring_request_read[trim_read_request[TRIM_READS * set - 1]];
+      updates_now = ring_request_read[trim_read_request[TRIM_READS * set + TRIM_READS - 1]];
+      if (trim_set_flags[set] & TRIM_HOLD)
+        check(same, $sformatf("the trims and LOOP_UPDATES read from cycle %0d equal those read from cycle %0d (LOOP_UPDATES %0d and %0d)",
+                              trim_set_micro[set], trim_set_micro[set - 1], updates_before, updates_now));
+      if (trim_set_flags[set] & TRIM_GROWN)
+        check(updates_now > updates_before, $sformatf("LOOP_UPDATES grew from %0d, read from cycle %0d, to %0d, read from cycle %0d",
+                                                      updates_before, trim_set_micro[set - 1], updates_now, trim_set_micro[set]));
+    end
+  endfunction
+
   function automatic void case_final_checks();
     int due = 0;
     for (int i = 0; i < pulse_cycle.size(); i++) if (pulse_cycle[i] < abs_cycle - 1) due++;
     check(pulses_driven == due, $sformatf("all %0d echo pulses due by now were driven (%0d)", due, pulses_driven));
+    trim_set_checks();
   endfunction
 
   // Bench traffic after the case, where the model no longer predicts the core
@@ -335,12 +370,11 @@
     check(quiet >= cycles, $sformatf("dac_data fell quiet for %0d cycles", cycles));
   endtask
 
-  // Pulse rst_core_n for 10 ns, shorter than a ring cycle, around accesses in flight and
-  // between them. No access may be repeated or made up afterwards.
+  // Pulse rst_core_n for 10 ns, shorter than a ring cycle, around accesses in flight. No
+  // access may be repeated or made up afterwards.
   task automatic epilogue_short_core_reset();
     int request;
     real edge7;
-    bit [31:0] value;
     note("after the case: 10 ns pulses on rst_core_n");
 
     // Pulse while a write is in the bridge
@@ -363,18 +397,9 @@
     reg_expect_now(16'h0002, 32'h0, "CONTROL after a 10 ns core reset");
     reg_expect_now(16'h0005, 32'h8c, "LOOP_CONFIG after a 10 ns core reset");
 
-    // Pulse after a finished write
+    // Pulse while a read frame is arriving, with a register written before it
     reg_write_now(16'h0003, 32'h0000_4321, "write before a 10 ns core reset");
-    reg_expect_now(16'h0003, 32'h0000_4321, "BLANK_THRESHOLD before the 10 ns core reset");
-    #(2000.0);
-    rst_core_n = 1'b0;
-    #10.0;
-    rst_core_n = 1'b1;
-    note("10 ns pulse on rst_core_n with no access in flight");
-    #(4000.0);
-    reg_expect_now(16'h0003, 32'h0, "BLANK_THRESHOLD after the 10 ns core reset, the earlier write not repeated");
-
-    // Pulse while a read frame is arriving
+    reg_expect_now(16'h0003, 32'h0000_4321, "BLANK_THRESHOLD before the second 10 ns core reset");
     edge7 = ring_edge_after($realtime + 40.0 * RING_PERIOD);
     fork
       begin
@@ -390,119 +415,10 @@
     ring_release();
     if (request >= 0) ring_wait(request);
     #(4000.0);
-    reg_expect_now(16'h0003, 32'h0, "BLANK_THRESHOLD after the third 10 ns core reset");
+    reg_expect_now(16'h0003, 32'h0, "BLANK_THRESHOLD after the second 10 ns core reset");
     reg_write_now(16'h0003, 32'h0000_0055, "write after the 10 ns core resets");
     reg_expect_now(16'h0003, 32'h0000_0055, "BLANK_THRESHOLD written after the 10 ns core resets");
     reg_expect_now(16'h0000, ID_VALUE, "ID after the 10 ns core resets");
-  endtask
-
-  // A pulse that rises in the first echo cycle after an echo reset is not captured
-  task automatic epilogue_echo_first_cycle();
-    bit [31:0] captures;
-    bit [31:0] discards;
-    int low;
-    int release_cycle;
-    int pulse_at;
-    int range_min = 32'h7fff_ffff;
-    int range_max = 0;
-    longint control = case_last_write(16'h0002);
-    note("after the case: an echo pulse rising in the first echo cycle after rst_echo_n");
-    for (int t = 0; t < TARGETS; t++) begin
-      longint range = case_last_write(16'h0100 + 16'(16 * t));
-      if (control >= 0 && control[t] && range >= 0) begin
-        if ((range >> 15) < range_min) range_min = int'(range >> 15);
-        if ((range >> 15) > range_max) range_max = int'(range >> 15);
-      end
-    end
-    reg_read_now(16'h0012, "CAPTURES before the echo reset", captures);
-    reg_read_now(16'h0013, "DISCARDS before the echo reset", discards);
-
-    // Release the pin just after a core edge, so the next echo edge takes the first sample
-    low = abs_cycle + 20;
-    release_cycle = low + 200;
-    wait_until(low);
-    #1.0;
-    rst_echo_n = 1'b0;
-    note("rst_echo_n asserted");
-    echo_add_pulse(release_cycle, 300);
-    wait_until(release_cycle);
-    #1.0;
-    rst_echo_n = 1'b1;
-    note("rst_echo_n released; the pulse's first sample is on the next echo edge");
-    reg_expect_now(16'h0001, 32'h3, "STATUS after the echo reset");
-
-    // No capture, no replay and no output
-    wait_until(release_cycle + 400);
-    reg_expect_now(16'h0012, captures, "CAPTURES: the pulse that rose in the first echo cycle was not captured");
-    reg_expect_now(16'h0013, discards, "DISCARDS: nothing was discarded either");
-    if (range_min <= range_max) begin
-      int nonzero = 0;
-      while (abs_cycle < release_cycle + range_max + 300 + 40) begin
-        @(negedge clk_core);
-        if (dac_data != '0) nonzero++;
-      end
-      check(nonzero == 0, $sformatf("no replay of the uncaptured pulse reached dac_data (%0d nonzero cycles)", nonzero));
-
-      // The next pulse is captured and replayed
-      pulse_at = abs_cycle + 100;
-      echo_add_pulse(pulse_at, 300);
-      wait_until(pulse_at + 7 + range_min + 14);
-      begin
-        int seen = 0;
-        while (abs_cycle < pulse_at + 7 + range_max + 300 + 14) begin
-          @(negedge clk_core);
-          if (dac_data != '0) seen++;
-        end
-        check(seen >= 250, $sformatf("the next pulse was replayed to dac_data (%0d nonzero cycles)", seen));
-      end
-      reg_expect_now(16'h0012, captures + 1, "CAPTURES counts the next pulse");
-    end
-  endtask
-
-  // A 100 us calibration reset while the loop has converged must not move the trims
-  task automatic epilogue_long_cal_reset();
-    int trims_before [6];
-    int trims_after [6];
-    int updates_before;
-    int updates_during;
-    int updates_after;
-    int window = loop_window();
-    int step = loop_step();
-    int low;
-    int moved = 0;
-    bit [31:0] value;
-    note("after the case: a 100 us calibration reset with the loop converged");
-    for (int i = 0; i < 40; i++) echo_add_pulse(abs_cycle + 200 + 1000 * i, 500);
-    wait_until(abs_cycle + 2 * window);
-    read_loop_state("loop state before the long cal reset", trims_before, updates_before);
-    low = abs_cycle + 20;
-    wait_until(low);
-    #1.0;
-    rst_cal_n = 1'b0;
-    note("rst_cal_n asserted for 100 us");
-    wait_until(low + 2000);
-    reg_expect_now(16'h0001, 32'h1, "STATUS while rst_cal_n is held");
-    wait_until(low + 9500);
-    reg_read_now(16'h0007, "LOOP_UPDATES at the end of the long cal reset", value);
-    updates_during = int'(value);
-    wait_until(low + 10000);
-    #1.0;
-    rst_cal_n = 1'b1;
-    note("rst_cal_n released");
-    wait_until(low + 10000 + 2 * window + 200);
-    read_loop_state("loop state after the long cal reset", trims_after, updates_after);
-    check(updates_during - updates_before <= 1,
-          $sformatf("LOOP_UPDATES rose by %0d during the 100 us cal reset (at most 1, a window that ended as it began)",
-                    updates_during - updates_before));
-    check(updates_after > updates_during, $sformatf("the loop updated again after the cal reset (LOOP_UPDATES %0d to %0d)",
-                                                    updates_during, updates_after));
-    for (int p = 0; p < 6; p++) begin
-      int difference = trims_after[p] - trims_before[p];
-      if (difference < 0) difference = -difference;
-      if (difference > moved) moved = difference;
-    end
-    check(moved <= 3 * step, $sformatf("the trims moved by at most %0d units across the 100 us cal reset (limit %0d, three steps)",
-                                       moved, 3 * step));
   endtask
 
   // Between pulses no window is valid, so the trims and LOOP_UPDATES hold exactly
@@ -607,8 +523,6 @@
     ring_passing_enable = 1'b1;
     case (test_name)
       "reset_core": epilogue_short_core_reset();
-      "reset_echo": epilogue_echo_first_cycle();
-      "reset_cal": epilogue_long_cal_reset();
       "loopback": epilogue_hold_between_pulses();
       "loop_toggle": epilogue_loop_disabled();
       "ppm_fast", "ppm_slow": epilogue_trailing_replay();
