@@ -80,6 +80,26 @@ $(eval $(call layout_stage,3_2_global_place,global_place,3_1_scan_swap,$(BUILD_D
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,3_2_global_place,$(BUILD_DIR)/3_2_global_place.odb))
 $(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch,$(BUILD_DIR)/3_3_scan_stitch.odb))
 $(eval $(call layout_stage,4_1_cts_trial,cts_trial,3_4_detail_place,$(BUILD_DIR)/3_4_detail_place.odb))
+$(eval $(call layout_stage,4_1_cts,cts,3_4_detail_place,$(BUILD_DIR)/3_4_detail_place.odb))
+$(eval $(call layout_stage,4_2_cts_repair,cts_repair,4_1_cts,$(BUILD_DIR)/4_1_cts.odb))
+
+# Clock trees, and their report at each corner against the limits below
+.PHONY: cts clock-report
+cts: $(BUILD_DIR)/4_2_cts_repair.odb
+
+CLOCK_STAGE ?= 4_2_cts_repair
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORE_INSERTION_LIMIT ?= 4.5
+CORE_SKEW_LIMIT ?= 0.6
+SHORT_INSERTION_LIMIT ?= 3.5
+SHORT_SKEW_LIMIT ?= 0.5
+export CLOCK_STAGE CORE_INSERTION_LIMIT CORE_SKEW_LIMIT SHORT_INSERTION_LIMIT SHORT_SKEW_LIMIT
+
+clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER=$$corner $(RUN_STAGE) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+		grep '^clock_report:' $(LOGS)/clock_report_$$corner.log || { tail -5 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	done; exit $$status
 
 # Placed timing report
 $(STAMPS)/report_place.md5: $(FLOW_COMMON) flow/report_place.tcl $(STAMPS)/3_4_detail_place.md5 FORCE
@@ -119,6 +139,7 @@ $(STAMPS)/$(1).md5: $(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 FORCE
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).md5 | $(4)
 	@mkdir -p $(LOGS)
 	$$(RUN_STAGE) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -h '^hold: total\|^global_route: .*overflow\|^detail_route:\|^finish:' $(LOGS)/$(1).log || true
 	@tail -1 $(BUILD_DIR)/reports/stages.txt
 endef
 

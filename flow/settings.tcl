@@ -31,8 +31,8 @@ set die_area_limit 7000000
 set store_array_x 200.0
 set store_column_gap 73.8
 set read_channel 250.0
-set write_channel 250.0
-set table_north_gap 40.0
+set write_channel 170.0
+set table_north_gap 20.0
 set macro_channel_min 60.0
 set macro_halo 10.0
 set macro_top_grid 6.9

@@ -1,0 +1,47 @@
+# Fill and hand-off views
+
+source [file join [file dirname [info script]] corners.tcl]
+load_corners 5_3_detail_route {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} 0
+
+# Fill the gaps in the rows, with decap cells where they fit
+set fill_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+# Join the supply pins of every cell, the new ones too
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+global_connect
+
+# Check the filled layout with the router's rules, since fill beside a wire can break them
+set drc_report $report_dir/finish_drc.rpt
+detailed_route -check_only -output_drc $drc_report
+set violations [drt::detailed_route_num_drvs]
+puts "finish: $violations router violations after fill"
+if {$violations > 0} {
+    error "finish: fill left $violations violations, see $drc_report"
+}
+
+# Write the layout and the netlists. The plain netlist leaves out the cells that have no
+# logic, and the one with supply pins keeps every cell for LVS.
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+write_def $build_dir/6_1_finish.def
+set physical_cells [concat $fill_cells [list $tap_cell]]
+write_verilog -remove_cells $physical_cells $handoff_dir/$design.v
+write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
+
+# Write both sign-off modes' constraints as the tree leaves them
+foreach mode [dict keys $modes] {
+    write_sdc -mode $mode -digits 4 $handoff_dir/${design}_$mode.sdc
+}
+
+# Save, then extract a SPEF file for each corner
+save_corner_stage 6_1_finish $handoff_dir/$design

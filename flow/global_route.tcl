@@ -1,0 +1,75 @@
+# Global routing
+
+source [file join [file dirname [info script]] corners.tcl]
+load_corners 5_1_hold {ss_100C_1v60 ff_n40C_1v95}
+
+# Reserve part of each layer's tracks for detailed routing. These are set here alone,
+# because the placer reads them too and would inflate the cells.
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set map_script [file normalize [file join [file dirname [info script]] .. scripts congestion_map.py]]
+
+# Stop on overflow, with a map and the hot spots of the congestion report, since detailed
+# routing must never start from an overflowing global route
+proc stop_on_overflow {step} {
+    set report $::congestion_report
+    if {![file exists $report]} {
+        puts "global_route: $step left no overflow"
+        return
+    }
+    set file [open $report]
+    set overflow 0
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+        incr overflow $count
+    }
+    close $file
+    if {$overflow == 0} {
+        puts "global_route: $step left no overflow"
+        return
+    }
+    set def_file $::report_dir/congestion.def
+    write_def $def_file
+    exec python3 $::map_script $def_file $report \
+        $::env(MACRO_VIEWS) $::report_dir/congestion.png >@ stdout 2>@ stderr
+    error "global_route: $step left an overflow of $overflow tracks, see $::report_dir/congestion.png"
+}
+
+# Route, keeping any overflow so that its places can be reported
+set congestion_report $report_dir/congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+stop_on_overflow "global_route"
+
+# Repair slew, setup and hold on the global routes and legalize
+estimate_parasitics -global_routing
+foreach line [scene_slacks] {
+    puts "global_route: before repair $line"
+}
+repair_design
+repair_timing -setup
+repair_hold -global_routing
+set_placement_padding -masters $placement_padding_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Route every net again. An incremental route of the repaired nets left overflow
+# where a full one had none.
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+stop_on_overflow "global_route after repair"
+
+# Repair antennas on the final routes. Ratios are kept 30% under the limits, since the
+# SRAM pins' gate area is an estimate and one diode a pin was not enough.
+set antenna_cell sky130_fd_sc_hd__diode_2
+set antennas_before [check_antennas]
+repair_antennas $antenna_cell -ratio_margin 30
+set antennas_after [check_antennas -report_file $report_dir/antennas_global_route.txt]
+puts "global_route: antenna violations $antennas_before before repair, $antennas_after after"
+
+estimate_parasitics -global_routing
+foreach line [scene_slacks] {
+    puts "global_route: after repair $line"
+}
+save_corner_stage 5_2_global_route

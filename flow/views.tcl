@@ -1,0 +1,47 @@
+# Abstract and timing views
+
+source [file join [file dirname [info script]] corners.tcl]
+set corner $::env(VIEW_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set spef $handoff_dir/${design}_$corner.spef
+if {![file readable $spef]} {
+    error "views: cannot read $spef"
+}
+
+# Load one corner alone, since with several the fast view takes the slow clock-to-output
+read_corner_libraries [list $corner]
+read_db $build_dir/6_1_finish.odb
+
+# Time the functional mode from a copy of its SDC without the drivers of the ports, which
+# a timing model would count into every arc. The parent's own drivers take their place.
+set view_dir $build_dir/views
+file mkdir $view_dir
+set sdc_copy $view_dir/func_no_drivers.sdc
+set input [open $::env(SDC_FILE)]
+set output [open $sdc_copy w]
+set dropped 0
+foreach line [split [read $input] "\n"] {
+    if {[string match "set_driving_cell *" [string trim $line]]} {
+        incr dropped
+        continue
+    }
+    puts $output $line
+}
+close $input
+close $output
+if {$dropped == 0} {
+    error "views: no set_driving_cell line found in $::env(SDC_FILE)"
+}
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+read_spef $spef
+
+# Write the Liberty view of this corner
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+puts "views: wrote $handoff_dir/${design}_$corner.lib"
+
+# Write the abstract once, from the typical session
+if {$corner eq "tt_025C_1v80"} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+    puts "views: wrote $handoff_dir/$design.lef"
+}

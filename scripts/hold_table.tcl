@@ -1,0 +1,148 @@
+# Hold table by mode and path group, one corner a session
+
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+proc fail {message} {
+    puts "hold_table: $message"
+    exit 1
+}
+
+set corner $::env(HOLD_CORNER)
+if {![dict exists $corner_libs $corner]} {
+    fail "unknown corner $corner"
+}
+set database $build_dir/6_1_finish.odb
+set spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+foreach file [list $database $spef {*}[dict values $modes]] {
+    if {![file readable $file]} {
+        fail "cannot read $file"
+    }
+}
+
+# Load the routed layout at this corner, both sign-off modes as written, and the
+# extracted parasitics
+puts "hold_table: reading $database"
+read_corner_libraries [list $corner]
+read_db $database
+dict for {mode sdc} $modes {
+    puts "hold_table: reading $sdc for $mode"
+}
+define_mode_scenes [list $corner] 0
+puts "hold_table: reading $spef"
+read_spef $spef
+
+# Sort the registers and SRAMs into domains by their functional clock, since the shift
+# mode runs all four from one clock
+set_mode func
+set domains {clk_core clk_echo clk_cal clk_ring}
+foreach clock $domains {
+    set clock_pins($clock) [all_registers -clock $clock -clock_pins]
+    set data_pins($clock) [all_registers -clock $clock -data_pins]
+    puts "hold_table: $clock has [llength $clock_pins($clock)] register clock pins"
+    if {[llength $clock_pins($clock)] == 0} {
+        fail "no register found on $clock"
+    }
+}
+
+# Find the ends of each group
+set first_stages [get_cells *.first_stage*]
+set macros [get_cells -filter "ref_name =~ sky130_sram_*"]
+set scan_flops [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]
+set macro_inputs [lmap pin [get_pins -of_objects $macros -filter "direction == input"] {
+    expr {[string match clk* [get_property $pin lib_pin_name]] ? [continue] : $pin}
+}]
+set scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
+puts "hold_table: [llength $first_stages] synchronizer first stages, [llength $macro_inputs] SRAM inputs, [llength $scan_inputs] scan inputs"
+if {[llength $first_stages] == 0 || [llength $macro_inputs] == 0 || [llength $scan_inputs] == 0} {
+    fail "a group of ends is empty"
+}
+set first_stage_clocks [get_pins -of_objects $first_stages -filter "is_clock == true"]
+set first_stage_data [get_pins -of_objects $first_stages -filter "direction == input && is_clock == false"]
+
+# Worst hold slack over the paths that a search finds, or none
+proc worst {scene args} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack {*}$args] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Least of the values that were found, or none
+proc least {args} {
+    set values [lmap value $args {expr {$value eq "" ? [continue] : $value}}]
+    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+}
+
+# Time each group in each mode
+set table {}
+set misses 0
+foreach mode [dict keys $modes] {
+    set scene [get_scenes ${mode}_$corner]
+
+    # Crossings: paths between the domains' trees in shift, and paths into or out of
+    # the synchronizers' first stages in either mode
+    set crossing [least [worst $scene -to $first_stage_data] [worst $scene -from $first_stage_clocks]]
+    if {$mode eq "shift"} {
+        foreach clock $domains {
+            set others [concat {*}[lmap other $domains {
+                expr {$other eq $clock ? [continue] : $data_pins($other)}
+            }]]
+            set between [worst $scene -from $clock_pins($clock) -to $others]
+            if {$between eq ""} {
+                fail "shift has no timed path from $clock to the other domains"
+            }
+            puts [format "hold_table: shift, from %s to the other domains: %.3f ns" $clock $between]
+            set crossing [least $crossing $between]
+        }
+    }
+    set macro [worst $scene -to $macro_inputs]
+    set scan [worst $scene -to $scan_inputs]
+    set overall [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+
+    # A group with no timed path is a failure, except scan paths in the functional mode,
+    # where scan_en holds every scan flop on its data input
+    set row [list $mode $corner]
+    foreach group {crossing macro scan overall} {
+        set value [set $group]
+        if {$value eq ""} {
+            if {$group eq "scan" && $mode eq "func"} {
+                lappend row untimed
+                continue
+            }
+            puts "hold_table: $mode $group has no timed path"
+            incr misses
+            lappend row none
+            continue
+        }
+        if {$value < 0} {
+            puts "hold_table: $mode $group misses hold by [format %.3f [expr {-$value}]] ns"
+            incr misses
+        }
+        lappend row [format %.3f $value]
+    }
+    lappend table $row
+}
+
+# Write the rows, with a header when the table is new
+set report $report_dir/hold_table.txt
+set new [expr {![file exists $report]}]
+set file [open $report a]
+set header [format "%-6s %-14s %10s %10s %10s %10s" mode corner crossing macro scan overall]
+if {$new} {
+    puts $file "Worst hold slack in ns on the routed layout, with the SPEF that the finish stage extracted for each corner"
+    puts $file $header
+}
+puts "hold_table: $header"
+foreach row $table {
+    set line [format "%-6s %-14s %10s %10s %10s %10s" {*}$row]
+    puts $file $line
+    puts "hold_table: $line"
+}
+close $file
+if {$misses > 0} {
+    fail "$misses misses at $corner"
+}
