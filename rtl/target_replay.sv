@@ -94,7 +94,8 @@ module target_replay #(
   logic signed [11:0]  sine_qs;
   logic signed [11:0]  sine_is;
   logic signed [11:0]  cosine_qc;
-  logic [9:0]          table_phase;
+  logic [9:0]          cosine_phase;
+  logic [9:0]          sine_phase;
   logic [11:0]         table_cosine;
   logic [11:0]         table_sine;
   logic signed [23:0]  product_ic;
@@ -328,11 +329,22 @@ module target_replay #(
   // Select the bank and look up the rotation for this cycle's phase
   assign read_word = high_2 ? read_high : read_low;
 
-  sincos_table u_table (
-    .phase  (table_phase),
+  // Look up the cosine and the sine in tables of their own, each from its own
+  // copy of the index, so that each sits by its multipliers. Synthesis drops
+  // the unused half of each table.
+  /* verilator lint_off PINCONNECTEMPTY */
+  sincos_table u_cosine_table (
+    .phase  (cosine_phase),
     .cosine (table_cosine),
+    .sine   ()
+  );
+
+  sincos_table u_sine_table (
+    .phase  (sine_phase),
+    .cosine (),
     .sine   (table_sine)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,9 +407,10 @@ module target_replay #(
     end
   end
 
-  // Keep the table's index in a register of its own, beside the table
+  // Keep each table's index in registers of its own, beside the table
   always_ff @(posedge clk) begin
-    table_phase <= phase_next[23:14];
+    cosine_phase <= phase_next[23:14];
+    sine_phase <= phase_next[23:14];
   end
 
   // Count a cycle after the event, to keep the queue decision off the adders.

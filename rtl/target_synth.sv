@@ -47,11 +47,6 @@ module target_synth (
   logic signed [11:0] elevation_factor_qi;
   logic               blanked_copy;
 
-  // The low eleven bits fall off in the scaling
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] product_sum_i;
-  logic signed [27:0] product_sum_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [27:0] product_azimuth_ii;
   logic signed [27:0] product_azimuth_qq;
   logic signed [27:0] product_azimuth_iq;
@@ -63,6 +58,8 @@ module target_synth (
 
   // The low eleven bits fall off in the scaling
   /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [27:0] product_sum_i;
+  logic signed [27:0] product_sum_q;
   logic signed [28:0] azimuth_i_full;
   logic signed [28:0] azimuth_q_full;
   logic signed [28:0] elevation_i_full;

@@ -43,8 +43,9 @@ module trajectory #(
   logic [TARGETS-1:0][15:0]  azimuth_value;
   logic [TARGETS-1:0][15:0]  elevation_value;
   logic                      gain_load;
+  logic                      elevation_load;
   logic [15:0]               pattern_gain;
-  logic [23:0]               azimuth_entry;
+  logic [23:0]               ratio_entry;
   logic [23:0]               elevation_entry;
   logic signed [11:0]        gain_factor;
   logic signed [11:0]        ratio_i;
@@ -287,8 +288,10 @@ module trajectory #(
   // Schedule the shared pipeline from the microsecond count
   always_comb begin
     gain_load = 1'b0;
+    elevation_load = 1'b0;
     for (int t = 0; t < TARGETS; t++) begin
       gain_load = gain_load | (microsecond == 7'(3 + 2 * t));
+      elevation_load = elevation_load | (microsecond == 7'(4 + 2 * t));
       shadow_gain_write[t] = (microsecond == 7'(4 + 2 * t));
       shadow_azimuth_write[t] = (microsecond == 7'(5 + 2 * t));
       shadow_elevation_write[t] = (microsecond == 7'(6 + 2 * t));
@@ -297,19 +300,23 @@ module trajectory #(
 
   assign output_load = (microsecond_next == LOAD_MICROSECOND);
 
-  // Form the pattern gain G from both table entries
+  // Form the pattern gain G from both table entries. The ratio register takes
+  // the azimuth ratio and a cycle later the elevation ratio, so that no select
+  // sits in front of the multipliers.
   always_ff @(posedge clk) begin
     if (gain_load) begin
       pattern_gain <= lookup_azimuth_data[31:24] * lookup_elevation_data[31:24];
-      azimuth_entry <= lookup_azimuth_data[23:0];
+      ratio_entry <= lookup_azimuth_data[23:0];
       elevation_entry <= lookup_elevation_data[23:0];
+    end else if (elevation_load) begin
+      ratio_entry <= elevation_entry;
     end
   end
 
   // Multiply cs by the azimuth ratio, then by the elevation ratio
   assign gain_factor = {1'b0, pattern_gain[15:5]};
-  assign ratio_i = microsecond[0] ? elevation_entry[11:0] : azimuth_entry[11:0];
-  assign ratio_q = microsecond[0] ? elevation_entry[23:12] : azimuth_entry[23:12];
+  assign ratio_i = ratio_entry[11:0];
+  assign ratio_q = ratio_entry[23:12];
 
   always_ff @(posedge clk) begin
     product_i <= gain_factor * ratio_i;
