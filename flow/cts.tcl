@@ -120,66 +120,6 @@ proc delay_branch {pin amount} {
     return $count
 }
 
-# Take each DAC register to its pin. The port buffer is fed from the register directly,
-# the repair buffers that the placement put on the long wire between them are removed
-# where nothing else needs them, and the register's other loads, such as the scan chain's
-# next flop, get a buffer of their own, so that the port path is the register and the
-# port buffer alone.
-set moved 0
-set removed 0
-foreach port [get_ports {dac_data[*] dac_frame}] {
-    set path [find_timing_paths -to $port -path_delay max]
-    set pins [lmap point [get_property $path points] {get_property $point pin}]
-    set drivers [lmap pin [lrange $pins 0 end-1] {
-        expr {[get_property $pin direction] eq "output" ? $pin : [continue]}
-    }]
-    set register [get_property [lindex $drivers 0] instance]
-    set port_buffer [get_property [lindex $drivers end] instance]
-    set chain [lmap pin [lrange $drivers 1 end-1] {get_property $pin instance}]
-    set cells [lmap inst $chain {get_property $inst ref_name}]
-    set inverters [llength [lsearch -all -regexp $cells {__(clk)?inv_|__bufinv_}]]
-    set others [llength [lsearch -all -not -regexp $cells {__(clk)?(buf|inv)_|__buf(buf|inv)_}]]
-    if {$inverters % 2 || $others} {
-        puts "cts: [get_full_name $port] keeps its register, which drives it through [join $cells {, }]"
-        continue
-    }
-
-    # Feed the port buffer from the register and drop the buffers left without loads
-    if {[llength $chain]} {
-        set buffer_input [get_pins [get_full_name $port_buffer]/A]
-        disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
-        connect_pin [get_nets -of_objects [lindex $drivers 0]] $buffer_input
-        foreach inst [lreverse $chain] {
-            set output [get_pins -of_objects $inst -filter "direction==output"]
-            if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]]} break
-            foreach pin [get_pins -of_objects $inst] {
-                set net [get_nets -quiet -of_objects $pin]
-                if {[llength $net]} {
-                    disconnect_pin $net $pin
-                }
-            }
-            delete_instance $inst
-            incr removed
-        }
-    }
-
-    # Move the register and the port buffer to the pin, and buffer the other loads there
-    set pin_y [microns [[[$block findBTerm [get_full_name $port]] getBBox] yMin]]
-    set register_inst [sta::sta_to_db_inst $register]
-    set width [microns [[$register_inst getMaster] getWidth]]
-    place_at $register_inst [list [expr {[lindex $core_box 2] - 8.0 - $width}] $pin_y]
-    place_at [sta::sta_to_db_inst $port_buffer] [list [expr {[lindex $core_box 2] - 4.0}] $pin_y]
-    set others [lmap pin [get_pins -of_objects [get_nets -of_objects [lindex $drivers 0]] -filter "direction==input"] {
-        expr {[get_property $pin instance] eq $port_buffer ? [continue] : $pin}
-    }]
-    if {[llength $others]} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $others \
-            -location [list [expr {[lindex $core_box 2] - 40.0}] $pin_y] -buffer_name dac_load -net_name dac_load
-    }
-    incr moved
-}
-puts "cts: $moved DAC registers beside their pins, $removed buffers taken off their port paths"
-
 # Sort the sinks of clk_core: the DAC registers, the sinks behind each clock gate and the rest
 set dac_pins [lmap pin [get_fanin -to [get_ports {dac_data[*] dac_frame}] -startpoints_only -flat] {
     expr {[get_property $pin is_register_clock] ? [get_full_name $pin] : [continue]}

@@ -68,7 +68,14 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # Placement
-set place_density 0.5
+set place_density 0.7
+set region_gap 10.0
+set east_band_reach 1000.0
+set west_band_reach 400.0
+set region_vote_fanout 40
+set region_vote_passes 20
+set region_type INCLUSIVE
+set dac_register_inset 8.0
 set placement_padding_cell sky130_fd_sc_hd__conb_1
 
 # Scan
