@@ -235,6 +235,7 @@ class Target:
         self.replay_start = None
         self.phase = 0
         self.params = dict(RESET_PARAMS)
+        self.queue_peak = 0
         self.pending = None
         self.pending_entries = None
         self.params_entries = None
@@ -403,9 +404,11 @@ class RtgModel:
             # free the places of entries that fall due now
             waiting = [entry for entry in unit.queue if entry[0] != now]
             if len(waiting) >= QUEUE_DEPTH:
+                self.events.append((self.cycle, target, "overflow"))
                 unit.count("overflows")
             else:
                 unit.queue.append(((self.cycle + delay) % DUE_MODULUS, self.capture_id))
+                unit.queue_peak = max(unit.queue_peak, len(waiting) + 1)
             self.started_now[target] = unit.valid
             unit.valid = True
 

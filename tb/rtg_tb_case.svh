@@ -1,6 +1,6 @@
 // Case files of the reference model
 
-  localparam logic [31:0] CASE_FORMAT = 32'h52544302;
+  localparam logic [31:0] CASE_FORMAT = 32'h52544303;
   localparam int TRIM_READS = 7;
 
   bit    case_ok = 1'b0;
@@ -33,8 +33,10 @@
   int reset_high [$];
 
   // DAC windows and the expected words
+  localparam int WINDOW_MAY_STOP = 1;
   int        window_start [$];
   int        window_length [$];
+  int        window_flags [$];
   int        window_offset [$];
   bit [96:0] dac_expect [$];
 
@@ -167,6 +169,7 @@
       window_offset.push_back(i == 0 ? 0 : window_offset[i - 1] + window_length[i - 1]);
       window_start.push_back(int'(words[i][63:32]));
       window_length.push_back(int'(words[i][31:0]));
+      window_flags.push_back(int'(words[i][95:64]));
     end
     ok &= case_read("dac.hex", case_count[7], words);
     for (int i = 0; i < case_count[7]; i++) dac_expect.push_back(words[i][96:0]);

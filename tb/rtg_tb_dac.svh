@@ -9,6 +9,7 @@
   int window_matched [int];
   int window_frame_matched [int];
   int window_samples [int];
+  int window_stopped [int];
   int windows_done = 0;
   int words_compared = 0;
   int total_compared = 0;
@@ -40,9 +41,21 @@
         window_matched[w] = 0;
         window_frame_matched[w] = 0;
         window_samples[w] = 0;
+        window_stopped[w] = -1;
       end
       index = window_offset[w] + cycle - window_start[w];
       expected = index < dac_expect.size() ? dac_expect[index] : '0;
+
+      // A window that may stop early follows the model until dac_data first differs, and
+      // from that cycle on dac_data must stay zero
+      if (window_flags[w] & WINDOW_MAY_STOP) begin
+        if (window_stopped[w] < 0 && dac_data !== expected[95:0] && dac_data === '0) begin
+          window_stopped[w] = cycle;
+          note($sformatf("dac_data stops in cycle %0d of the window from cycle %0d, which may stop early",
+                         cycle, window_start[w]));
+        end
+        if (window_stopped[w] >= 0) expected[95:0] = '0;
+      end
       data_ok = dac_data === expected[95:0];
       frame_ok = dac_frame === expected[96];
       words_compared++;
@@ -67,9 +80,10 @@
       if (cycle == window_start[w] + window_length[w] - 1) begin
         windows_done++;
         check(window_matched[w] == window_compared[w] && window_frame_matched[w] == window_compared[w],
-              $sformatf("DAC window %0d, cycles %0d to %0d: dac_data matched the model in %0d and dac_frame in %0d of %0d cycles (%0d with samples)",
+              $sformatf("DAC window %0d, cycles %0d to %0d: dac_data matched the model in %0d and dac_frame in %0d of %0d cycles (%0d with samples)%s",
                         w, window_start[w], cycle, window_matched[w], window_frame_matched[w],
-                        window_compared[w], window_samples[w]));
+                        window_compared[w], window_samples[w],
+                        pick(window_stopped[w] >= 0, $sformatf(", stopping early in cycle %0d", window_stopped[w]), "")));
       end
     end
   endfunction

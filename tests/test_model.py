@@ -165,6 +165,8 @@ def test_queue_overflow():
     run = run_scenario(4200, writes, captures, reads=reads)
     assert run.read_value(*reads[0]) == 1
     assert run.read_value(*reads[1]) == 9
+    assert run.model.units[0].queue_peak == rtg.QUEUE_DEPTH
+    assert [event for event in run.model.events if event[2] == "overflow"] == [(1200 + 300 * 8, 0, "overflow")]
 
 
 def test_discarded_capture():
@@ -181,6 +183,20 @@ def test_discarded_capture():
     assert active[0] == 3200 + 14 and active[-1] == 3200 + 499 + 14
     assert len(active) == 500
     assert [run.read_value(*read) for read in reads] == [1, 1, 1, 2]
+
+
+def test_capture_for_no_target_leaves_the_stores():
+    print("capturing a short pulse for no target before a longer pulse is replayed")
+    writes = single_target_writes(range_cycles=2000)
+    writes.append((1600, rtg.CONTROL, 0))
+    own = rtg.Capture(1200, [rtg.pack_sample(40, -30)] * 600)
+    other = rtg.Capture(1900, [rtg.pack_sample(90, 10)] * 150)
+    reads = [(3900, rtg.CAPTURES), (4000, rtg.target_address(0, rtg.REPLAYS))]
+    run = run_scenario(4100, writes, [own, other], reads=reads)
+    active = [cycle for cycle in range(3000, 4000) if run.dac[cycle]]
+    assert active == list(range(3200 + 14, 3200 + 14 + 600))
+    assert len(set(run.dac[cycle] for cycle in active)) == 1
+    assert [run.read_value(*read) for read in reads] == [2, 1]
 
 
 def test_replay_due_at_capture_start_waits_a_cycle():

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Four-state runs of the top-level testbench
+set -u
+cd "$(dirname "$0")/../.."
+
+work=$1
+shift
+runs="$*"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+
+fail() {
+    echo "four_state: FAIL: $*"
+    exit 1
+}
+
+[ -n "${SIM:-}" ] || fail "no simulator command in SIM"
+[ -n "$runs" ] || fail "no run named"
+mkdir -p "$work"
+
+failed=0
+for run in $runs; do
+    echo "four_state: running $run"
+    log=$work/$run.log
+    start=$SECONDS
+    $SIM -DFUNCTIONAL -DUNIT_DELAY= -I . \
+        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+        "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+        $RTL_FILES tb/rtg_tb.sv tests/four_state/four_state_tb.sv --top four_state_tb \
+        "+test=$run" +period_ns=10 > "$log" 2>&1
+    status=$?
+
+    # Pass only with a clean exit, the bench's own verdict and the watch's verdict
+    bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+    watch=$(grep -E '^four_state: (PASS|FAIL)' "$log" | tail -1)
+    grep -E '^four_state: [0-9a-z_]+ (core|had)' "$log" | sed "s/^four_state:/four_state: $run:/"
+    if [ $status -eq 0 ] && [ "$bench" = "BENCH PASS" ] && [ "$watch" = "four_state: PASS" ]; then
+        echo "four_state: $run passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        grep -E '^(ERROR|BENCH FAIL)' "$log" | head -10
+        echo "four_state: $run FAILED (exit $status, ${bench:-no bench verdict}, ${watch:-no watch verdict}), see $log"
+    fi
+done
+[ $failed -eq 0 ] || fail "$failed of $(echo $runs | wc -w) runs failed"
+echo "four_state: PASS"
