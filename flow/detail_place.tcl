@@ -6,6 +6,15 @@ load_stage 3_3_scan_stitch
 # Buffer the ports and repair slew, capacitance and fanout, which builds the scan_en tree
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the scan inputs too, which buffer_ports passes over while the functional
+# constraints hold them at 0
+foreach port [get_ports {scan_in[*]}] {
+    regexp {\[(\d+)\]} [get_name $port] -> index
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads \
+        -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+}
 repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO

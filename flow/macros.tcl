@@ -97,4 +97,14 @@ set blockage [odb::dbBlockage_create $block \
     [expr {round($array_x1 * $unit)}] [expr {round($channel_y1 * $unit)}]]
 $blockage setSoft
 
+# Keep logic out of the north channel under the west table, where the top store row's
+# din0 pins and the north band's traffic to the west band meet
+set table_x1 [expr {$west_x + $table_width}]
+set north_y0 [expr {[lindex $row_tops end] + $macro_halo}]
+set north_y1 [expr {$table_y - $macro_halo}]
+set blockage [odb::dbBlockage_create $block \
+    [expr {round($west_x * $unit)}] [expr {round($north_y0 * $unit)}] \
+    [expr {round($table_x1 * $unit)}] [expr {round($north_y1 * $unit)}]]
+$blockage setSoft
+
 save_stage 2_2_macros 0

@@ -81,8 +81,10 @@ set placement_padding_cell sky130_fd_sc_hd__conb_1
 # Scan
 set scan_chains {clk_core 13 clk_echo 1 clk_cal 1 clk_ring 1}
 
-# Global routing, set ahead of global_route only, since the placer would read them too
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Global routing, set ahead of global_route only, since the placer would read them too.
+# No tracks are held back: this router's detailed pass routed a zero-adjustment global
+# route with no violation, and held-back tracks only moved the overflow into the channels.
+set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
