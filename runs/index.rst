@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the
+first column. WNS and TNS are setup at ss_100C_1v60, hold is the worst hold
+slack at ff_n40C_1v95, both in ns. Area is the standard-cell area in um2
+without fill. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001 first synthesis
+     - f631dbd
+     - synthesis
+     - (estimate +0.13)
+     - -
+     - -
+     - -
+     - -
+     - 784,098
+   * - 002 first placement
+     - 491369a
+     - detailed placement
+     - -0.875
+     - -159.7
+     - -
+     - -
+     - -
+     - 1,005,292
+   * - 003 trial and own clock trees
+     - b445a81
+     - clock tree and repair
+     - +0.206
+     - 0
+     - -
+     - -
+     - -
+     - 1,084,590
+   * - 004 first route
+     - b445a81
+     - finish (scratch database)
+     - -0.287
+     - -7.5
+     - +0.063
+     - 4,511, then 0
+     - 0
+     - 1,109,241
+   * - 005 wider north channel
+     - b445a81
+     - global route
+     - -
+     - -
+     - -
+     - 704
+     - -
+     - -
