@@ -432,7 +432,9 @@ when byte 7 arrives or if the previous access has not finished by then. Frames
 for this node must therefore start at least 12 bytes apart. An access that has
 not finished when reply byte 1 leaves is marked not accepted (this needs
 ``dac_sync`` edges closer than 100 cycles, or a core reset during the access).
-While ``rst_ring_n`` is low ``ring_out_valid`` is 0. The node takes bytes
+While ``rst_ring_n`` is low ``ring_out_valid`` is 0. ``ring_out_data`` is
+defined only while ``ring_out_valid`` is 1, and may be unknown after power-up
+until the first byte passes. The node takes bytes
 again from the second ring cycle after ``rst_ring_n`` rises, so
 ``ring_out_valid`` stays 0 for 26 ring cycles after the reset.
 
