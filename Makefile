@@ -124,9 +124,10 @@ IMAGE_TOOL ?= openroad
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 export SHIFT_SDC_FILE ROUTE_THREADS HANDOFF_DIR
 
-.PHONY: route finish gds views hold-table hold-share
+.PHONY: route eco finish gds views hold-table hold-share
 
 route: $(BUILD_DIR)/5_3_detail_route.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 gds: $(HANDOFF_DIR)/$(DESIGN).gds
 views: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/reports/layout.png
 finish: gds views
@@ -139,14 +140,15 @@ $(STAMPS)/$(1).md5: $(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 FORCE
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).md5 | $(4)
 	@mkdir -p $(LOGS)
 	$$(RUN_STAGE) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
-	@grep -h '^hold: total\|^global_route: .*overflow\|^detail_route:\|^finish:' $(LOGS)/$(1).log || true
+	@grep -h '^hold: total\|^global_route: .*overflow\|^detail_route:\|^eco: round .* router\|^eco: .*miss.* left\|^finish:' $(LOGS)/$(1).log || true
 	@tail -1 $(BUILD_DIR)/reports/stages.txt
 endef
 
 $(eval $(call route_stage,5_1_hold,hold,4_2_cts_repair,$(BUILD_DIR)/4_2_cts_repair.odb))
 $(eval $(call route_stage,5_2_global_route,global_route,5_1_hold,$(BUILD_DIR)/5_1_hold.odb))
 $(eval $(call route_stage,5_3_detail_route,detail_route,5_2_global_route,$(BUILD_DIR)/5_2_global_route.odb,route threads $(ROUTE_THREADS)))
-$(eval $(call route_stage,6_1_finish,finish,5_3_detail_route,$(BUILD_DIR)/5_3_detail_route.odb))
+$(eval $(call route_stage,5_4_eco,eco,5_3_detail_route,$(BUILD_DIR)/5_3_detail_route.odb,route threads $(ROUTE_THREADS)))
+$(eval $(call route_stage,6_1_finish,finish,5_4_eco,$(BUILD_DIR)/5_4_eco.odb))
 
 # GDS merge and the block's abstract and timing views, one corner a session
 $(STAMPS)/6_2_gds.md5: flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5 FORCE
@@ -181,3 +183,37 @@ hold-table: $(BUILD_DIR)/6_1_finish.odb
 
 hold-share: $(BUILD_DIR)/6_1_finish.odb
 	$(PYTHON_EXE) scripts/hold_buffer_share.py $(HANDOFF_DIR)/$(DESIGN).v --report $(BUILD_DIR)/reports/hold_buffer_share.txt
+
+# Checks on the latest layout netlist, and four-state runs of the testbench
+CHECK_DIR := $(BUILD_DIR)/checks
+NETLIST_STAGES := 6_1_finish 5_4_eco 5_3_detail_route 5_2_global_route 5_1_hold 4_2_cts_repair 4_1_cts \
+	3_4_detail_place 3_3_scan_stitch
+LAYOUT_NETLIST := $(CHECK_DIR)/$(DESIGN).v
+EQUIV_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+EQUIV_BASE_STAGE := 3_4_detail_place
+EQUIV_CLOCKS := clk_core clk_echo clk_cal clk_ring
+EQUIV_HOLD := scan_en=0
+EQUIV_REMOVED_PORTS := scan_out
+EQUIV_WALL_SECONDS ?= 1800
+FOUR_STATE_RUNS ?= workload reset_ring
+export NETLIST_STAGES EQUIV_CLOCKS EQUIV_HOLD EQUIV_REMOVED_PORTS EQUIV_WALL_SECONDS
+
+.PHONY: layout-netlist equiv scan-sim four-state
+
+layout-netlist:
+	@RUN_STAGE="$(RUN_STAGE)" bash scripts/layout_netlist.sh $(LAYOUT_NETLIST) $(NETLIST_STAGES)
+
+# The scan outputs are left out of both sides, since the RTL ties them to 0. A netlist with
+# clock trees is proved against the placed one, which is proved against the RTL.
+equiv: layout-netlist
+	@RUN_STAGE="$(RUN_STAGE)" bash scripts/equiv_inputs.sh $(CHECK_DIR)/equiv_inputs $(EQUIV_NETLIST) \
+		"$$(cat $(CHECK_DIR)/$(DESIGN).stage)" $(EQUIV_BASE_STAGE)
+	@$(RUN_EQUIV) $(CHECK_DIR)/equiv $$(cat $(CHECK_DIR)/equiv_inputs/chain)
+
+scan-sim: layout-netlist
+	@SIM="$(RUN_SIM) $(SIM_NETLIST_OPTIONS)" bash tests/scan/run_scan_sim.sh $(CHECK_DIR)/scan $(SCAN_NETLIST) \
+		$(BUILD_DIR)/reports/scan_chains.txt
+
+four-state:
+	@SIM="$(RUN_SIM)" bash tests/four_state/run_four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RUNS)

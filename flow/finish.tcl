@@ -1,7 +1,7 @@
 # Fill and hand-off views
 
 source [file join [file dirname [info script]] corners.tcl]
-load_corners 5_3_detail_route {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} 0
+load_corners 5_4_eco {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} 0
 
 # Fill the gaps in the rows, with decap cells where they fit
 set fill_cells {

@@ -39,12 +39,15 @@ mkdir -p build/ci
 run_step model python3 -m pytest -q tests/test_model.py
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# Sign-off's function checks on the RTL
+# Sign-off's function checks on the RTL, and four-state runs of the testbench
 run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench
+run_step four-state make four-state
 
 # Flow at full size, as far as it goes
 run_step flow make place
 run_step floorplan-check make check-floorplan
+run_step equiv make equiv
+run_step scan-sim make scan-sim
 run_step signoff-early signoff_verdict build/ci/early --early build/rtg/3_4_detail_place.def
 
 echo "ci: failed steps: ${failures[*]:-none}"

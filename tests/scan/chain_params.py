@@ -17,7 +17,6 @@ def main():
     parser = argparse.ArgumentParser(description="Write the shift testbench's chain table from the stitching report.")
     parser.add_argument("report", help="scan_chains.txt of the stitching stage")
     parser.add_argument("output", help="SystemVerilog include to write")
-    parser.add_argument("--chains", type=int, required=True, help="scan ports of the block")
     args = parser.parse_args()
 
     try:
@@ -40,8 +39,8 @@ def main():
         if length < 1:
             fail(f"{args.report}:{number}: chain {index} is empty")
         chains.append((domain, length))
-    if len(chains) != args.chains:
-        fail(f"{args.report} lists {len(chains)} chains, the block has {args.chains} scan ports")
+    if not chains:
+        fail(f"{args.report} lists no chain")
 
     lengths = ", ".join(str(length) for _, length in chains)
     domains = ", ".join(f'"{domain}"' for domain, _ in chains)

@@ -23,7 +23,7 @@ mkdir -p "$work"
 python3 tests/scan/chain_params.py "$report" "$work/scan_chains.svh" || exit 1
 
 # Simulate with the kit's cell and SRAM models. The SRAM models print every access that
-# the shift clock makes, so the log keeps those out of the summary below.
+# the shift clock makes, so only the test's own lines are shown from the log.
 log=$work/scan_sim.log
 echo "scan_sim: shifting through $netlist, log in $log"
 start=$SECONDS

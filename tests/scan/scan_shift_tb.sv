@@ -69,9 +69,13 @@ module scan_shift_tb;
   // Count the shifts at which a chain's output equals a stream delayed by some shifts
   function automatic int stream_matches(int chain, int source, int delay);
     int count = 0;
-    for (int shift = shifts - WINDOW; shift < shifts; shift++)
+    for (int shift = shifts - WINDOW + 1; shift <= shifts; shift++)
       if (shift - delay >= 0 && seen[chain][shift] === pattern(source, shift - delay)) count++;
     return count;
+  endfunction
+
+  function automatic string known_text(int first_known);
+    return first_known < 0 ? "never known" : $sformatf("known from shift %0d", first_known);
   endfunction
 
   initial begin
@@ -108,15 +112,15 @@ module scan_shift_tb;
       end
       if (good == compared) begin
         passed++;
-        $display("scan: chain %0d (%s, %0d flops) passed, %0d of %0d bits after %0d shifts, known from shift %0d",
-                 chain, CHAIN_DOMAIN[chain], length, good, compared, length, first_known);
+        $display("scan: chain %0d (%s, %0d flops) passed, %0d of %0d bits after %0d shifts, %s",
+                 chain, CHAIN_DOMAIN[chain], length, good, compared, length, known_text(first_known));
       end else begin
-        $display("scan: FAIL: chain %0d (%s, %0d flops): %0d of %0d bits after %0d shifts, known from shift %0d",
-                 chain, CHAIN_DOMAIN[chain], length, good, compared, length, first_known);
+        $display("scan: FAIL: chain %0d (%s, %0d flops): %0d of %0d bits after %0d shifts, %s",
+                 chain, CHAIN_DOMAIN[chain], length, good, compared, length, known_text(first_known));
 
         // Look for the stream and delay that the output does show
         for (int source = 0; source < CHAINS; source++)
-          for (int delay = 1; delay < shifts - WINDOW; delay++)
+          for (int delay = 1; delay <= shifts - WINDOW; delay++)
             if (stream_matches(chain, source, delay) == WINDOW)
               $display("scan:   scan_out[%0d] shows the stream of scan_in[%0d] after %0d shifts", chain, source, delay);
       end

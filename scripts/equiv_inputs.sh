@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Functional netlists for the equivalence check
+set -u
+
+folder=$1
+netlist=$2
+stage=$3
+base_stage=$4
+
+fail() {
+    echo "equiv_inputs: FAIL: $*"
+    exit 1
+}
+
+# Copy a netlist without the ports that functional mode leaves out
+functional() {
+    python3 scripts/remove_ports.py "$1" "$2" --top "$DESIGN" $(printf -- '--port %s ' $EQUIV_REMOVED_PORTS) \
+        || fail "cannot remove $EQUIV_REMOVED_PORTS from $1"
+}
+
+[ -n "$stage" ] || fail "the stage of $netlist is not known"
+[ -n "$base_stage" ] || fail "no base stage given"
+mkdir -p "$folder"
+functional "$netlist" "$folder/latest.v"
+
+# A stage after the base one is proved through the base stage's netlist
+after_base=1
+for name in $NETLIST_STAGES; do
+    [ "$name" = "$stage" ] && break
+    [ "$name" = "$base_stage" ] && { after_base=0; break; }
+done
+if [ $after_base -eq 1 ] && [ "$stage" != "$base_stage" ]; then
+    log=$folder/base.log
+    NETLIST_STAGE=$base_stage NETLIST_FILE=$folder/base_full.v $RUN_STAGE scripts/write_netlist.tcl > "$log" 2>&1 \
+        || { tail -20 "$log"; fail "writing the netlist of $base_stage failed"; }
+    grep '^write_netlist:' "$log"
+    functional "$folder/base_full.v" "$folder/base.v"
+    echo "$folder/base.v $folder/latest.v" > "$folder/chain"
+    echo "equiv_inputs: $stage is proved through $base_stage"
+else
+    echo "$folder/latest.v" > "$folder/chain"
+fi
