@@ -217,3 +217,9 @@ scan-sim: layout-netlist
 
 four-state:
 	@SIM="$(RUN_SIM)" bash tests/four_state/run_four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RUNS)
+
+# Whole sign-off from a clean checkout: every stage to GDS and views, the sign-off command,
+# then the project's own checks
+.PHONY: signoff
+signoff: finish
+	bash scripts/signoff_all.sh

@@ -35,6 +35,13 @@ set core_width [expr {sqrt($core_target / $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
 
+# Keep the outline that RTL freeze fixed, and report how far the netlist has moved from it
+if {[llength $frozen_core_size] == 2} {
+    puts [format "floorplan: sized %.2f x %.2f um, frozen outline %.2f x %.2f um" \
+        $core_width $core_height {*}$frozen_core_size]
+    lassign $frozen_core_size core_width core_height
+}
+
 # Lift the core by whole rows until the bottom store row's top edge sits the set offset
 # above a multiple of the macro grid, since such rows routed where others overflowed.
 set store_height [expr {double([[[ord::get_db] findMaster $store_master] getHeight]) / $unit}]

@@ -24,6 +24,8 @@ set dont_use {
 set site unithd
 set core_utilization 0.56
 set core_aspect 1.4
+# Core fixed at RTL freeze (commit 68b5a37) from 86,874 synthesized cells at 56%
+set frozen_core_size {2102.66 2943.04}
 set core_margin 12.0
 set die_area_limit 7000000
 

@@ -40,11 +40,13 @@ run_step model python3 -m pytest -q tests/test_model.py
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # Sign-off's function checks on the RTL, and four-state runs of the testbench
-run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench
+run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
 run_step four-state make four-state
 
-# Flow at full size, as far as it goes
-run_step flow make place
+# Flow at full size through detailed routing and its ECO; the router's own stage fails on
+# any violation or overflow
+run_step flow make eco
+run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
 run_step floorplan-check make check-floorplan
 run_step equiv make equiv
 run_step scan-sim make scan-sim

@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Whole sign-off of rtg and the project's own checks
+
+set -u
+cd "$(dirname "$0")/.."
+failed=()
+
+# Run the sign-off command on the finished layout
+signoff run signoff/rtg.toml | tee build/signoff_run.log
+grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff_run.log || failed+=("signoff")
+
+# Run the checks of targets that the command does not measure
+for target in check-floorplan clock-report hold-table hold-share equiv scan-sim four-state; do
+    echo "signoff_all: make $target"
+    make "$target" || failed+=("$target")
+done
+
+echo "signoff_all: failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
