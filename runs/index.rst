@@ -63,3 +63,21 @@ without fill. A dash means the stage was not reached.
      - 704
      - -
      - -
+   * - 006 placement by region
+     - 2d90cf1
+     - clock tree and repair
+     - +0.192
+     - 0
+     - -
+     - 5,582
+     - -
+     - 1,095,454
+   * - 007 first complete layout
+     - 080d32d
+     - GDS and views
+     - -0.117
+     - -0.779
+     - +0.068
+     - 0
+     - 0
+     - 1,150,491

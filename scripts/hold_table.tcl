@@ -31,6 +31,14 @@ define_mode_scenes [list $corner] 0
 puts "hold_table: reading $spef"
 read_spef $spef
 
+# Read the constraints again with the parasitics in, so that the port delays taken from
+# the mean clock arrival count from the extracted tree, as sign-off's timing does
+dict for {mode sdc} $modes {
+    puts "hold_table: reading $sdc again for $mode"
+    read_sdc -mode $mode $sdc
+}
+set_mode func
+
 # Sort the registers and SRAMs into domains by their functional clock, since the shift
 # mode runs all four from one clock
 set_mode func
