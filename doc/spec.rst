@@ -345,8 +345,8 @@ the README and in the run records.
      - Contents
    * - West band
      - x 0 to 200
-     - Echo and calibration pin registers, both crossing FIFOs, the clk_echo
-       and clk_cal trees
+     - Echo and calibration pin registers, both crossing FIFOs, capture
+       control, the clk_echo and clk_cal trees
    * - Store array
      - x 200 to 1,640, y 0 to about 2,420
      - The eight store macros in two columns and four rows, one row per
@@ -358,7 +358,7 @@ the README and in the run records.
    * - East band
      - x 1,640 to the east edge
      - ``target_synth`` of all targets, summation, trim, DAC registers,
-       correlator, loop filter, capture control
+       correlator, loop filter
    * - North band
      - Above the store array, about 550 um
      - Both table macros, ring node and bridge, register file, trajectory

@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something; its record is the file named in the
 first column. WNS and TNS are setup at ss_100C_1v60, hold is the worst hold
-slack at ff_n40C_1v95, both in ns. Area is the standard-cell area in um2
-without fill. A dash means the stage was not reached.
+slack at ff_n40C_1v95, both in ns; from run 008 on they are sign-off's, over
+every mode and corner. Area is the standard-cell area in um2 without fill
+(the flow's figure before run 008, which counts fill-free cells with taps). A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,21 @@ without fill. A dash means the stage was not reached.
      - 0
      - 0
      - 1,150,491
+   * - 008 first whole sign-off
+     - 080d32d
+     - sign-off
+     - -0.078
+     - -0.27
+     - +0.048
+     - 0
+     - 0
+     - 1,095,800
+   * - 009 ECO stage and recorded sign-off
+     - 0a7fe93
+     - sign-off
+     - +0.062
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,096,646
