@@ -100,3 +100,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,096,646
+   * - 010 mutants
+     - 333c3a8
+     - RTL checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
