@@ -46,9 +46,22 @@ flow's rule that detailed routing starts only from no overflow.
      - +0.048 ns
      - +0.046 ns
 
-The whole sign-off then ran again with ``--record`` and wrote
+The whole sign-off then ran again with ``--record`` (45 minutes) and wrote
 ``runs/signoff.csv``; its verdict lines are in
-``runs/signoff/009_signoff.txt``. The project's own checks on the same layout,
+``runs/signoff/009_signoff.txt``:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF OPEN rtg (not signed off): 28 passed; open: clocks
+
+Setup slack is +0.062 ns and hold slack +0.046 ns over both modes and every
+corner, power 193 mW and IR drop 0.60%. Only ``clocks`` stays open, on the
+port registers' place against the mean, as ``signoff/pending`` lists. The project's own checks on the same layout,
 rebuilt from a clean clone of ``0a7fe93`` with identical stage figures, are in
 ``runs/signoff/009_clock_report.txt``, ``009_hold_table.txt`` and
 ``009_hold_buffer_share.txt``: hold buffers take 1.71% of the standard-cell
