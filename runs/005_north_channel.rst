@@ -8,7 +8,7 @@ each other, and the gap between the tables and the core's north edge from 40
 to 20 um. The north channel became 145 um.
 
 A full run from synthesis with the flow's layer adjustments (``make
-BUILD_DIR=build/lead/fp``) then overflowed by 704 tracks instead of 4,511:
+BUILD_DIR=build/trial``) then overflowed by 704 tracks instead of 4,511:
 
 .. image:: img/005_congestion_wider_north_channel.png
    :width: 250
