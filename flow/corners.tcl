@@ -54,6 +54,13 @@ proc define_mode_scenes {corners free_tests} {
                 -liberty [list [dict get $::corner_libs $corner] {*}$::macro_libs]
         }
     }
+    read_mode_constraints $free_tests
+}
+
+# Read each mode's constraints, the functional mode's with the test inputs left free if
+# asked. Port delays that count from the mean clock arrival follow the parasitics, so this
+# is done again once extracted parasitics are read.
+proc read_mode_constraints {free_tests} {
     dict for {mode sdc} $::modes {
         read_sdc -mode $mode $sdc
     }

@@ -60,6 +60,25 @@ file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
 stop_on_overflow "global_route after repair"
 
+# Repair once more on the routes that the detailed router will follow, and route the
+# changed nets. The router leads some nets round the crowded channel east of the stores at
+# two to five times their placed length, which no repair on the first routes saw. Slew and
+# capacitance keep a margin for the extraction after detailed routing.
+estimate_parasitics -global_routing
+puts [format "global_route: final routes: slew misses %d, capacitance misses %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+foreach line [scene_slacks] {
+    puts "global_route: final routes: $line"
+}
+global_route -start_incremental
+repair_timing -setup
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+check_placement -verbose
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+stop_on_overflow "global_route of the repaired nets"
+
 # Repair antennas on the final routes. Ratios are kept 30% under the limits, since the
 # SRAM pins' gate area is an estimate and one diode a pin was not enough.
 set antenna_cell sky130_fd_sc_hd__diode_2
@@ -72,4 +91,9 @@ estimate_parasitics -global_routing
 foreach line [scene_slacks] {
     puts "global_route: after repair $line"
 }
+
+# Report the slew and capacitance misses that detailed routing starts from
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/global_route_limits.txt
+puts [format "global_route: slew misses %d, capacitance misses %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 save_corner_stage 5_2_global_route

@@ -70,9 +70,15 @@ for {set row 0} {$row < 4} {incr row} {
 set array_x1 [expr {$east_x + $store_width}]
 
 # Place the tables in the north band, mirrored so that dout1 faces the band's logic, and
-# leave the middle of the north edge to the ring
+# leave the middle of the north edge to the ring. Port 0 then faces the core's north edge:
+# the gap above each table is kept wide enough for rows, so that repair can buffer the
+# dout0 pins there. The 12 um that a 20 um gap left beyond the halo got no rows at all.
 set top [top_on_grid [expr {$core_y1 - $table_north_gap - $macro_top_grid}]]
 set table_y [expr {$top - $table_height}]
+set row_strip [expr {$core_y1 - $top - $macro_halo}]
+if {$row_strip < $table_row_strip_min} {
+    error "macros: only [format %.1f $row_strip] um above the tables' halo, where rows need $table_row_strip_min um"
+}
 set north_channel [expr {$table_y - [lindex $row_tops end]}]
 if {$north_channel < $macro_channel_min} {
     error "macros: only [format %.1f $north_channel] um between the store array and the tables"

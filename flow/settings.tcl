@@ -34,7 +34,8 @@ set store_array_x 200.0
 set store_column_gap 73.8
 set read_channel 250.0
 set write_channel 170.0
-set table_north_gap 20.0
+set table_north_gap 34.0
+set table_row_strip_min 14.0
 set macro_channel_min 60.0
 set macro_halo 10.0
 set macro_top_grid 6.9
@@ -87,6 +88,10 @@ set scan_chains {clk_core 13 clk_echo 1 clk_cal 1 clk_ring 1}
 # No tracks are held back: this router's detailed pass routed a zero-adjustment global
 # route with no violation, and held-back tracks only moved the overflow into the channels.
 set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+
+# Slew and capacitance kept in hand, in percent, by the repair on the final global routes
+set route_slew_margin 8
+set route_cap_margin 8
 
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
