@@ -10,8 +10,9 @@ set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
     expr {double($value) / $unit}
 }]
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_insts {}
+set tree_insts {}
+set tree_nets {}
+set driver_count 0
 
 proc microns {value} {
     return [expr {double($value) / $::unit}]
@@ -61,15 +62,54 @@ proc free_location {x y} {
     return [list $x $y]
 }
 
-proc add_buffer {cell loads location name} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [free_location {*}$location] \
-        -buffer_name $name -net_name ${name}_net]
-    set inst [sta::sta_to_db_inst $buffer]
-    lappend ::trunk_insts $inst
+# Put a new driver in front of the given loads, which are database pins on one net, and
+# leave its input unconnected. The tree is built from the sinks up.
+proc add_driver {cell loads location name} {
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $::block $master ${name}_[incr ::driver_count]]
+    set net [odb::dbNet_create $::block [$inst getName]_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$term getIoType] eq "OUTPUT"} {
+            [$inst findITerm [$term getName]] connect $net
+        }
+    }
+    place_at $inst [free_location {*}$location]
+    lappend ::tree_insts $inst
+    lappend ::tree_nets $net
     return $inst
 }
 
-# Split {pin x y ...} items at the median of the longer side until each group is small
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        set term [$iterm getMTerm]
+        if {[$term getSigType] in {SIGNAL CLOCK} && [$term getIoType] eq "INPUT" && [$term getName] ni {GATE SCE}} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no clock input"
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no output"
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+# Split {item x y} lists at the median of the longer side until each group is small
 proc split_groups {items count span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -94,151 +134,104 @@ proc centre {items} {
     return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Delay a branch by clock delay cells in front of the given pin, placed beside it, until
-# its arrival has risen by the given amount
-set delay_cells {
-    0.8 sky130_fd_sc_hd__clkdlybuf4s50_2
-    0.4 sky130_fd_sc_hd__clkdlybuf4s25_2
-    0.1 sky130_fd_sc_hd__clkbuf_16
-}
-proc delay_branch {pin amount} {
-    set start [get_property $pin arrival_max_rise]
-    set front $pin
-    set count 0
-    lassign [pin_location $pin] x y
-    while {[set missing [expr {$start + $amount - [get_property $pin arrival_max_rise]}]] > 0.05} {
-        foreach {delay cell} $::delay_cells {
-            if {$missing >= $delay} break
-        }
-        set pad [add_buffer $cell [list $front] [list [expr {$x - 6.0}] $y] ck_delay]
-        set front [get_pins [$pad getName]/A]
-        estimate_parasitics -placement
-        if {[incr count] > 8} {
-            error "cts: [get_full_name $pin] still [format %.3f $missing] ns short after $count delay cells"
-        }
-    }
-    return $count
-}
-
 # Sort the sinks of clk_core: the DAC registers, the sinks behind each clock gate and the rest
 set dac_pins [lmap pin [get_fanin -to [get_ports {dac_data[*] dac_frame}] -startpoints_only -flat] {
     expr {[get_property $pin is_register_clock] ? [get_full_name $pin] : [continue]}
 }]
+
+# Launch the DAC outputs from the smallest register and a strong port buffer, the shortest
+# clock-to-pin time at the port's load, and keep both
+set dac_cells {}
+foreach pin $dac_pins {
+    set register [get_property [get_pins $pin] instance]
+    replace_cell $register $dac_register_cell
+    lappend dac_cells $register
+}
+foreach port [get_ports {dac_data[*] dac_frame}] {
+    set buffer [get_property [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"] instance]
+    replace_cell $buffer $dac_buffer_cell
+    lappend dac_cells $buffer
+}
+
 set classes [dict create]
 foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction==input"] {
     set inst [get_property $pin instance]
     if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property $inst ref_name]]} {
         set gated [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]
         foreach sink [get_pins -of_objects $gated -filter "direction==input"] {
-            dict lappend classes [get_full_name $inst] [list $sink {*}[pin_location $sink]]
+            dict lappend classes [get_full_name $inst] [list [sta::sta_to_db_pin $sink] {*}[pin_location $sink]]
         }
     } elseif {[get_full_name $pin] in $dac_pins} {
-        dict lappend classes dac [list $pin {*}[pin_location $pin]]
+        dict lappend classes dac [list [sta::sta_to_db_pin $pin] {*}[pin_location $pin]]
     } else {
-        dict lappend classes free [list $pin {*}[pin_location $pin]]
+        dict lappend classes free [list [sta::sta_to_db_pin $pin] {*}[pin_location $pin]]
     }
 }
 
-# Measure how far the registers that drive each macro port stand from its clock pin. The
-# macro pins join the taps like any other sink rather than share one leaf net with these
-# registers, because the closest groups span 230 and 370 um and such a leaf reached
-# 0.18 ns of clock slew at tt, over the 0.15 ns limit.
-set macro_report {}
-foreach inst [get_cells -filter "ref_name =~ sky130_sram_*"] {
-    foreach port {0 1} {
-        set clock_pin [get_pins [get_full_name $inst]/clk$port]
-        set inputs [lmap pin [get_pins -of_objects $inst -filter "direction==input"] {
-            expr {[regexp "/(addr|din|csb|web|wmask)$port" [get_full_name $pin]] ? $pin : [continue]}
-        }]
-        set drivers [lmap pin [get_fanin -to $inputs -startpoints_only -flat] {
-            expr {[get_property $pin is_register_clock] ? $pin : [continue]}
-        }]
-        set locations [lmap pin [list $clock_pin {*}$drivers] {pin_location $pin}]
-        set xs [lmap location $locations {lindex $location 0}]
-        set ys [lmap location $locations {lindex $location 1}]
-        lappend macro_report [format "%-50s %2d driving registers, span %4.0f um" [get_full_name $clock_pin] \
-            [llength $drivers] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    }
-}
-
-# Drive each group of plain sinks from a clock buffer, and each group of gated sinks from
-# the gate or a copy of it, whose enable and test inputs stay on the gate's own nets
-set tap_nets {}
+# Drive each small group of sinks from a clock buffer, or from the gate or a copy of it
+# whose enable and test inputs stay on the gate's own nets. Each tap drives its sinks
+# directly, so that every sink is one cell below its hub.
 set taps {}
-set groups {}
-dict for {class items} $classes {
-    foreach group [split_groups $items 180 350.0] {
-        lappend groups [list $class $group]
-    }
-}
-set gate_uses [dict create]
 set copies 0
-foreach entry $groups {
-    lassign $entry class group
-    set location [free_location {*}[centre $group]]
-    set loads [lmap item $group {lindex $item 0}]
-    if {$class in {free dac}} {
-        set inst [add_buffer sky130_fd_sc_hd__clkbuf_8 $loads $location ck_tap_$class]
-        set input [get_pins [$inst getName]/A]
-        lappend tap_nets [[[$inst findITerm X] getNet] getName]
-    } else {
-        set gate [sta::sta_to_db_inst [get_cells $class]]
-        if {[dict exists $gate_uses $class]} {
-            set tap [odb::dbInst_create $block [$gate getMaster] [$gate getName]_tap$copies]
-            foreach term {GATE SCE CLK} {
-                [$tap findITerm $term] connect [[$gate findITerm $term] getNet]
-            }
-            set net [odb::dbNet_create $block [$tap getName]_gclk]
-            [$tap findITerm GCLK] connect $net
-            foreach load $loads {
-                set iterm [sta::sta_to_db_pin $load]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr copies
+dict for {class items} $classes {
+    set first 1
+    set size [expr {$class in {free dac} ? $tap_sinks : $gated_tap_sinks}]
+    foreach group [split_groups $items $size $tap_span] {
+        set location [centre $group]
+        set loads [lmap item $group {lindex $item 0}]
+        if {$class in {free dac}} {
+            set tap [add_driver $clock_tap_cell $loads $location ck_tap_$class]
         } else {
-            set tap $gate
-            set net [[$gate findITerm GCLK] getNet]
+            set gate [sta::sta_to_db_inst [get_cells $class]]
+            if {$first} {
+                set tap $gate
+                place_at $tap [free_location {*}$location]
+                lappend tree_insts $tap
+            } else {
+                set tap [odb::dbInst_create $block [$gate getMaster] [$gate getName]_tap[incr copies]]
+                foreach term {GATE SCE} {
+                    [$tap findITerm $term] connect [[$gate findITerm $term] getNet]
+                }
+                set net [odb::dbNet_create $block [$tap getName]_gclk]
+                $net setSigType CLOCK
+                [$tap findITerm GCLK] connect $net
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $net
+                }
+                place_at $tap [free_location {*}$location]
+                lappend tree_insts $tap
+            }
+            set first 0
         }
-        dict incr gate_uses $class
-        place_at $tap $location
-        lappend trunk_insts $tap
-        set input [get_pins [$tap getName]/CLK]
-        lappend tap_nets [$net getName]
+        lappend taps [list [input_of $tap] {*}$location $class]
     }
-    lappend taps [list $input {*}$location $class]
 }
-
-# Size the gates up for the tree builder's first buffer
-foreach tap $taps {
-    set inst [get_property [lindex $tap 0] instance]
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property $inst ref_name]]} {
-        replace_cell $inst sky130_fd_sc_hd__sdlclkp_4
-    }
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+    replace_cell $gate $gated_tap_cell
 }
 puts "cts: [llength $taps] taps, $copies gate copies"
 
-# Gather the taps in each cell of a 450 um grid under a hub, and split cells with more
-# than ten taps. The DAC taps get a hub of their own.
-set hubs_of [dict create]
-foreach tap $taps {
-    lassign $tap pin x y class
-    if {$class eq "dac"} {
-        set key dac
-    } else {
-        set key [expr {int(($x - [lindex $core_box 0]) / 450.0)}],[expr {int(($y - [lindex $core_box 1]) / 450.0)}]
+# Gather the taps under hubs, the DAC's apart
+set hubs {}
+set dac_hubs {}
+foreach kind {logic dac} {
+    set members [lmap tap $taps {
+        expr {([lindex $tap 3] eq "dac") == ($kind eq "dac") ? [lrange $tap 0 2] : [continue]}
+    }]
+    foreach group [split_groups $members $hub_taps $hub_span] {
+        set hub [add_driver $hub_cell [lmap item $group {lindex $item 0}] [centre $group] ck_hub]
+        set item [list [input_of $hub] {*}[iterm_location [input_of $hub]]]
+        if {$kind eq "dac"} {
+            lappend dac_hubs $item
+        } else {
+            lappend hubs $item
+        }
     }
-    dict lappend hubs_of $key [lrange $tap 0 2]
 }
-set hub_groups {}
-dict for {key members} $hubs_of {
-    foreach group [split_groups $members 10 1e9] {
-        lappend hub_groups [list $key $group]
-    }
-}
+puts "cts: [llength $hubs] hubs, [llength $dac_hubs] DAC hubs"
 
-# Find the streets, the rows that cross the core between the macros
+# Find the channels, the rows that cross the core between the macros
 proc blocked {x0 y0 x1 y1} {
     set total 0.0
     foreach box $::keepouts {
@@ -253,40 +246,38 @@ proc blocked {x0 y0 x1 y1} {
     }
     return $total
 }
-set edges [list [lindex $core_box 1] [lindex $core_box 3]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set edges [list $core_y0 $core_y1]
 foreach box $keepouts {
     lappend edges [lindex $box 1] [lindex $box 3]
 }
 set edges [lsort -real $edges]
-set streets {}
+set channels {}
 foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
     set y [expr {($low + $high) / 2.0}]
-    if {$high - $low >= 20.0 && [blocked [lindex $core_box 0] $y [lindex $core_box 2] $y] == 0.0} {
-        lappend streets $y
+    if {$high - $low >= $channel_min_width && [blocked $core_x0 $y $core_x1 $y] == 0.0} {
+        lappend channels $y
     }
 }
-puts "cts: streets at [lmap y $streets {format %.0f $y}] um"
+if {[llength $channels] != 4} {
+    error "cts: found channels at [lmap y $channels {format %.0f $y}] um, expected four"
+}
+puts "cts: channels at [lmap y $channels {format %.0f $y}] um"
 
-# Route a trunk line from the root along the east band to a street, along the street and
-# then to its hub, the street chosen for the least length with macros crossed counted
-# tenfold
-proc route {x0 y0 x1 y1} {
-    set best {}
-    foreach y [concat $::streets [list $y0 $y1]] {
-        set legs [list [list $x0 $y0 $x0 $y] [list $x0 $y $x1 $y] [list $x1 $y $x1 $y1]]
-        set length 0.0
-        set cost 0.0
-        foreach leg $legs {
-            lassign $leg a b c d
-            set length [expr {$length + abs($c - $a) + abs($d - $b)}]
-            set cost [expr {$cost + abs($c - $a) + abs($d - $b) + 10.0 * [blocked {*}$leg]}]
-        }
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $length $legs]
-        }
-    }
-    return [lrange $best 1 2]
+# Lay out the tree. Root inverters beside the pin drive a few lines of inverters each,
+# which run up or down the east band, along a channel and end among a group of leaves.
+# Each leaf inverter drives a few hubs and each hub a few taps. The fan-out happens at the
+# far end, where the sinks are.
+if {([string match *inv* $pin_cell] + [string match *inv* $root_cell] + 2 * [string match *inv* $line_cell] \
+        + [string match *inv* $leaf_cell] + [string match *inv* $hub_cell]) % 2} {
+    error "cts: the tree's cells hold an odd number of inverters, which would invert the clock"
 }
+set spine_x 0.0
+foreach box $keepouts {
+    set spine_x [expr {max($spine_x, [lindex $box 2] + 20.0)}]
+}
+set pin_box [[$block findBTerm clk_core] getBBox]
+set root_location [list [expr {$core_x1 - 30.0}] [microns [$pin_box yMin]]]
 
 proc point_along {legs distance} {
     foreach leg $legs {
@@ -301,114 +292,390 @@ proc point_along {legs distance} {
     return [lrange [lindex $legs end] 2 3]
 }
 
-# Feed each hub, placed among its taps, by a line of repeaters at most 1.5 mm apart that
-# starts at the root beside the clk_core pin
-set root [list [expr {[lindex $core_box 2] - 30.0}] [microns [[[$block findBTerm clk_core] getBBox] yMin]]]
-set heads {}
-set hubs {}
-set index 0
-foreach entry $hub_groups {
-    lassign $entry key group
-    set hub [add_buffer $trunk_cell [lmap item $group {lindex $item 0}] [centre $group] ck_hub$index]
-    set load [get_pins [$hub getName]/A]
-    lappend hubs [list $load $key]
-    lassign [route {*}$root {*}[pin_location $load]] length legs
-    set stages [expr {max(1, int(ceil($length / 1500.0)))}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set location [point_along $legs [expr {$length * (1.0 - double($stage) / $stages)}]]
-        set repeater [add_buffer $trunk_cell [list $load] $location ck_line${index}_$stage]
-        set load [get_pins [$repeater getName]/A]
+# Lead a path from the root to a point: through the east band straight, and elsewhere
+# along the nearest channel, since the SRAMs block met3 and met4
+proc path_to {x y} {
+    lassign $::root_location x0 y0
+    if {$x > $::spine_x - 50.0} {
+        set legs [list [list $x0 $y0 $x0 $y] [list $x0 $y $x $y]]
+    } else {
+        set channel [lindex [lsort -real -index 1 [lmap channel_y $::channels {
+            list $channel_y [expr {abs($channel_y - $y)}]
+        }]] 0 0]
+        set legs [list [list $x0 $y0 $x0 $channel] [list $x0 $channel $x $channel] [list $x $channel $x $y]]
     }
-    lappend heads $load
-    incr index
+    set length 0.0
+    foreach leg $legs {
+        lassign $leg a b c d
+        set length [expr {$length + abs($c - $a) + abs($d - $b)}]
+    }
+    return [list $length $legs]
 }
 
-# Drive the heads of the lines, eight at a time, from root buffers that the pin drives
-set roots 0
-for {set first 0} {$first < [llength $heads]} {incr first 8} {
-    add_buffer $trunk_cell [lrange $heads $first [expr {$first + 7}]] $root ck_root
-    incr roots
-}
-puts "cts: [llength $hubs] hubs, $roots root buffers, [llength $trunk_insts] trunk and tap cells"
-
-# Route the trunk on met3 and met4 at twice the width and spacing
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-set trunk_nets [list clk_core]
-foreach inst $trunk_insts {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
-    }
-}
-foreach net [lsort -unique $trunk_nets] {
-    if {$net ni $tap_nets} {
-        assign_ndr -ndr clock_trunk -net $net
-    }
+# Drive each group of hubs from a leaf inverter among them
+set leaves {}
+foreach group [split_groups $hubs $leaf_hubs $leaf_span] {
+    set leaf [add_driver $leaf_cell [lmap item $group {lindex $item 0}] [centre $group] ck_leaf]
+    lappend leaves [list [input_of $leaf] {*}[iterm_location [input_of $leaf]]]
 }
 
-# Legalize the new cells and hold the trunk in place
+# Drive each group of leaves from a line of inverter pairs spread along the path from the
+# root to the leaves, the first beside the root, one pair for each pair length
+set lines {}
+set line_starts {}
+foreach group [split_groups $leaves $line_leaves $line_span] {
+    lassign [centre $group] x y
+    lassign [path_to $x $y] length legs
+    set count $line_inverters
+    set loads [lmap item $group {lindex $item 0}]
+    set stages {}
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set distance [expr {max(10.0, $length * pow(double($index) / $count, $line_bias))}]
+        set inverter [add_driver $line_cell $loads [point_along $legs $distance] ck_line]
+        set loads [list [input_of $inverter]]
+        set stages [linsert $stages 0 $inverter]
+    }
+    lappend lines [list $stages $length $group]
+    lappend line_starts [lindex $loads 0]
+}
+set root_inputs {}
+for {set first 0} {$first < [llength $line_starts]} {incr first $root_lines} {
+    set root [add_driver $root_cell [lrange $line_starts $first [expr {$first + $root_lines - 1}]] $root_location ck_root]
+    lappend root_inputs [input_of $root]
+}
+
+# Drive the roots from one small inverter at the pin, so that the pin's driver sees a
+# light load and the roots a sharp edge
+set clock_net [$block findNet clk_core]
+set pin_driver [add_driver $pin_cell $root_inputs $root_location ck_pin]
+[input_of $pin_driver] connect $clock_net
+puts [format "cts: %d leaves, %d lines from %.0f to %.0f um long" [llength $leaves] [llength $lines] \
+    [tcl::mathfunc::min {*}[lmap line $lines {lindex $line 1}]] [tcl::mathfunc::max {*}[lmap line $lines {lindex $line 1}]]]
+
+# Drive the DAC hubs from the pin through inverters beside them, one or two as the hubs'
+# polarity needs, and lengthen that line later by inverter pairs, as many as bring the
+# DAC registers inside the window below the tree's latest sinks
+set dac_location [centre $dac_hubs]
+set dac_front [lmap item $dac_hubs {lindex $item 0}]
+set dac_count [expr {[string match *inv* $hub_cell] ? 1 : 2}]
+for {set index 0} {$index < $dac_count} {incr index} {
+    lassign $dac_location x y
+    set cell [expr {$index == $dac_count - 1 ? $dac_first_cell : $line_cell}]
+    set inverter [add_driver $cell $dac_front [list [expr {$x - 10.0 * $index}] $y] ck_dac_line]
+    set dac_front [list [input_of $inverter]]
+}
+[lindex $dac_front 0] connect $clock_net
+proc add_dac_pair {} {
+    lassign $::dac_location x y
+    set front [[lindex $::dac_front 0] getInst]
+    $front swapMaster [[ord::get_db] findMaster $::line_cell]
+    set first [add_driver $::line_cell $::dac_front [list [expr {$x - 10.0}] $y] ck_dac_line]
+    set second [add_driver $::dac_first_cell [list [input_of $first]] [list [expr {$x - 20.0}] $y] ck_dac_line]
+    set ::dac_front [list [input_of $second]]
+    [input_of $second] connect $::clock_net
+}
+
+# Legalize the new cells and hold the tree in place
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
-foreach inst $trunk_insts {
+foreach inst $tree_insts {
     $inst setPlacementStatus FIRM
 }
 
-# Delay the hubs that the trunk reaches early, all but the DAC's, to within 0.8 ns of the
-# latest. The leaf trees below differ by about half that, and the next stage evens out
-# the taps once they are built.
-set_propagated_clock [get_clocks clk_core]
+# Size the taps, hubs and leaf inverters from the sinks up: each takes the smallest cell of
+# its kind whose output slew meets the target at ss
+proc size_level {prefix family target} {
+    set resized 0
+    foreach inst $::tree_insts {
+        if {![string match ${prefix}_* [$inst getName]]} continue
+        set cell [sta::db_inst_to_sta $inst]
+        set output [sta::db_to_sta_pin [output_of $inst]]
+        foreach master $family {
+            replace_cell $cell $master
+            if {[get_property $output slew_max] <= $target} break
+        }
+        incr resized
+    }
+    return $resized
+}
 estimate_parasitics -placement
-set arrivals [lmap hub $hubs {get_property [lindex $hub 0] arrival_max_rise}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-puts [format "cts: hubs reached from %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] $latest]
-set pads 0
-foreach hub $hubs arrival $arrivals {
-    lassign $hub pin key
-    if {$key ne "dac" && $arrival < $latest - 0.8} {
-        incr pads [delay_branch $pin [expr {$latest - 0.75 - $arrival}]]
+set_propagated_clock [get_clocks clk_core]
+foreach {prefix family target} [list ck_tap $clock_tap_cells $tap_slew ck_hub $hub_cells $hub_slew ck_leaf $leaf_cells $leaf_slew] {
+    puts "cts: sized [size_level $prefix $family $target] cells named $prefix"
+}
+foreach inst $tree_insts {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $tree_insts {
+    $inst setPlacementStatus FIRM
+}
+unset_propagated_clock [get_clocks clk_core]
+
+# Route the tree's lines at twice the spacing on met3 and met4
+create_ndr -name clock_line -spacing {met3:met4 *2}
+foreach net $tree_nets {
+    if {[string match ck_tap_* [$net getName]]} continue
+    assign_ndr -ndr clock_line -net [$net getName]
+}
+
+# Measure the arrivals at the sinks with the constraints as they stand once the trees are
+# built, since the ports that count from the mean arrival follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set logic_sinks [lmap pin [concat [all_registers -rise_clock clk_core -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]] {
+    expr {[get_full_name $pin] in $dac_pins ? [continue] : $pin}
+}]
+proc arrivals {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+set logic_arrivals [arrivals $logic_sinks]
+set latest [tcl::mathfunc::max {*}$logic_arrivals]
+set earliest [tcl::mathfunc::min {*}$logic_arrivals]
+set dac_sinks [get_pins $dac_pins]
+puts [format "cts: logic sinks %.3f to %.3f ns, DAC registers %.3f ns before the DAC line" $earliest $latest \
+    [tcl::mathfunc::max {*}[arrivals $dac_sinks]]]
+
+# Lengthen the DAC's line by inverter pairs, then slow it by smaller inverters, until its
+# registers lie within the window below the latest sink or their outputs keep only the
+# set margin
+set dac_ports [get_ports {dac_data[*] dac_frame}]
+proc dac_state {} {
+    return [list [tcl::mathfunc::max {*}[arrivals $::dac_sinks]] \
+        [tcl::mathfunc::min {*}[lmap port $::dac_ports {get_property $port slack_max}]]]
+}
+proc relegalize {} {
+    foreach inst $::tree_insts {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $::tree_insts {
+        $inst setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
+}
+set dac_target [expr {$latest - $dac_window}]
+set pairs 0
+while {1} {
+    lassign [dac_state] dac_clock dac_slack
+    if {$dac_clock >= $dac_target || $dac_slack < $dac_slack_margin + $dac_pair_step || $pairs >= 8} break
+    add_dac_pair
+    relegalize
+    incr pairs
+}
+foreach inst $tree_insts {
+    if {![string match ck_dac_line_* [$inst getName]]} continue
+    set cell [sta::db_inst_to_sta $inst]
+    set best [list [get_property $cell ref_name] {*}[dac_state]]
+    foreach master $dac_slow_cells {
+        replace_cell $cell $master
+        lassign [dac_state] dac_clock dac_slack
+        if {$dac_slack >= $dac_slack_margin && $dac_clock <= $dac_target && $dac_clock > [lindex $best 1]} {
+            set best [list $master $dac_clock $dac_slack]
+        }
+    }
+    replace_cell $cell [lindex $best 0]
+}
+lassign [dac_state] dac_clock dac_slack
+puts [format "cts: %d inverter pairs ahead of the DAC hubs, DAC registers at %.3f ns against %.3f ns, output slack %.3f ns" \
+    $pairs $dac_clock $dac_target $dac_slack]
+# Balance the tree by cell size. Each line, then each hub and tap, whose earliest sink comes before
+# the DAC registers gets the smaller cell that lifts that sink furthest toward them without
+# moving its latest sink past the tree's latest, with the sinks' slew kept within the set
+# limit. The tree's mean then stays low, near the DAC registers.
+proc loads_below {iterms} {
+    set found {}
+    foreach iterm $iterms {
+        foreach term [[$iterm getInst] getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach load [[$term getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend found $load
+                }
+            }
+        }
+    }
+    return $found
+}
+proc sinks_below {iterm depth} {
+    set level [list $iterm]
+    for {set step 0} {$step < $depth} {incr step} {
+        set level [loads_below $level]
+    }
+    return [lmap load $level {sta::db_to_sta_pin $load}]
+}
+proc span_of {pins} {
+    set values [arrivals $pins]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]]
+}
+proc balance {cells pins candidates floor ceiling} {
+    set original [lmap cell $cells {get_property $cell ref_name}]
+    set best [list {} [lindex [span_of $pins] 0]]
+    foreach master $candidates {
+        foreach cell $cells {
+            replace_cell $cell $master
+        }
+        lassign [span_of $pins] earliest latest slew
+        if {$latest > $ceiling || $slew > $::sink_slew_limit || $earliest <= [lindex $best 1]} continue
+        set best [list $master $earliest]
+        if {$earliest >= $floor} break
+    }
+    foreach cell $cells master $original {
+        replace_cell $cell [expr {[lindex $best 0] eq "" ? $master : [lindex $best 0]}]
+    }
+    return [expr {[lindex $best 0] ne ""}]
+}
+set floor [tcl::mathfunc::min {*}[arrivals $dac_sinks]]
+set ceiling [tcl::mathfunc::max {*}[arrivals $logic_sinks]]
+set slowed_lines 0
+set slowed_hubs 0
+set slowed_taps 0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    foreach line $lines {
+        set pins [concat {*}[lmap item [lindex $line 2] {sinks_below [lindex $item 0] 3}]]
+        if {[lindex [span_of $pins] 0] >= $floor} continue
+        set cells [list [sta::db_inst_to_sta [lindex $line 0 0]]]
+        incr slowed_lines [balance $cells $pins $line_slow_cells $floor $ceiling]
+    }
+    foreach hub $hubs {
+        set pins [sinks_below [lindex $hub 0] 2]
+        if {[lindex [span_of $pins] 0] >= $floor} continue
+        incr slowed_hubs [balance [list [sta::db_inst_to_sta [[lindex $hub 0] getInst]]] $pins $hub_slow_cells $floor $ceiling]
+    }
+    foreach tap $taps {
+        if {[lindex $tap 3] eq "dac"} continue
+        set inst [[lindex $tap 0] getInst]
+        set pins [sinks_below [lindex $tap 0] 1]
+        if {[lindex [span_of $pins] 0] >= $floor} continue
+        set family [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? $gated_slow_cells : $tap_slow_cells}]
+        incr slowed_taps [balance [list [sta::db_inst_to_sta $inst]] $pins $family $floor $ceiling]
+    }
+
+    # Slower lines load the roots less, so the other lines come earlier: measure again
+    if {[tcl::mathfunc::min {*}[arrivals $logic_sinks]] >= $floor - $balance_margin} break
+}
+
+# Hang each tap that is still early on the nearby hub whose clock brings its sinks closest
+# to the DAC registers, without moving them past the tree's latest
+set hub_nets [lmap hub $hubs {
+    list [[output_of [[lindex $hub 0] getInst]] getNet] [lindex $hub 1] [lindex $hub 2] [lindex $hub 0]
+}]
+set moved_taps 0
+foreach tap $taps {
+    if {[lindex $tap 3] eq "dac"} continue
+    set input [lindex $tap 0]
+    set pins [sinks_below $input 1]
+    lassign [span_of $pins] earliest
+    if {$earliest >= $floor - $balance_margin} continue
+    lassign [iterm_location $input] x y
+    set home [$input getNet]
+    set best [list $home $earliest]
+    foreach candidate $hub_nets {
+        lassign $candidate net hub_x hub_y hub_input
+        if {$net eq $home || abs($hub_x - $x) + abs($hub_y - $y) > $rehang_reach} continue
+        $input disconnect
+        $input connect $net
+        lassign [span_of $pins] earliest
+        lassign [span_of [sinks_below $hub_input 2]] - latest slew
+        if {$latest <= $ceiling && $slew <= $sink_slew_limit && $earliest > [lindex $best 1]} {
+            set best [list $net $earliest]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    if {[lindex $best 0] ne $home} {
+        incr moved_taps
     }
 }
-puts "cts: $pads delay cells ahead of the hubs"
+relegalize
+set logic_arrivals [arrivals $logic_sinks]
+puts [format "cts: %d lines, %d hubs and %d taps slowed and %d taps moved toward the DAC registers at %.3f ns,\
+    logic sinks %.3f to %.3f ns" $slowed_lines $slowed_hubs $slowed_taps $moved_taps $floor [tcl::mathfunc::min {*}$logic_arrivals] [tcl::mathfunc::max {*}$logic_arrivals]]
+
 unset_propagated_clock [get_clocks clk_core]
+
+# Legalize again and build the short trees from their pins
+detailed_placement
+foreach inst $tree_insts {
+    $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis -clk_nets {clk_echo clk_cal clk_ring} \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_ARGS)
 detailed_placement
 
-# Build the leaf trees below the taps and the short trees from their pins, with the skew
-# bound of the tool options
-clock_tree_synthesis -clk_nets [concat $tap_nets {clk_echo clk_cal clk_ring}] \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_ARGS)
+# Delay the short trees at their pins until their mean latency at ss reaches the set
+# value. In shift one clock drives every domain, and the short trees' port registers
+# would otherwise lie about 2 ns before that clock's mean, against 1.2 ns allowed.
+set_propagated_clock [get_clocks {clk_echo clk_cal clk_ring}]
+estimate_parasitics -placement
+set short_delays 0
+foreach clock {clk_echo clk_cal clk_ring} {
+    set sinks [all_registers -rise_clock $clock -clock_pins]
+    set port_box [[$block findBTerm $clock] getBBox]
+    set location [free_location [microns [$port_box xMin]] [microns [$port_box yMin]]]
+    set count 0
+    while {[set mean [expr {[tcl::mathop::+ {*}[arrivals $sinks]] / [llength $sinks]}]] < $short_clock_latency - 0.05} {
+        set buffer [insert_buffer -buffer_cell $short_delay_cell -net [get_nets -of_objects [get_ports $clock]] \
+            -location $location -buffer_name ck_${clock}_delay -net_name ck_${clock}_delay_net]
+        lappend tree_insts [sta::sta_to_db_inst $buffer]
+        estimate_parasitics -placement
+        if {[incr count] > 12} {
+            error "cts: $clock still at [format %.3f $mean] ns after $count delay cells"
+        }
+    }
+    incr short_delays $count
+    puts [format "cts: %s mean latency %.3f ns after %d delay cells" $clock $mean $count]
+}
+unset_propagated_clock [get_clocks {clk_echo clk_cal clk_ring}]
 detailed_placement
 check_placement -verbose
 
-# Keep the trunk, taps and delay cells as built
-foreach inst $trunk_insts {
+# Keep the tree, and the DAC registers and port buffers, as built
+foreach inst $tree_insts {
     set_dont_touch [sta::db_inst_to_sta $inst]
+}
+foreach cell $dac_cells {
+    set_dont_touch $cell
 }
 
 # Report the trees at ss
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set core_sinks [concat [all_registers -rise_clock clk_core -clock_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]]
 set report $report_dir/cts.txt
 set file [open $report w]
-puts $file "[llength $taps] taps ($copies gate copies), [llength $hubs] hubs, $roots root buffers, $pads delay cells"
-foreach line $macro_report {
-    puts $file $line
-}
-
+puts $file "[llength $taps] taps ($copies gate copies), [llength $hubs] hubs, [llength $leaves] leaves,\
+    [llength $lines] lines, $pairs DAC inverter pairs, [llength $tree_insts] tree cells"
 foreach clock {clk_core clk_echo clk_cal clk_ring} {
     set pins [all_registers -rise_clock $clock -clock_pins]
     if {$clock eq "clk_core"} {
-        set pins $core_sinks
+        set pins [concat $logic_sinks $dac_sinks]
     }
-    set latencies [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set latencies [arrivals $pins]
     set line [format "%-8s %5d sinks, insertion %.3f to %.3f ns, mean %.3f ns" $clock [llength $latencies] \
         [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
         [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
     puts $file $line
     puts "cts: $line"
 }
-set dac_latencies [lmap pin $dac_pins {get_property [get_pins $pin] arrival_max_rise}]
+# Latency by region, on a grid of four by four over the core
+set regions [dict create]
+foreach pin $logic_sinks latency [arrivals $logic_sinks] {
+    lassign [pin_location $pin] x y
+    set key [expr {min(3, int(($x - $core_x0) / ($core_x1 - $core_x0) * 4))}],[expr {min(3, int(($y - $core_y0) / ($core_y1 - $core_y0) * 4))}]
+    dict lappend regions $key $latency
+}
+foreach key [lsort [dict keys $regions]] {
+    set latencies [dict get $regions $key]
+    set line [format "region %s %5d sinks, insertion %.3f to %.3f ns" $key [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+    puts $file $line
+    puts "cts: $line"
+}
+set dac_latencies [arrivals $dac_sinks]
 set line [format "DAC registers %d, clock %.3f to %.3f ns, output slack %.3f ns" [llength $dac_latencies] \
     [tcl::mathfunc::min {*}$dac_latencies] [tcl::mathfunc::max {*}$dac_latencies] \
     [tcl::mathfunc::min {*}[lmap port [get_ports {dac_data[*] dac_frame}] {get_property $port slack_max}]]]

@@ -93,7 +93,50 @@ set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set route_slew_margin 8
 set route_cap_margin 8
 
-# Clock tree
+# Clock trees: clk_core's own tree, and the tree builder for the short ones
+set pin_cell sky130_fd_sc_hd__clkinv_16
+set root_cell sky130_fd_sc_hd__clkinv_16
+set line_cell sky130_fd_sc_hd__clkinv_16
+set line_leaves 6
+set line_inverters 2
+set line_bias 1.0
+set root_lines 7
+set line_span 1000.0
+set balance_margin 0.05
+set balance_passes 3
+set rehang_reach 250.0
+set sink_slew_limit 0.18
+set line_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+set hub_slow_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set tap_slow_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set gated_slow_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set leaf_cell sky130_fd_sc_hd__clkinv_16
+set leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set leaf_slew 0.2
+set leaf_hubs 5
+set leaf_span 500.0
+set hub_cell sky130_fd_sc_hd__clkinv_16
+set hub_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set hub_taps 8
+set hub_span 450.0
+set hub_slew 0.15
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_4
+set clock_tap_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set gated_tap_cell sky130_fd_sc_hd__sdlclkp_4
+set tap_sinks 20
+set gated_tap_sinks 8
+set tap_span 150.0
+set tap_slew 0.12
+set channel_min_width 100.0
+set dac_window 0.55
+set dac_slack_margin 0.1
+set dac_first_cell sky130_fd_sc_hd__clkinv_2
+set dac_pair_step 0.2
+set dac_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set dac_register_cell sky130_fd_sc_hd__sdfrtp_1
+set dac_buffer_cell sky130_fd_sc_hd__buf_6
+set short_clock_latency 1.8
+set short_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set dac_clock_target 2.0

@@ -109,3 +109,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 011 spine-and-rib tree
+     - ff14650
+     - clock tree, not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
