@@ -95,8 +95,10 @@ SHORT_INSERTION_LIMIT ?= 3.5
 SHORT_SKEW_LIMIT ?= 0.5
 export CLOCK_STAGE CORE_INSERTION_LIMIT CORE_SKEW_LIMIT SHORT_INSERTION_LIMIT SHORT_SKEW_LIMIT
 
+# The finished layout is read with its extracted parasitics, earlier stages with estimates
 clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_SPEF=$(if $(filter 6_1_finish,$(CLOCK_STAGE)),$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef) \
 		CLOCK_CORNER=$$corner $(RUN_STAGE) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 		grep '^clock_report:' $(LOGS)/clock_report_$$corner.log || { tail -5 $(LOGS)/clock_report_$$corner.log; status=1; }; \
 	done; exit $$status
@@ -124,13 +126,16 @@ IMAGE_TOOL ?= openroad
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 export SHIFT_SDC_FILE ROUTE_THREADS HANDOFF_DIR
 
-.PHONY: route eco finish gds views hold-table hold-share
+.PHONY: route eco finish gds views hold-table hold-share handoff
 
 route: $(BUILD_DIR)/5_3_detail_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 gds: $(HANDOFF_DIR)/$(DESIGN).gds
-views: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/reports/layout.png
+views: $(HANDOFF_DIR)/manifest.txt $(BUILD_DIR)/reports/layout.png
 finish: gds views
+hold-table: $(HANDOFF_DIR)/hold_table.txt
+hold-share: $(HANDOFF_DIR)/hold_buffer_share.txt
+handoff: finish hold-table hold-share
 
 # Stages after the tree: name, script, previous stage, previous output, stamp note
 define route_stage
@@ -159,12 +164,38 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.od
 		--macros $(MACROS) > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_2_gds.log
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.odb
+# Hand-off views: for each corner the constraints of both modes, then the Liberty view and
+# its check against the routed block, each in a session of its own. The manifest comes
+# last and marks the rule done.
+HANDOFF_MODES := func shift
+VIEW_CHECK_PORTS := dac_* echo_* cal_* ring_*
+VIEW_SCRIPTS := flow/views.tcl scripts/write_handoff_sdc.tcl scripts/compare_views.tcl scripts/manifest.py
+MANIFEST = $(PYTHON_EXE) scripts/manifest.py $(HANDOFF_DIR) --design $(DESIGN) --stage 6_1_finish --build-dir $(BUILD_DIR)
+export VIEW_CHECK_PORTS
+
+$(STAMPS)/6_2_views.md5: $(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
+	$(call write_stamp,$(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5,$(VIEW_CORNERS) $(HANDOFF_MODES) $(VIEW_CHECK_PORTS))
+
+# The stand-alone constraints replace the copies that the finish stage used to write
+$(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gds | $(BUILD_DIR)/6_1_finish.odb
+	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 	@for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(RUN_STAGE) flow/views.tcl > $(LOGS)/6_2_views_$$corner.log 2>&1 \
-			|| { tail -20 $(LOGS)/6_2_views_$$corner.log; exit 1; }; \
-		grep '^views:' $(LOGS)/6_2_views_$$corner.log; \
+		for mode in $(HANDOFF_MODES); do \
+			log=$(LOGS)/6_2_sdc_$${mode}_$$corner.log; \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(RUN_STAGE) scripts/write_handoff_sdc.tcl > $$log 2>&1 \
+				|| { grep '^handoff_sdc:' $$log; tail -5 $$log; exit 1; }; \
+			grep '^handoff_sdc: .*\(mean arrival\|port checks\|no port\)' $$log; \
+		done; \
+		log=$(LOGS)/6_2_views_$$corner.log; \
+		VIEW_CORNER=$$corner $(RUN_STAGE) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^views:' $$log; \
+		log=$(LOGS)/6_2_compare_$$corner.log; \
+		VIEW_CORNER=$$corner $(RUN_STAGE) scripts/compare_views.tcl > $$log 2>&1 \
+			|| { grep '^compare_views:' $$log; tail -5 $$log; exit 1; }; \
+		grep '^compare_views: \(Port slack\|dac \|echo \|cal \|ring \|Beyond\)' $$log; \
 	done
+	@$(MANIFEST) > $(LOGS)/6_2_manifest.log 2>&1 || { tail -5 $(LOGS)/6_2_manifest.log; exit 1; }
+	@tail -1 $(LOGS)/6_2_manifest.log
 
 # Layout picture
 $(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb
@@ -173,16 +204,32 @@ $(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.m
 		|| { tail -20 $(LOGS)/layout_image.log; exit 1; }
 	@tail -1 $(LOGS)/layout_image.log
 
-# Hold table by mode, corner and path group, and the hold buffers' share of the cell area
-hold-table: $(BUILD_DIR)/6_1_finish.odb
-	@rm -f $(BUILD_DIR)/reports/hold_table.txt
+# Hold table by mode, corner and path group, and the hold buffers' share of the cell area,
+# both handed off. Each refreshes the manifest, so both follow the views.
+CLOCK_PORTS := clk_core clk_echo clk_cal clk_ring
+
+$(STAMPS)/hold_table.md5: scripts/hold_table.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
+	$(call write_stamp,scripts/hold_table.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5,$(VIEW_CORNERS))
+
+$(HANDOFF_DIR)/hold_table.txt: $(STAMPS)/hold_table.md5 | $(BUILD_DIR)/6_1_finish.odb $(HANDOFF_DIR)/manifest.txt
+	@rm -f $@ $(BUILD_DIR)/reports/hold_table.txt
 	@status=0; for corner in $(VIEW_CORNERS); do \
-		HOLD_CORNER=$$corner $(RUN_STAGE) scripts/hold_table.tcl > $(LOGS)/hold_table_$$corner.log 2>&1 || status=1; \
+		HOLD_TABLE_FILE=$(BUILD_DIR)/reports/hold_table.txt HOLD_CORNER=$$corner $(RUN_STAGE) scripts/hold_table.tcl \
+			> $(LOGS)/hold_table_$$corner.log 2>&1 || status=1; \
 		grep '^hold_table:' $(LOGS)/hold_table_$$corner.log || { tail -5 $(LOGS)/hold_table_$$corner.log; status=1; }; \
 	done; exit $$status
+	@cp $(BUILD_DIR)/reports/hold_table.txt $@
+	@$(MANIFEST) > $(LOGS)/hold_table_manifest.log 2>&1 || { tail -5 $(LOGS)/hold_table_manifest.log; exit 1; }
 
-hold-share: $(BUILD_DIR)/6_1_finish.odb
-	$(PYTHON_EXE) scripts/hold_buffer_share.py $(HANDOFF_DIR)/$(DESIGN).v --report $(BUILD_DIR)/reports/hold_buffer_share.txt
+$(STAMPS)/hold_share.md5: scripts/hold_buffer_share.py $(STAMPS)/6_1_finish.md5 FORCE
+	$(call write_stamp,scripts/hold_buffer_share.py $(STAMPS)/6_1_finish.md5,$(CLOCK_PORTS))
+
+$(HANDOFF_DIR)/hold_buffer_share.txt: $(STAMPS)/hold_share.md5 | $(BUILD_DIR)/6_1_finish.odb $(HANDOFF_DIR)/manifest.txt
+	@rm -f $@
+	$(PYTHON_EXE) scripts/hold_buffer_share.py $(HANDOFF_DIR)/$(DESIGN).v --clocks $(CLOCK_PORTS) \
+		--report $(BUILD_DIR)/reports/hold_buffer_share.txt
+	@cp $(BUILD_DIR)/reports/hold_buffer_share.txt $@
+	@$(MANIFEST) > $(LOGS)/hold_share_manifest.log 2>&1 || { tail -5 $(LOGS)/hold_share_manifest.log; exit 1; }
 
 # Checks on the latest layout netlist, and four-state runs of the testbench
 CHECK_DIR := $(BUILD_DIR)/checks

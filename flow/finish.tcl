@@ -38,10 +38,19 @@ set physical_cells [concat $fill_cells [list $tap_cell]]
 write_verilog -remove_cells $physical_cells $handoff_dir/$design.v
 write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
 
-# Write both sign-off modes' constraints as the tree leaves them
-foreach mode [dict keys $modes] {
-    write_sdc -mode $mode -digits 4 $handoff_dir/${design}_$mode.sdc
-}
-
-# Save, then extract a SPEF file for each corner
+# Save, then extract a SPEF file for each corner: max RC at ss, nominal at tt and min at ff.
+# The hand-off constraints are written with the views, from the extracted tree.
 save_corner_stage 6_1_finish $handoff_dir/$design
+
+# Record each SPEF file's rules for the hand-off manifest
+set record [open $report_dir/spef_rules.txt w]
+foreach scene [get_scenes func_*] {
+    set corner [regsub {^func_} [get_property $scene name] {}]
+    set spef $handoff_dir/${design}_$corner.spef
+    if {![file exists $spef]} {
+        error "finish: no SPEF file for $corner"
+    }
+    puts $record "[file tail $spef] [file tail [dict get $corner_rules $corner]]"
+    puts "finish: [file tail $spef] extracted with [file tail [dict get $corner_rules $corner]]"
+}
+close $record

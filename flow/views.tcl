@@ -19,17 +19,17 @@ file mkdir $view_dir
 set sdc_copy $view_dir/func_no_drivers.sdc
 set input [open $::env(SDC_FILE)]
 set output [open $sdc_copy w]
-set dropped 0
+set drivers {}
 foreach line [split [read $input] "\n"] {
     if {[string match "set_driving_cell *" [string trim $line]]} {
-        incr dropped
+        lappend drivers [string trim $line]
         continue
     }
     puts $output $line
 }
 close $input
 close $output
-if {$dropped == 0} {
+if {[llength $drivers] == 0} {
     error "views: no set_driving_cell line found in $::env(SDC_FILE)"
 }
 set ::clock_tree_built 1
@@ -39,6 +39,26 @@ read_spef $spef
 # Write the Liberty view of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
 puts "views: wrote $handoff_dir/${design}_$corner.lib"
+
+# Record the slack of the checked ports with the block's drivers back in place, for the
+# comparison with this view read back alone
+foreach line $drivers {
+    eval $line
+}
+set figures $view_dir/port_slack_$corner.txt
+set file [open $figures w]
+set count 0
+foreach port [get_ports $::env(VIEW_CHECK_PORTS)] {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+        set slacks [lmap end [find_timing_paths $direction $port -path_delay $delay] {get_property $end slack}]
+        set slack [expr {[llength $slacks] ? [format %.4f [tcl::mathfunc::min {*}$slacks]] : "untimed"}]
+        puts $file "[get_full_name $port] $delay $slack"
+        incr count
+    }
+}
+close $file
+puts "views: wrote $count port slacks to $figures"
 
 # Write the abstract once, from the typical session
 if {$corner eq "tt_025C_1v80"} {

@@ -12,13 +12,25 @@ foreach macro $macro_masters {
     read_liberty $::env(MACRO_VIEWS)/${macro}_TT_1p8V_25C.lib
 }
 read_db $build_dir/$stage.odb
+
+# Read the routed stage's extracted parasitics ahead of the constraints, whose port delays
+# follow the tree, or else estimate the wires with the flow's values and layers
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        error "clock_report: cannot read $spef"
+    }
+    read_spef $spef
+    puts "clock_report: parasitics from $spef"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-
-# Estimate the wires with the flow's values and layers
-set_wire_values
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$spef eq ""} {
+    set_wire_values
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+    puts "clock_report: parasitics estimated from the placement"
+}
 
 # Set the limits on insertion and skew, which clk_ring lacks
 set limits [dict create \

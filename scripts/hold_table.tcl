@@ -13,6 +13,7 @@ if {![dict exists $corner_libs $corner]} {
 }
 set database $build_dir/6_1_finish.odb
 set spef $::env(HANDOFF_DIR)/${design}_$corner.spef
+set report $::env(HOLD_TABLE_FILE)
 foreach file [list $database $spef {*}[dict values $modes]] {
     if {![file readable $file]} {
         fail "cannot read $file"
@@ -67,26 +68,31 @@ if {[llength $first_stages] == 0 || [llength $macro_inputs] == 0 || [llength $sc
 set first_stage_clocks [get_pins -of_objects $first_stages -filter "is_clock == true"]
 set first_stage_data [get_pins -of_objects $first_stages -filter "direction == input && is_clock == false"]
 
-# Worst hold slack over the paths that a search finds, or none
+# Worst hold slack over the paths that a search finds, with the endpoint, or none
 proc worst {scene args} {
     set worst ""
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack {*}$args] {
         set slack [get_property $end slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end endpoint]]]
         }
     }
     return $worst
 }
 
-# Least of the values that were found, or none
+# Least of the figures that were found, or none
 proc least {args} {
-    set values [lmap value $args {expr {$value eq "" ? [continue] : $value}}]
-    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+    set least ""
+    foreach figure $args {
+        if {$figure ne "" && ($least eq "" || [lindex $figure 0] < [lindex $least 0])} {
+            set least $figure
+        }
+    }
+    return $least
 }
 
 # Time each group in each mode
-set table {}
+set rows {}
 set misses 0
 foreach mode [dict keys $modes] {
     set scene [get_scenes ${mode}_$corner]
@@ -103,50 +109,59 @@ foreach mode [dict keys $modes] {
             if {$between eq ""} {
                 fail "shift has no timed path from $clock to the other domains"
             }
-            puts [format "hold_table: shift, from %s to the other domains: %.3f ns" $clock $between]
+            puts [format "hold_table: shift, from %s to the other domains: %.3f ns at %s" $clock {*}$between]
             set crossing [least $crossing $between]
         }
     }
     set macro [worst $scene -to $macro_inputs]
     set scan [worst $scene -to $scan_inputs]
-    set overall [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+
+    # The search over every group must find the scene's worst slack
+    set overall [worst $scene]
+    set scene_worst [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    if {$overall eq "" || abs([lindex $overall 0] - $scene_worst) > 0.0005} {
+        fail [format "$mode: the search found %s, the scene's worst hold slack is %.3f ns" \
+            [expr {$overall eq "" ? "no path" : [format "%.3f ns" [lindex $overall 0]]}] $scene_worst]
+    }
 
     # A group with no timed path is a failure, except scan paths in the functional mode,
     # where scan_en holds every scan flop on its data input
-    set row [list $mode $corner]
     foreach group {crossing macro scan overall} {
-        set value [set $group]
-        if {$value eq ""} {
+        set figure [set $group]
+        if {$figure eq ""} {
             if {$group eq "scan" && $mode eq "func"} {
-                lappend row untimed
+                lappend rows [list $mode $corner $group untimed "scan_en holds every scan flop on its data input"]
                 continue
             }
             puts "hold_table: $mode $group has no timed path"
             incr misses
-            lappend row none
+            lappend rows [list $mode $corner $group none ""]
             continue
         }
-        if {$value < 0} {
-            puts "hold_table: $mode $group misses hold by [format %.3f [expr {-$value}]] ns"
+        lassign $figure slack endpoint
+        if {$slack < 0} {
+            puts "hold_table: $mode $group misses hold by [format %.3f [expr {-$slack}]] ns at $endpoint"
             incr misses
         }
-        lappend row [format %.3f $value]
+        lappend rows [list $mode $corner $group [format %.3f $slack] $endpoint]
     }
-    lappend table $row
 }
 
 # Write the rows, with a header when the table is new
-set report $report_dir/hold_table.txt
 set new [expr {![file exists $report]}]
 set file [open $report a]
-set header [format "%-6s %-14s %10s %10s %10s %10s" mode corner crossing macro scan overall]
+set format "%-6s %-14s %-9s %8s  %s"
 if {$new} {
-    puts $file "Worst hold slack in ns on the routed layout, with the SPEF that the finish stage extracted for each corner"
-    puts $file $header
+    puts $file "Worst hold slack in ns on the routed layout, by mode, corner and group of paths, with the"
+    puts $file "SPEF that the finish stage extracted for each corner and the constraints of each mode."
+    puts $file "Crossing paths run into or out of a synchronizer's first stage, and in shift mode also"
+    puts $file "between the trees of the four clocks. Macro paths end at an SRAM input, scan paths at a"
+    puts $file "scan flop's scan input, and overall is the worst path of the mode."
+    puts $file ""
+    puts $file [format $format mode corner group slack endpoint]
 }
-puts "hold_table: $header"
-foreach row $table {
-    set line [format "%-6s %-14s %10s %10s %10s %10s" {*}$row]
+foreach row $rows {
+    set line [format $format {*}$row]
     puts $file $line
     puts "hold_table: $line"
 }

@@ -10,9 +10,9 @@ signoff run signoff/rtg.toml | tee build/signoff_run.log
 grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff_run.log || failed+=("signoff")
 
 # Run the checks of targets that the command does not measure
-for target in check-floorplan clock-report hold-table hold-share equiv scan-sim four-state; do
+for target in check-floorplan "clock-report CLOCK_STAGE=6_1_finish" hold-table hold-share equiv scan-sim four-state; do
     echo "signoff_all: make $target"
-    make "$target" || failed+=("$target")
+    make $target || failed+=("${target%% *}")
 done
 
 echo "signoff_all: failed: ${failed[*]:-none}"
