@@ -68,9 +68,11 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 against = "pin"
 
+# Outline frozen at RTL freeze: 2,127.08 x 2,974.08 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6320000
+max = 6332000
 
 [[goal]]
 figure = "bench_samples_per_cycle_pct"
