@@ -483,8 +483,9 @@ puts [format "cts: %d inverter pairs ahead of the DAC hubs, DAC registers at %.3
     $pairs $dac_clock $dac_target $dac_slack]
 # Balance the tree by cell size. Each line, then each hub and tap, whose earliest sink comes before
 # the DAC registers gets the smaller cell that lifts that sink furthest toward them without
-# moving its latest sink past the tree's latest, with the sinks' slew kept within the set
-# limit. The tree's mean then stays low, near the DAC registers.
+# moving its latest sink past the tree's latest, with the slew at the sinks and at the
+# cell's own loads kept within the set limits. The tree's mean then stays low, near the
+# DAC registers.
 proc loads_below {iterms} {
     set found {}
     foreach iterm $iterms {
@@ -511,6 +512,16 @@ proc span_of {pins} {
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]]
 }
+proc output_slew {cells} {
+    set slew 0.0
+    foreach cell $cells {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+    }
+    return $slew
+}
 proc balance {cells pins candidates floor ceiling} {
     set original [lmap cell $cells {get_property $cell ref_name}]
     set best [list {} [lindex [span_of $pins] 0]]
@@ -519,7 +530,8 @@ proc balance {cells pins candidates floor ceiling} {
             replace_cell $cell $master
         }
         lassign [span_of $pins] earliest latest slew
-        if {$latest > $ceiling || $slew > $::sink_slew_limit || $earliest <= [lindex $best 1]} continue
+        if {$latest > $ceiling || $slew > $::sink_slew_limit || [output_slew $cells] > $::tree_slew_limit
+                || $earliest <= [lindex $best 1]} continue
         set best [list $master $earliest]
         if {$earliest >= $floor} break
     }
@@ -580,7 +592,9 @@ foreach tap $taps {
         $input connect $net
         lassign [span_of $pins] earliest
         lassign [span_of [sinks_below $hub_input 2]] - latest slew
-        if {$latest <= $ceiling && $slew <= $sink_slew_limit && $earliest > [lindex $best 1]} {
+        set hub_slew [output_slew [list [sta::db_inst_to_sta [$hub_input getInst]]]]
+        if {$latest <= $ceiling && $slew <= $sink_slew_limit && $hub_slew <= $tree_slew_limit
+                && $earliest > [lindex $best 1]} {
             set best [list $net $earliest]
         }
     }
