@@ -118,3 +118,21 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 012 ECO patches at their causes
+     - 8e98a1c
+     - ECO stage, routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 013 inverter tree, routed
+     - 7c513e5
+     - clock report, routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
