@@ -220,3 +220,77 @@ gives the result of the covering run, as the run records keep it.
        has seen the other side's reset and its acknowledgement has returned.
      - ``reset_core`` with a 10 ns pulse
      - Fixed; the covering run passes (run 009)
+
+Review of the clock-tree change
+-------------------------------
+
+Before clk_core's own inverter tree was built, the change was reviewed
+against the requirements and the change alone, working the latency budget at
+each corner, the windows in both modes and the hold cost through concrete
+cases. Findings C1 to C7 come from that review. The status gives the result
+of the run that covers each, as its record keeps it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The budget claims that the latest sink can come within the window
+       below 3.0 ns at ss, but shows no stage-by-stage figure for it.
+     - Serious
+     - The tree was built and routed, and its latest sink measured.
+     - Clock report of the finished layout
+     - Latest sink 2.636 ns at ss (run 013)
+   * - C2
+     - The DAC launch as built (``sdfrtp`` and port buffer) is about 1.13 ns,
+       not the 0.93 to 1.04 ns of the budget, and the falling data edge
+       governs it.
+     - Moderate
+     - The DAC registers are ``sdfrtp_1`` and the port buffers ``buf_6``;
+       the tree times the registers against the output slack itself, with
+       a margin of 0.1 ns.
+     - Sign-off's ``slack`` check
+     - DAC outputs meet setup; ``slack`` passes (run 013)
+   * - C3
+     - The short trees' set latency leaves only 0.02 to 0.03 ns of margin
+       to the shift window at ss.
+     - Moderate
+     - The short trees are delayed to a mean of 1.8 ns at ss, near
+       clk_core's early sinks.
+     - Sign-off's ``clocks`` check, port skew in shift
+     - Port skew passes in both modes (run 013)
+   * - C4
+     - clk_ring's delay cell (``clkbuf_2``) drives the tree's root net with
+       0.61 ns of slew.
+     - Minor
+     - Not changed.
+     - Sign-off's ``electrical`` and ``clocks`` checks
+     - ``electrical`` passes; open as a weakness (run 013)
+   * - C5
+     - The crossing gap in shift, with derates, is 2.05 ns at ss and
+       0.92 ns at ff between clk_core and the short trees.
+     - Minor
+     - Hold repair in both modes at every corner.
+     - Sign-off's ``slack`` check and the hold table
+     - ``slack`` passes (run 013)
+   * - C6
+     - The hold-budget table leaves out about 115 delay cells on the input
+       ports.
+     - Minor
+     - The hold-buffer share counts hold repair's cells and every delay
+       cell on a data path.
+     - Hold-buffer share of the routed netlist
+     - Not rerun on the run-013 layout
+   * - C7
+     - The budget cites runs by number and gives two figures for one mean.
+     - Minor
+     - The specification's budget section is to give one figure from the
+       routed tree.
+     - Reading of the specification
+     - Open
