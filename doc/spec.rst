@@ -448,12 +448,19 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in both modes with 0.05 ns of
 hold uncertainty. Port budgets count from the clock edge at the block's clock
 pin and include the tree's insertion delay.
 
-A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for clk_core's insertion delay,
-the register's clock-to-output and the port buffer. A scan flip-flop's
-clock-to-output at ss is 0.74 ns and the buffer is about 0.3 ns. With the 5%
-late derate the DAC registers need their clock by 3.2 / 1.05 - 0.74 - 0.3 =
-2.0 ns at ss. They are placed beside their pins on the earliest leaves of
-the tree.
+A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for the DAC registers' clock
+latency L and their launch X, the register's clock-to-output, the port
+buffer and the wire between them. With the 5% late derate on both,
+(L + X) x 1.05 must stay within 3.2 ns, so L + X <= 3.05 ns at ss.
+
+X is smallest with the kit's fastest scan flip-flop at light load beside a
+small buffer that drives the pin. From the ss Liberty tables that is about
+0.93 ns rising and 1.04 ns falling for ``sdfrtp_1`` and ``buf_2``, and about
+0.91 ns for ``sdfxtp_1``, which has no reset. So L can be at most about
+2.05 ns at ss. Because the 0.6 ns skew target counts the DAC registers, the
+latest sink of clk_core must then arrive by about 2.65 ns and the tree's mean
+by about 2.55 ns, since sign-off also wants port registers within 0.5 ns of
+the mean. The same windows hold at tt and ff.
 
 .. list-table::
    :header-rows: 1
@@ -461,34 +468,43 @@ the tree.
    * - Clock
      - Insertion limit
      - Skew limit
-     - Planned at ss
+     - Needed at ss
    * - clk_core
      - 4.5 ns
      - 0.6 ns
-     - 2.2 ns mean, latest sink 2.5 ns, DAC registers by 2.0 ns
+     - DAC registers by 2.05 ns, latest sink by 2.65 ns, mean by 2.55 ns
    * - clk_echo, clk_cal
      - 3.5 ns
      - 0.5 ns
-     - Under 0.9 ns, at every corner
+     - Mean 1.8 ns, for the shift window below
 
-clk_core is an H-tree rooted at the centre of the east band and fed straight
-from the pin. With the latest sink at 2.5 ns and 0.6 ns of skew no sink is
-earlier than 1.9 ns, so the DAC registers must land between 1.9 and 2.0 ns.
-Registers on port paths must also lie within 0.5 ns of their tree's mean. A
-trial tree on the first placement measures these figures before RTL freeze.
+The farthest registers lie about 2.3 mm of channel from the clk_core pin,
+since the SRAMs block met3 and met4. The tree therefore runs lines of two
+``clkinv_16`` inverters along the channels, with the fan-out (a leaf
+inverter, a hub and a tap or clock-gate copy) at the far end. As built and
+routed (run record 013), the DAC registers sit at 1.94 to 1.95 ns at ss with
+the outputs meeting setup, the latest sink at 2.64 ns and the mean at
+2.23 ns, so the DAC registers lie 0.29 ns before the mean, within the 0.5 ns
+window. The latest sink is within the window below 2.65 ns, but about 130
+sinks behind clock-gate copies near the pin come as early as 1.72 ns, so
+the skew target is missed at ss (0.92 ns); it is met at tt (0.55 ns) and ff
+(0.37 ns).
 
-The echo and calibration inputs have a minimum input delay of 1.0 ns. With
-their trees under 0.9 ns the capture clock arrives by 1.05 x 0.9 + 0.05 =
-0.995 ns. The input registers hold without padding, and the input path's own
-delay is the margin. ``dac_sync`` (0.5 ns minimum) and the ring inputs
+The short trees are delayed at their pins to a mean of 1.8 ns at ss. In
+``shift`` their port registers then lie within 1.2 ns of the shift clock's
+mean, which clk_core's sinks set at about 2.2 ns. The echo and calibration
+inputs have a minimum input delay of 1.0 ns, so at ss each input path needs
+about (1.05 x 1.8 + 0.05 - 1.0) / 0.95 = 1.0 ns of its own delay, and hold
+repair pads the short ones. At ff the trees are under 0.9 ns and the inputs
+hold without padding. ``dac_sync`` (0.5 ns minimum) and the ring inputs
 (0 ns) are padded by about their tree's insertion delay.
 
 In ``shift`` the four trees run from one clock, and the difference between
-clk_core's deep tree and the short trees falls on each path that crosses
-domains. It is planned at about 1.0 ns at ff and 1.4 ns at ss. The endpoints
-are the crossings' first registers, about 250 of them, and each is padded
-beside its capture register. Because the scan chains stay within their
-domain, no chain link joins two trees.
+clk_core's tree and the short trees falls on each path that crosses
+domains, about 1 ns at ss and 0.5 ns at ff. The endpoints are the crossings'
+first registers, about 250 of them, and each is padded beside its capture
+register. Because the scan chains stay within their domain, no chain link
+joins two trees.
 
 Hold-buffer budget
 ------------------
