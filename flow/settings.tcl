@@ -125,7 +125,7 @@ set clock_tap_cell sky130_fd_sc_hd__clkbuf_4
 set clock_tap_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set gated_tap_cell sky130_fd_sc_hd__sdlclkp_4
 set tap_sinks 20
-set gated_tap_sinks 8
+set gated_tap_sinks 4
 set tap_span 150.0
 set tap_slew 0.12
 set channel_min_width 100.0
