@@ -136,3 +136,21 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 014 whole sign-off of the inverter tree
+     - 7c513e5
+     - sign-off
+     - +0.154
+     - -
+     - +0.133
+     - -
+     - -
+     - -
+   * - 015 gate copies of four sinks
+     - 53d00b1
+     - clocks check only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
