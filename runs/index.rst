@@ -154,3 +154,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 016 four-inverter lines (not kept)
+     - 53d00b1 with a trial change
+     - clock-tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -36,7 +36,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 # Reference model and test cases
-run_step model python3 -m pytest -q tests/test_model.py
+run_step model python3 -m pytest -q tests/test_model.py tests/test_split_gate_copies.py
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # Sign-off's function checks on the RTL, and four-state runs of the testbench
