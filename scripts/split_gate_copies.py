@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock-gate copies of a later netlist, made in the earlier one for a register-by-register proof
+# Clock-gate copies for the later proof
 
 import argparse
 import re
