@@ -163,3 +163,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 017 whole sign-off, recorded
+     - f451a02
+     - sign-off
+     - +0.109
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,106,580
