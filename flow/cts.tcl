@@ -605,6 +605,65 @@ foreach tap $taps {
     }
 }
 relegalize
+
+# Put an inverter pair ahead of each hub whose sinks still come before the DAC registers,
+# since sizing cannot slow the hubs beside the pin any further. The pair takes the
+# largest size that lifts the hub's earliest sink to the DAC registers, or else the one
+# that lifts it furthest, without passing the tree's latest sink or the slew limits.
+set padded {}
+foreach hub $hubs {
+    set input [lindex $hub 0]
+    set pins [sinks_below $input 2]
+    if {[llength $pins] == 0} continue
+    lassign [span_of $pins] earliest
+    if {$earliest >= $floor - $balance_margin} continue
+    lassign [iterm_location $input] x y
+    set net [$input getNet]
+    set second [add_driver [lindex $hub_pad_cells end] [list $input] [list $x $y] ck_hub_pad]
+    set first [add_driver [lindex $hub_pad_cells end] [list [input_of $second]] [list [expr {$x - 5.0}] $y] ck_hub_pad]
+    [input_of $first] connect $net
+    lappend padded [list $input $first $second]
+}
+relegalize
+set padded_hubs 0
+foreach item $padded {
+    lassign $item input first second
+    set cells [list [sta::db_inst_to_sta $first] [sta::db_inst_to_sta $second]]
+    set pins [sinks_below $input 2]
+    set slew_limit [expr {max($sink_slew_limit, [lindex [span_of $pins] 2] + 0.005)}]
+    set best ""
+    foreach master $hub_pad_cells {
+        foreach cell $cells {
+            replace_cell $cell $master
+        }
+        lassign [span_of $pins] earliest latest slew
+        if {$latest > $ceiling || $slew > $slew_limit || [output_slew $cells] > $tree_slew_limit} continue
+        if {$best eq "" || $earliest > [lindex $best 1]} {
+            set best [list $master $earliest]
+        }
+        if {$earliest >= $floor} break
+    }
+    if {$best eq ""} {
+        # No size fits: take the pair out again
+        set net [[input_of $first] getNet]
+        $input disconnect
+        $input connect $net
+        foreach inst [list $first $second] {
+            set out [[output_of $inst] getNet]
+            set ::tree_insts [lsearch -all -inline -not -exact $::tree_insts $inst]
+            set ::tree_nets [lsearch -all -inline -not -exact $::tree_nets $out]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+        }
+        continue
+    }
+    foreach cell $cells {
+        replace_cell $cell [lindex $best 0]
+    }
+    incr padded_hubs
+}
+relegalize
+puts [format "cts: inverter pairs ahead of %d of %d early hubs" $padded_hubs [llength $padded]]
 set logic_arrivals [arrivals $logic_sinks]
 puts [format "cts: %d lines, %d hubs and %d taps slowed and %d taps moved toward the DAC registers at %.3f ns,\
     logic sinks %.3f to %.3f ns" $slowed_lines $slowed_hubs $slowed_taps $moved_taps $floor [tcl::mathfunc::min {*}$logic_arrivals] [tcl::mathfunc::max {*}$logic_arrivals]]

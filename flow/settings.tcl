@@ -101,7 +101,7 @@ set line_leaves 6
 set line_inverters 2
 set line_bias 1.0
 set root_lines 7
-set line_span 1000.0
+set line_span 500.0
 set balance_margin 0.05
 set balance_passes 3
 set rehang_reach 250.0
@@ -109,17 +109,18 @@ set sink_slew_limit 0.18
 set tree_slew_limit 0.4
 set line_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
 set hub_slow_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set hub_pad_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
 set tap_slow_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set gated_slow_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 set leaf_cell sky130_fd_sc_hd__clkinv_16
 set leaf_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set leaf_slew 0.2
 set leaf_hubs 5
-set leaf_span 500.0
+set leaf_span 250.0
 set hub_cell sky130_fd_sc_hd__clkinv_16
 set hub_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set hub_taps 8
-set hub_span 450.0
+set hub_span 200.0
 set hub_slew 0.15
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_4
 set clock_tap_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
