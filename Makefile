@@ -176,9 +176,11 @@ export VIEW_CHECK_PORTS
 $(STAMPS)/6_2_views.md5: $(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
 	$(call write_stamp,$(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5,$(VIEW_CORNERS) $(HANDOFF_MODES) $(VIEW_CHECK_PORTS))
 
-# The stand-alone constraints replace the copies that the finish stage used to write
+# The stand-alone constraints replace the copies that the finish stage used to write. Hold
+# reports of an earlier layout are removed, so that their rules run again.
 $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gds | $(BUILD_DIR)/6_1_finish.odb
-	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
+		$(HANDOFF_DIR)/hold_table.txt $(HANDOFF_DIR)/hold_buffer_share.txt
 	@for corner in $(VIEW_CORNERS); do \
 		for mode in $(HANDOFF_MODES); do \
 			log=$(LOGS)/6_2_sdc_$${mode}_$$corner.log; \
