@@ -34,8 +34,8 @@ check-floorplan: place
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Content stamps: each holds the digests of a step's inputs and is rewritten only when they
-# change, so a step reruns on a change of content and never on a change of date alone
+# Content stamps. A stamp holds the digests of a step's inputs and is rewritten only when
+# they change, to avoid reruns on a change of date alone.
 define write_stamp
 	@mkdir -p $(dir $@)
 	@{ md5sum $(1); echo "$(2)"; } > $@.new
@@ -59,7 +59,8 @@ $(NETLIST): $(STAMPS)/synth.md5 | $(MACRO_VIEWS)/done
 	$(RUN_SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/1_synth.log
 
-# Layout stages: name, script, previous stage, previous output
+# Layout stages
+# Arguments are name, script, previous stage and previous output.
 define layout_stage
 $(STAMPS)/$(1).md5: $(FLOW_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 $(SDC_FILE) FORCE
 	$$(call write_stamp,$(FLOW_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 $(SDC_FILE),threads $(THREADS) $(CTS_ARGS))
@@ -83,7 +84,7 @@ $(eval $(call layout_stage,4_1_cts_trial,cts_trial,3_4_detail_place,$(BUILD_DIR)
 $(eval $(call layout_stage,4_1_cts,cts,3_4_detail_place,$(BUILD_DIR)/3_4_detail_place.odb))
 $(eval $(call layout_stage,4_2_cts_repair,cts_repair,4_1_cts,$(BUILD_DIR)/4_1_cts.odb))
 
-# Clock trees, and their report at each corner against the limits below
+# Clock trees and their report
 .PHONY: cts clock-report
 cts: $(BUILD_DIR)/4_2_cts_repair.odb
 
@@ -95,7 +96,7 @@ SHORT_INSERTION_LIMIT ?= 3.5
 SHORT_SKEW_LIMIT ?= 0.5
 export CLOCK_STAGE CORE_INSERTION_LIMIT CORE_SKEW_LIMIT SHORT_INSERTION_LIMIT SHORT_SKEW_LIMIT
 
-# The finished layout is read with its extracted parasitics, earlier stages with estimates
+# Read extracted parasitics for the finished layout only
 clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		CLOCK_SPEF=$(if $(filter 6_1_finish,$(CLOCK_STAGE)),$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef) \
@@ -111,7 +112,7 @@ $(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report_place.md5 | $(BUILD_DIR)
 	$(RUN_STAGE) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
 	@head -2 $@
 
-# Landing checks, as CI runs them
+# Landing checks
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
@@ -137,7 +138,8 @@ hold-table: $(HANDOFF_DIR)/hold_table.txt
 hold-share: $(HANDOFF_DIR)/hold_buffer_share.txt
 handoff: finish hold-table hold-share
 
-# Stages after the tree: name, script, previous stage, previous output, stamp note
+# Stages after the tree
+# Arguments are name, script, previous stage, previous output and stamp note.
 define route_stage
 $(STAMPS)/$(1).md5: $(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5 FORCE
 	$$(call write_stamp,$(ROUTE_COMMON) flow/$(2).tcl $(STAMPS)/$(3).md5,threads $(THREADS) $(5))
@@ -155,7 +157,7 @@ $(eval $(call route_stage,5_3_detail_route,detail_route,5_2_global_route,$(BUILD
 $(eval $(call route_stage,5_4_eco,eco,5_3_detail_route,$(BUILD_DIR)/5_3_detail_route.odb,route threads $(ROUTE_THREADS)))
 $(eval $(call route_stage,6_1_finish,finish,5_4_eco,$(BUILD_DIR)/5_4_eco.odb))
 
-# GDS merge and the block's abstract and timing views, one corner a session
+# GDS merge
 $(STAMPS)/6_2_gds.md5: flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5 FORCE
 	$(call write_stamp,flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5,$(MACROS) $(VIEW_CORNERS))
 
@@ -164,9 +166,8 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.od
 		--macros $(MACROS) > $(LOGS)/6_2_gds.log 2>&1 || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_2_gds.log
 
-# Hand-off views: for each corner the constraints of both modes, then the Liberty view and
-# its check against the routed block, each in a session of its own. The manifest comes
-# last and marks the rule done.
+# Hand-off views
+# The manifest is written last, so that it marks the rule done.
 HANDOFF_MODES := func shift
 VIEW_CHECK_PORTS := dac_* echo_* cal_* ring_*
 VIEW_SCRIPTS := flow/views.tcl scripts/write_handoff_sdc.tcl scripts/compare_views.tcl scripts/manifest.py
@@ -176,7 +177,7 @@ export VIEW_CHECK_PORTS
 $(STAMPS)/6_2_views.md5: $(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
 	$(call write_stamp,$(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5,$(VIEW_CORNERS) $(HANDOFF_MODES) $(VIEW_CHECK_PORTS))
 
-# The stand-alone constraints replace the copies that the finish stage used to write
+# Constraints and Liberty view at each corner, then the manifest
 $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gds | $(BUILD_DIR)/6_1_finish.odb
 	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 	@for corner in $(VIEW_CORNERS); do \
@@ -204,8 +205,8 @@ $(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.m
 		|| { tail -20 $(LOGS)/layout_image.log; exit 1; }
 	@tail -1 $(LOGS)/layout_image.log
 
-# Hold table by mode, corner and path group, and the hold buffers' share of the cell area,
-# both handed off. Each refreshes the manifest, so both follow the views.
+# Hold table and hold buffer share
+# Each refreshes the manifest, so both must follow the views.
 CLOCK_PORTS := clk_core clk_echo clk_cal clk_ring
 
 $(STAMPS)/hold_table.md5: scripts/hold_table.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
@@ -231,7 +232,7 @@ $(HANDOFF_DIR)/hold_buffer_share.txt: $(STAMPS)/hold_share.md5 | $(BUILD_DIR)/6_
 	@cp $(BUILD_DIR)/reports/hold_buffer_share.txt $@
 	@$(MANIFEST) > $(LOGS)/hold_share_manifest.log 2>&1 || { tail -5 $(LOGS)/hold_share_manifest.log; exit 1; }
 
-# Checks on the latest layout netlist, and four-state runs of the testbench
+# Netlist checks and four-state runs
 CHECK_DIR := $(BUILD_DIR)/checks
 NETLIST_STAGES := 6_1_finish 5_4_eco 5_3_detail_route 5_2_global_route 5_1_hold 4_2_cts_repair 4_1_cts \
 	3_4_detail_place 3_3_scan_stitch
@@ -251,7 +252,7 @@ export NETLIST_STAGES EQUIV_CLOCKS EQUIV_HOLD EQUIV_REMOVED_PORTS EQUIV_WALL_SEC
 layout-netlist:
 	@RUN_STAGE="$(RUN_STAGE)" bash scripts/layout_netlist.sh $(LAYOUT_NETLIST) $(NETLIST_STAGES)
 
-# The scan outputs are left out of both sides, since the RTL ties them to 0. A netlist with
+# Leave the scan outputs out of both sides, because the RTL ties them to 0. A netlist with
 # clock trees is proved against the placed one, which is proved against the RTL.
 equiv: layout-netlist
 	@RUN_STAGE="$(RUN_STAGE)" bash scripts/equiv_inputs.sh $(CHECK_DIR)/equiv_inputs $(EQUIV_NETLIST) \
@@ -265,8 +266,7 @@ scan-sim: layout-netlist
 four-state:
 	@SIM="$(RUN_SIM)" bash tests/four_state/run_four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RUNS)
 
-# Whole sign-off from a clean checkout: every stage to GDS and views, the sign-off command,
-# then the project's own checks
+# Whole sign-off
 .PHONY: signoff
 signoff: finish
 	bash scripts/signoff_all.sh

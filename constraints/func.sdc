@@ -12,9 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Scan shift and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
-# The clock gates pass their enable and every reset comes from its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
@@ -26,8 +24,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Electrical limits
-# The SRAM view asks 0.04 ns at addr and wmask, which no driver meets at ss, so those pins
-# are held to this design limit instead.
+# The SRAM pins addr and wmask take this limit instead of their own 0.04 ns, which no
+# driver meets at ss.
 set_max_transition 0.75 [current_design]
 
 # Drivers and loads
@@ -36,8 +34,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_* dac_s
 set_load 0.010 [all_outputs]
 
 # DAC port
-# Port budgets are pin timing: they count from the clock edge at the block's clock port,
-# so clk_core's insertion delay is spent inside the DAC budget.
+# The budgets count from the edge at the clk_core pin, so the insertion delay is spent
+# inside them.
 set_input_delay -clock clk_core -max 6.5 [get_ports dac_sync]
 set_input_delay -clock clk_core -min 0.5 [get_ports dac_sync]
 set_output_delay -clock clk_core -max 6.5 [get_ports {dac_data[*] dac_frame}]
@@ -57,12 +55,10 @@ set_input_delay -clock clk_ring -min 0.0 [get_ports {ring_in_data[*] ring_in_val
 set_output_delay -clock clk_ring -max 16.0 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay -clock clk_ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# Scan ports
-# The scan inputs are held at 0 in functional operation, and shift mode times them.
+# Scan ports, timed in shift mode
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# Scan outputs, against the clock of their chain: 0 to 12 clk_core, 13 clk_echo, 14 clk_cal
-# and 15 clk_ring. They count from the mean clock arrival at the registers.
+# Scan outputs by chain clock, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival clk_core]
 set_output_delay {*}$core_mean -max 2.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
@@ -78,51 +74,37 @@ set_output_delay {*}$ring_mean -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_mean -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
-# Each reset is asserted asynchronously and released through its reset_sync. It is given
-# its clock, and the bound below replaces its setup check.
+# Each reset is released through its reset_sync. A bound of one period of its clock
+# replaces the setup check, and hold is not checked.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_echo 0.0 [get_ports rst_echo_n]
 set_input_delay -clock clk_cal 0.0 [get_ports rst_cal_n]
 set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
-# The core reset keeps a bound of one clk_core period from pin to reset_sync.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_core_n]
-# An asynchronous reset has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_core_n]
-# The echo reset keeps a bound of one clk_echo period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_echo_n]
-# An asynchronous reset has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_echo_n]
-# The calibration reset keeps a bound of one clk_cal period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_cal_n]
-# An asynchronous reset has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_cal_n]
-# The ring reset keeps a bound of one clk_ring period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_ring_n]
-# An asynchronous reset has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # Crossings into clk_core
-# The other clocks are asynchronous to clk_core and reach it only through sync_2ff, the
-# crossing FIFOs and ring_bridge. Their Gray pointers and flags keep a bound of one 10 ns period.
+# The clocks are asynchronous and meet only in sync_2ff, the crossing FIFOs and ring_bridge.
+# Each crossing is bounded to one 10 ns period for its Gray pointers and flags, and hold is
+# not checked.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk_echo clk_cal clk_ring}] -to [get_clocks clk_core]
-# Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks {clk_echo clk_cal clk_ring}] -to [get_clocks clk_core]
 
 # Crossings into clk_echo
-# The FIFO's read pointer and link-down flags reach clk_echo through sync_2ff, bounded to one 10 ns period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk_core clk_cal clk_ring}] -to [get_clocks clk_echo]
-# Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks {clk_core clk_cal clk_ring}] -to [get_clocks clk_echo]
 
 # Crossings into clk_cal
-# The FIFO's read pointer and link-down flags reach clk_cal through sync_2ff, bounded to one 10 ns period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk_core clk_echo clk_ring}] -to [get_clocks clk_cal]
-# Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks {clk_core clk_echo clk_ring}] -to [get_clocks clk_cal]
 
 # Crossings into clk_ring
-# ring_bridge's acknowledge and link-down flags reach clk_ring through sync_2ff, bounded to
-# one 10 ns period of the faster side.
+# ring_bridge's flags are bounded to one period of the faster side.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk_core clk_echo clk_cal}] -to [get_clocks clk_ring]
-# Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks {clk_core clk_echo clk_cal}] -to [get_clocks clk_ring]

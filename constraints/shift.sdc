@@ -1,7 +1,7 @@
 # rtg scan shift mode
 
 # Clock
-# One shift clock drives all four clock ports, so every path between the trees is timed.
+# One shift clock on all four clock ports times every path between the trees.
 create_clock -name clk_shift -period 40.0 [get_ports {clk_core clk_echo clk_cal clk_ring}]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_shift]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_shift]
@@ -10,9 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Scan shift is on: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the clock gates open and takes every reset straight from its pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -24,8 +22,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Electrical limits
-# The SRAM view asks 0.04 ns at addr and wmask, which no driver meets at ss, so those pins
-# are held to this design limit instead.
+# The SRAM pins addr and wmask take this limit instead of their own 0.04 ns, which no
+# driver meets at ss.
 set_max_transition 0.75 [current_design]
 
 # Drivers and loads
@@ -58,10 +56,8 @@ set_output_delay {*}$shift_mean -max 16.0 [get_ports {ring_out_data[*] ring_out_
 set_output_delay {*}$shift_mean -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Resets
-# In test mode every reset runs from its pin to the registers of its domain. It is given
-# the shift clock, and the bound below replaces its setup check.
+# In test mode each reset runs from its pin straight to its registers. A bound of half the
+# shift period replaces the setup check, and hold is not checked.
 set_input_delay {*}$shift_mean 0.0 [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]
-# The resets keep a bound of half the shift period from pin to register.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]
-# An asynchronous reset has no hold relation to the clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]

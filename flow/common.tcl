@@ -23,17 +23,16 @@ proc read_physical_views {} {
     }
 }
 
-# Read the functional SDC with scan_en and test_mode left free, so that shift paths are
-# repaired too. The sign-off modes hold them by case analysis.
+# Free scan_en and test_mode so that repair also covers the shift paths. The sign-off
+# modes set them by case analysis.
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
 }
 
-# Per-layer wire values for a minimum-width wire with neighbours at twice the minimum
-# spacing over the layer below, from the kit's max Calibre extraction rules, since setup
-# is closed at the slow corner with max RC. Resistance is the LEF's sheet value over width.
+# Take the wire RC from the kit's max extraction rules, because setup is closed at ss with
+# max RC. Each value is for a minimum-width wire at twice the minimum spacing.
 proc set_wire_values {} {
     set_layer_rc -layer met1 -resistance 8.93e-4 -capacitance 1.91e-4
     set_layer_rc -layer met2 -resistance 8.93e-4 -capacitance 1.96e-4
@@ -67,7 +66,7 @@ proc cell_area {} {
     return [list $count $area]
 }
 
-# Save the database and a line of stage figures. Slack is given once cells are placed.
+# Save the database and stage figures
 proc save_stage {name {placed 1}} {
     write_db $::build_dir/$name.odb
     lassign [cell_area] count area

@@ -8,8 +8,7 @@ set corner_libs [dict create \
     tt_025C_1v80 $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
     ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 
-# The kit's extraction rules fitted to Calibre, one file a corner: max RC with the slow
-# cells and min RC with the fast ones
+# Extraction rules by corner
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rules [dict create \
     ss_100C_1v60 $rules_dir/rules.openrcx.sky130A.max.calibre \
@@ -29,8 +28,8 @@ set other_buffers {
 }
 set hold_margin 0.15
 
-# Read the cell libraries of the given corners, the first one setting pins and functions.
-# The SRAMs have a typical view alone, which every corner shares with the SDC's derate.
+# Read the corner libraries. The SRAMs have only a typical view, which every corner uses
+# with the SDC's derate.
 proc read_corner_libraries {corners} {
     foreach corner $corners {
         read_liberty [dict get $::corner_libs $corner]
@@ -40,11 +39,8 @@ proc read_corner_libraries {corners} {
     }
 }
 
-# Give each mode a scene at each corner, then read its constraints. The scenes come
-# first, so that port delays taken from the mean clock arrival find the tree at every
-# corner. For repair the functional mode leaves scan_en and test_mode free, so that shift
-# and capture paths within a domain are timed too, and the shift mode adds the paths
-# between the trees that share clk_shift.
+# Define the scenes before the constraints, because port delays taken from the mean clock
+# arrival need the tree at every corner
 proc define_mode_scenes {corners free_tests} {
     set ::clock_tree_built 1
     foreach mode [dict keys $::modes] {
@@ -57,9 +53,8 @@ proc define_mode_scenes {corners free_tests} {
     read_mode_constraints $free_tests
 }
 
-# Read each mode's constraints, the functional mode's with the test inputs left free if
-# asked. Port delays that count from the mean clock arrival follow the parasitics, so this
-# is done again once extracted parasitics are read.
+# Read each mode's constraints. Call this again after reading extracted parasitics,
+# because port delays taken from the mean clock arrival follow them.
 proc read_mode_constraints {free_tests} {
     dict for {mode sdc} $::modes {
         read_sdc -mode $mode $sdc
@@ -71,10 +66,8 @@ proc read_mode_constraints {free_tests} {
     }
 }
 
-# Repair hold at every scene with the margin in hand, which covers the difference between
-# the flow's parasitics and the sign-off extraction at the fast corner. The plain and clock
-# buffers are barred for the repair alone, so that it pads with the delay cells, which
-# give the most delay for their area. Setup is kept.
+# Repair hold with a margin for the gap between estimated and extracted parasitics at ff.
+# Plain and clock buffers are barred meanwhile, to pad with the delay cells.
 proc repair_hold {estimate} {
     set_hold_only $::delay_cells
     set_dont_use $::other_buffers
@@ -87,9 +80,8 @@ proc repair_hold {estimate} {
     }
 }
 
-# The repair leaves some ends under the margin (RSZ-0064), scan inputs among them, that
-# have setup slack to spare. Each such end gets a delay cell in front of its own pin, one
-# a round.
+# Pad the ends that the repair leaves under the margin (RSZ-0064) but with setup slack to
+# spare, one delay cell a round
 proc pad_hold_ends {} {
     set ends [dict create]
     foreach scene [get_scenes *_ff_n40C_1v95] {
@@ -130,9 +122,8 @@ proc scene_slacks {} {
     return $lines
 }
 
-# Extract the routed wires with each corner's rules, write a SPEF file a corner and time
-# each scene with its own. Extraction drops the router's patches, so the database must be
-# written first.
+# Extract and read one SPEF file per corner. Write the database first, because extraction
+# drops the router's patches.
 proc extract_corners {prefix} {
     set corners [lsort -unique [lmap scene [get_scenes] {
         regsub {^[a-z]+_} [get_property $scene name] {}
@@ -146,8 +137,7 @@ proc extract_corners {prefix} {
     }
 }
 
-# Save the database and a line of stage figures: setup at the slow corner and hold at the
-# fast one, over both modes, on the parasitics that the stage left or on an extraction
+# Save the database and stage figures, setup at ss and hold at ff
 proc save_corner_stage {name {spef_prefix ""}} {
     write_db $::build_dir/$name.odb
     if {$spef_prefix ne ""} {

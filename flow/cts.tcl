@@ -62,8 +62,7 @@ proc free_location {x y} {
     return [list $x $y]
 }
 
-# Put a new driver in front of the given loads, which are database pins on one net, and
-# leave its input unconnected. The tree is built from the sinks up.
+# Add a driver ahead of loads on one net, input left open
 proc add_driver {cell loads location name} {
     set master [[ord::get_db] findMaster $cell]
     set inst [odb::dbInst_create $::block $master ${name}_[incr ::driver_count]]
@@ -109,7 +108,7 @@ proc iterm_location {iterm} {
     return [list [microns $x] [microns $y]]
 }
 
-# Split {item x y} lists at the median of the longer side until each group is small
+# Split groups at the median
 proc split_groups {items count span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -134,13 +133,12 @@ proc centre {items} {
     return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Sort the sinks of clk_core: the DAC registers, the sinks behind each clock gate and the rest
+# Find the DAC registers
 set dac_pins [lmap pin [get_fanin -to [get_ports {dac_data[*] dac_frame}] -startpoints_only -flat] {
     expr {[get_property $pin is_register_clock] ? [get_full_name $pin] : [continue]}
 }]
 
-# Launch the DAC outputs from the smallest register and a strong port buffer, the shortest
-# clock-to-pin time at the port's load, and keep both
+# Size the DAC registers and port buffers
 set dac_cells {}
 foreach pin $dac_pins {
     set register [get_property [get_pins $pin] instance]
@@ -153,6 +151,7 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
     lappend dac_cells $buffer
 }
 
+# Sort the clk_core sinks
 set classes [dict create]
 foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction==input"] {
     set inst [get_property $pin instance]
@@ -168,9 +167,8 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction==input"
     }
 }
 
-# Drive each small group of sinks from a clock buffer, or from the gate or a copy of it
-# whose enable and test inputs stay on the gate's own nets. Each tap drives its sinks
-# directly, so that every sink is one cell below its hub.
+# Drive each group of sinks from a tap. Behind a clock gate the taps are copies of the
+# gate on its own enable and test nets.
 set taps {}
 set copies 0
 dict for {class items} $classes {
@@ -212,7 +210,7 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
 }
 puts "cts: [llength $taps] taps, $copies gate copies"
 
-# Gather the taps under hubs, the DAC's apart
+# Gather the taps under hubs
 set hubs {}
 set dac_hubs {}
 foreach kind {logic dac} {
@@ -231,7 +229,7 @@ foreach kind {logic dac} {
 }
 puts "cts: [llength $hubs] hubs, [llength $dac_hubs] DAC hubs"
 
-# Find the channels, the rows that cross the core between the macros
+# Find the channels between the macros
 proc blocked {x0 y0 x1 y1} {
     set total 0.0
     foreach box $::keepouts {
@@ -264,10 +262,8 @@ if {[llength $channels] != 4} {
 }
 puts "cts: channels at [lmap y $channels {format %.0f $y}] um"
 
-# Lay out the tree. Root inverters beside the pin drive a few lines of inverters each,
-# which run up or down the east band, along a channel and end among a group of leaves.
-# Each leaf inverter drives a few hubs and each hub a few taps. The fan-out happens at the
-# far end, where the sinks are.
+# Lay out the tree. Lines of inverters run from the root along the east band and a
+# channel, so that the fan-out to leaves, hubs and taps happens among the sinks.
 if {([string match *inv* $pin_cell] + [string match *inv* $root_cell] + 2 * [string match *inv* $line_cell] \
         + [string match *inv* $leaf_cell] + [string match *inv* $hub_cell]) % 2} {
     error "cts: the tree's cells hold an odd number of inverters, which would invert the clock"
@@ -292,8 +288,8 @@ proc point_along {legs distance} {
     return [lrange [lindex $legs end] 2 3]
 }
 
-# Lead a path from the root to a point: through the east band straight, and elsewhere
-# along the nearest channel, since the SRAMs block met3 and met4
+# Take each path outside the east band along the nearest channel, because the SRAMs
+# block met3 and met4
 proc path_to {x y} {
     lassign $::root_location x0 y0
     if {$x > $::spine_x - 50.0} {
@@ -312,15 +308,14 @@ proc path_to {x y} {
     return [list $length $legs]
 }
 
-# Drive each group of hubs from a leaf inverter among them
+# Drive the hubs from leaves
 set leaves {}
 foreach group [split_groups $hubs $leaf_hubs $leaf_span] {
     set leaf [add_driver $leaf_cell [lmap item $group {lindex $item 0}] [centre $group] ck_leaf]
     lappend leaves [list [input_of $leaf] {*}[iterm_location [input_of $leaf]]]
 }
 
-# Drive each group of leaves from a line of inverter pairs spread along the path from the
-# root to the leaves, the first beside the root, one pair for each pair length
+# Drive the leaves from lines
 set lines {}
 set line_starts {}
 foreach group [split_groups $leaves $line_leaves $line_span] {
@@ -344,17 +339,14 @@ for {set first 0} {$first < [llength $line_starts]} {incr first $root_lines} {
     lappend root_inputs [input_of $root]
 }
 
-# Drive the roots from one small inverter at the pin, so that the pin's driver sees a
-# light load and the roots a sharp edge
+# Drive the roots from one inverter at the pin
 set clock_net [$block findNet clk_core]
 set pin_driver [add_driver $pin_cell $root_inputs $root_location ck_pin]
 [input_of $pin_driver] connect $clock_net
 puts [format "cts: %d leaves, %d lines from %.0f to %.0f um long" [llength $leaves] [llength $lines] \
     [tcl::mathfunc::min {*}[lmap line $lines {lindex $line 1}]] [tcl::mathfunc::max {*}[lmap line $lines {lindex $line 1}]]]
 
-# Drive the DAC hubs from the pin through inverters beside them, one or two as the hubs'
-# polarity needs, and lengthen that line later by inverter pairs, as many as bring the
-# DAC registers inside the window below the tree's latest sinks
+# Drive the DAC hubs from the pin
 set dac_location [centre $dac_hubs]
 set dac_front [lmap item $dac_hubs {lindex $item 0}]
 set dac_count [expr {[string match *inv* $hub_cell] ? 1 : 2}]
@@ -375,15 +367,14 @@ proc add_dac_pair {} {
     [input_of $second] connect $::clock_net
 }
 
-# Legalize the new cells and hold the tree in place
+# Legalize and fix the tree
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 foreach inst $tree_insts {
     $inst setPlacementStatus FIRM
 }
 
-# Size the taps, hubs and leaf inverters from the sinks up: each takes the smallest cell of
-# its kind whose output slew meets the target at ss
+# Size the tree from the sinks up
 proc size_level {prefix family target} {
     set resized 0
     foreach inst $::tree_insts {
@@ -412,15 +403,15 @@ foreach inst $tree_insts {
 }
 unset_propagated_clock [get_clocks clk_core]
 
-# Route the tree's lines at twice the spacing on met3 and met4
+# Double the spacing of tree nets
 create_ndr -name clock_line -spacing {met3:met4 *2}
 foreach net $tree_nets {
     if {[string match ck_tap_* [$net getName]]} continue
     assign_ndr -ndr clock_line -net [$net getName]
 }
 
-# Measure the arrivals at the sinks with the constraints as they stand once the trees are
-# built, since the ports that count from the mean arrival follow the tree
+# Measure the sink arrivals. Read the constraints again first, because port delays taken
+# from the mean arrival follow the tree.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -438,9 +429,8 @@ set dac_sinks [get_pins $dac_pins]
 puts [format "cts: logic sinks %.3f to %.3f ns, DAC registers %.3f ns before the DAC line" $earliest $latest \
     [tcl::mathfunc::max {*}[arrivals $dac_sinks]]]
 
-# Lengthen the DAC's line by inverter pairs, then slow it by smaller inverters, until its
-# registers lie within the window below the latest sink or their outputs keep only the
-# set margin
+# Bring the DAC registers into their window below the latest sink, by inverter pairs and
+# then smaller inverters, while the outputs keep their slack margin
 set dac_ports [get_ports {dac_data[*] dac_frame}]
 proc dac_state {} {
     return [list [tcl::mathfunc::max {*}[arrivals $::dac_sinks]] \
@@ -481,11 +471,9 @@ foreach inst $tree_insts {
 lassign [dac_state] dac_clock dac_slack
 puts [format "cts: %d inverter pairs ahead of the DAC hubs, DAC registers at %.3f ns against %.3f ns, output slack %.3f ns" \
     $pairs $dac_clock $dac_target $dac_slack]
-# Balance the tree by cell size. Each line, then each hub and tap, whose earliest sink comes before
-# the DAC registers gets the smaller cell that lifts that sink furthest toward them without
-# moving its latest sink past the tree's latest, with the slew at the sinks and at the
-# cell's own loads kept within the set limits. The tree's mean then stays low, near the
-# DAC registers.
+
+# Balance the tree by slowing the early lines, hubs and taps toward the DAC registers. This
+# keeps the tree's mean low, near the DAC registers, instead of raising the DAC branch.
 proc loads_below {iterms} {
     set found {}
     foreach iterm $iterms {
@@ -566,12 +554,11 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         incr slowed_taps [balance [list [sta::db_inst_to_sta $inst]] $pins $family $floor $ceiling]
     }
 
-    # Slower lines load the roots less, so the other lines come earlier: measure again
+    # Measure again, because slower lines load the roots less and speed up the rest
     if {[tcl::mathfunc::min {*}[arrivals $logic_sinks]] >= $floor - $balance_margin} break
 }
 
-# Hang each tap that is still early on the nearby hub whose clock brings its sinks closest
-# to the DAC registers, without moving them past the tree's latest
+# Move the early taps to later hubs nearby
 set hub_nets [lmap hub $hubs {
     list [[output_of [[lindex $hub 0] getInst]] getNet] [lindex $hub 1] [lindex $hub 2] [lindex $hub 0]
 }]
@@ -606,10 +593,8 @@ foreach tap $taps {
 }
 relegalize
 
-# Put an inverter pair ahead of each hub whose sinks still come before the DAC registers,
-# since sizing cannot slow the hubs beside the pin any further. The pair takes the
-# largest size that lifts the hub's earliest sink to the DAC registers, or else the one
-# that lifts it furthest, without passing the tree's latest sink or the slew limits.
+# Put an inverter pair ahead of each hub that is still early, because sizing cannot slow
+# the hubs beside the pin any further
 set padded {}
 foreach hub $hubs {
     set input [lindex $hub 0]
@@ -644,7 +629,7 @@ foreach item $padded {
         if {$earliest >= $floor} break
     }
     if {$best eq ""} {
-        # No size fits: take the pair out again
+        # Remove the pair if no size fits
         set net [[input_of $first] getNet]
         $input disconnect
         $input connect $net
@@ -670,7 +655,7 @@ puts [format "cts: %d lines, %d hubs and %d taps slowed and %d taps moved toward
 
 unset_propagated_clock [get_clocks clk_core]
 
-# Legalize again and build the short trees from their pins
+# Build the short trees
 detailed_placement
 foreach inst $tree_insts {
     $inst setPlacementStatus FIRM
@@ -679,9 +664,9 @@ clock_tree_synthesis -clk_nets {clk_echo clk_cal clk_ring} \
     -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(CTS_ARGS)
 detailed_placement
 
-# Delay the short trees at their pins until their mean latency at ss reaches the set
-# value. In shift one clock drives every domain, and the short trees' port registers
-# would otherwise lie about 2 ns before that clock's mean, against 1.2 ns allowed.
+# Delay the short trees at their pins up to the set mean latency at ss. In shift mode one
+# clock drives every domain, and their port registers would otherwise sit about 2 ns
+# before its mean, against 1.2 ns allowed.
 set_propagated_clock [get_clocks {clk_echo clk_cal clk_ring}]
 estimate_parasitics -placement
 set short_delays 0
@@ -706,7 +691,7 @@ unset_propagated_clock [get_clocks {clk_echo clk_cal clk_ring}]
 detailed_placement
 check_placement -verbose
 
-# Keep the tree, and the DAC registers and port buffers, as built
+# Protect the tree and DAC cells
 foreach inst $tree_insts {
     set_dont_touch [sta::db_inst_to_sta $inst]
 }
@@ -734,7 +719,8 @@ foreach clock {clk_core clk_echo clk_cal clk_ring} {
     puts $file $line
     puts "cts: $line"
 }
-# Latency by region, on a grid of four by four over the core
+
+# Report latency on a 4 by 4 grid
 set regions [dict create]
 foreach pin $logic_sinks latency [arrivals $logic_sinks] {
     lassign [pin_location $pin] x y

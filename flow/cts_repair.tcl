@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 4_1_cts
 
-# Read the constraints again with the trees built, so that the clocks are propagated and
-# the ports that count from the mean arrival follow the trees
+# Read the constraints again to propagate the clocks
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -21,7 +20,7 @@ set line [slack_line "before repair"]
 puts $file $line
 puts "cts_repair: $line"
 
-# Repair slew, capacitance and fanout, which the copied clock gates' enables need, then setup
+# Repair the design, then setup
 repair_design
 repair_timing -setup
 

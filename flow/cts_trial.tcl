@@ -4,14 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_4_detail_place
 estimate_parasitics -placement
 
-# Build the trees on a copy of the placed design; the main flow does not go on from it
+# Build the trial trees. The main flow does not continue from this stage.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     {*}$::env(CTS_ARGS)
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 
-# Read the constraints again with the tree built, so that the clocks are propagated and
-# the scan ports count from the mean arrival
+# Read the constraints again to propagate the clocks
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -20,7 +19,7 @@ set report $report_dir/cts_trial.txt
 report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report
 
-# Report the DAC output budget and when the DAC registers receive their clock
+# Report the DAC paths and clock arrival
 set dac_ports [get_ports {dac_data[*] dac_frame}]
 report_checks -path_delay max -to $dac_ports -format full_clock_expanded -digits 3 >> $report
 set arrivals {}

@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 3_3_scan_stitch
 
-# Buffer the ports and repair slew, capacitance and fanout, which builds the scan_en tree
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports
 
-# Buffer the scan inputs too, which buffer_ports passes over while the functional
-# constraints hold them at 0
+# Buffer the scan inputs by hand, because buffer_ports skips them while the functional
+# constraints hold them at 0. The repair then builds the scan_en tree.
 foreach port [get_ports {scan_in[*]}] {
     regexp {\[(\d+)\]} [get_name $port] -> index
     set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
@@ -34,10 +34,7 @@ proc place_at {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Feed each DAC port buffer from its register directly. Repair buffers between them are
-# removed where nothing else needs them, and the register's other loads, such as the scan
-# chain's next flop, get a buffer of their own, so that the port path is the register and
-# the port buffer alone.
+# Cut each DAC port path down to its register and port buffer
 set moved 0
 set removed 0
 foreach port [get_ports {dac_data[*] dac_frame}] {
@@ -57,7 +54,7 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
         continue
     }
 
-    # Feed the port buffer from the register and drop the buffers left without loads
+    # Bypass and remove the buffers between them
     if {[llength $chain]} {
         set buffer_input [get_pins [get_full_name $port_buffer]/A]
         disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
@@ -76,7 +73,7 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
         }
     }
 
-    # Keep the register and the port buffer at the pin, and buffer the other loads there
+    # Place both at the pin and buffer the other loads
     set pin_y [microns [[[$block findBTerm [get_full_name $port]] getBBox] yMin]]
     set register_inst [sta::sta_to_db_inst $register]
     set width [microns [[$register_inst getMaster] getWidth]]
@@ -93,8 +90,8 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
 }
 puts "detail_place: $moved DAC port paths cut to register and buffer, $removed buffers removed"
 
-# Legalize. A tie cell beside some cells breaks the kit's npc.2 rule, so it gets a site
-# of room on either side.
+# Legalize. Tie cells get a site of room on each side, because beside some cells they
+# break the kit's npc.2 rule.
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring

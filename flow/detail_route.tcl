@@ -5,12 +5,12 @@ load_corners 5_2_global_route {ss_100C_1v60 ff_n40C_1v95}
 set stage_threads [ord::thread_count]
 set_thread_count $::env(ROUTE_THREADS)
 
-# Route on met1 to met4, signals and clocks alike
+# Route in detail
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set_thread_count $stage_threads
 
-# Check the router's violations, antennas and open wires
+# Check the route
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/antennas_detail_route.txt]
 set faults [check_wiring]

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners 5_3_detail_route {ss_100C_1v60 ff_n40C_1v95}
 set block [ord::get_db_block]
 
-# Time each scene on the previous stage's extraction, with the constraints read again on it
+# Read the routed extraction
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     foreach scene [get_scenes *_$corner] {
         read_spef -corner [get_property $scene name] $build_dir/5_3_detail_route_$corner.spef
@@ -12,8 +12,7 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 }
 read_mode_constraints 1
 
-# Write the slew and capacitance misses at any scene and the slack of each scene to the
-# log and the stage report, and return the count of misses
+# Report and count slew and capacitance misses
 set report $report_dir/eco.txt
 file delete -force $report
 proc report_misses {title} {
@@ -30,7 +29,7 @@ proc report_misses {title} {
     return $misses
 }
 
-# Setup slack of a port at the slow corner and its worst hold slack over all scenes
+# Port setup and hold slack
 proc port_slacks {port} {
     set setup [get_property [find_timing_paths -to $port -path_delay max -scenes [get_scenes func_ss_100C_1v60]] slack]
     set hold 1e9
@@ -40,7 +39,7 @@ proc port_slacks {port} {
     return [list $setup $hold]
 }
 
-# Note each cell's master, place and orientation, so that the changed ones can be found
+# Note every cell's master and place
 proc note_cells {} {
     unset -nocomplain ::before
     foreach inst [[ord::get_db_block] getInsts] {
@@ -60,14 +59,12 @@ proc route_overflow {report} {
     return $overflow
 }
 
-# Legalize, connect and route the cells that a round added or changed, then repair the
-# antennas that the new wires break and save the stage
+# Route the cells a round changed
 proc route_changes {round} {
     global block before build_dir report_dir placement_padding_cell power_net ground_net diode_cell
 
-    # Let the new and resized cells and their neighbours move, with every other cell
-    # locked where it stands. The DAC registers sit packed beside their pins, and with
-    # all else locked a larger one moved 160 um away.
+    # Let the changed cells and their neighbours move. With all else locked, a larger DAC
+    # register moved 160 um away from its packed pin.
     set room [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
     set changed_bins [dict create]
     foreach inst [$block getInsts] {
@@ -100,19 +97,18 @@ proc route_changes {round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Check the placement without the padding, which the router's own diodes do not keep
+    # Check without the padding, which the router's diodes do not keep
     set_placement_padding -masters $placement_padding_cell -left 0 -right 0
     check_placement -verbose
 
-    # Join the supply pins of the new cells
+    # Connect the new supply pins
     add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
     add_global_connection -net $power_net -pin_pattern {^VPB$}
     add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
     add_global_connection -net $ground_net -pin_pattern {^VNB$}
     global_connect
 
-    # Remove the wires of every net whose pins were added, changed or moved, and route
-    # them globally
+    # Rip up the changed nets
     set touched [dict create]
     set changed 0
     foreach inst [$block getInsts] {
@@ -132,8 +128,7 @@ proc route_changes {round} {
     }
     puts "eco: round $round: $changed cells added, changed or moved, [dict size $touched] more nets to route again"
 
-    # Stop on any overflow, since detailed routing starts only from a global route that
-    # has none
+    # Route globally and stop on overflow
     set congestion_report $report_dir/eco_congestion_$round.rpt
     file delete -force $congestion_report
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
@@ -143,8 +138,7 @@ proc route_changes {round} {
         error "eco: the global route left an overflow of $overflow tracks, see $congestion_report"
     }
 
-    # Route in detail, then repair the antennas that are left with diodes and route again,
-    # until none is left
+    # Route in detail and repair antennas
     set stage_threads [ord::thread_count]
     set_thread_count $::env(ROUTE_THREADS)
     set drc_report $report_dir/eco_drc.rpt
@@ -158,7 +152,7 @@ proc route_changes {round} {
     }
     set_thread_count $stage_threads
 
-    # Check the router's violations, antennas and open wires
+    # Check the route
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas -report_file $report_dir/antennas_eco.txt]
     set faults [check_wiring]
@@ -167,7 +161,7 @@ proc route_changes {round} {
     puts $file "\nround $round: global route overflow $overflow tracks, $violations router violations, $antennas antenna violations, $faults wiring faults"
     close $file
 
-    # Save and extract, so that the report times the new wires
+    # Save and extract
     save_corner_stage 5_4_eco $build_dir/5_4_eco
     if {$violations > 0 || $antennas > 0 || $faults > 0} {
         file rename -force $build_dir/5_4_eco.odb $build_dir/5_4_eco_failed.odb
@@ -175,14 +169,12 @@ proc route_changes {round} {
     }
 }
 
-# Take the gate area off the diode's pin. The kit's cell LEF gives the diode_2 pin a gate
-# area of 0.43 um2 besides its diffusion, and sign-off's cell LEF does not. With it every
-# diode adds gate area to its net, so nets into the SRAMs that break the rule by up to
-# twice passed check_antennas after the earlier repairs.
+# Drop the diode pin's gate area. The kit's cell LEF gives it 0.43 um2, which sign-off's
+# does not, and with it SRAM nets up to twice over the rule passed check_antennas.
 set diode_cell sky130_fd_sc_hd__diode_2
 [[[ord::get_db] findMaster $diode_cell] findMTerm DIODE] createDefaultAntennaModel
 
-# Report the misses before the ECO
+# Report misses before the ECO
 set antennas [check_antennas]
 set file [open $report a]
 puts $file "antenna violations before the ECO: $antennas"
@@ -192,15 +184,12 @@ report_misses "before the ECO"
 note_cells
 global_route -start_incremental
 
-# Repair slew and capacitance on the extracted wires, with the margin of global routing
-# for sign-off's extraction
+# Repair slew and capacitance with the global routing margin
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 
-# Size the DAC register and the port driver of each port path that misses setup. Such a
-# path's setup in func and its hold in shift are both bound at the slow corner, so a gain
-# in one is a loss in the other: of the sizes that meet setup with the margin, the one that
-# keeps the most hold is taken. repair_timing -setup overshot here and then padded the
-# same ends for hold again, which missed setup once more.
+# Size each DAC port path that misses setup by hand, because repair_timing overshot and
+# hold repair then broke setup again. Setup in func and hold in shift trade off at ss, so
+# the size that meets setup with the most hold is kept.
 set port_setup_margin 0.03
 set register_cells {sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrtp_2 sky130_fd_sc_hd__sdfrtp_4}
 set driver_cells {

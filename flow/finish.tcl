@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 load_corners 5_4_eco {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} 0
 
-# Fill the gaps in the rows, with decap cells where they fit
+# Fill the rows
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -11,7 +11,7 @@ set fill_cells {
 filler_placement $fill_cells
 check_placement -verbose
 
-# Join the supply pins of every cell, the new ones too
+# Connect the supply pins
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}
 add_global_connection -net $power_net -pin_pattern {^vccd1$}
@@ -20,7 +20,7 @@ add_global_connection -net $ground_net -pin_pattern {^VNB$}
 add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 global_connect
 
-# Check the filled layout with the router's rules, since fill beside a wire can break them
+# Check the fill against the router's rules
 set drc_report $report_dir/finish_drc.rpt
 detailed_route -check_only -output_drc $drc_report
 set violations [drt::detailed_route_num_drvs]
@@ -29,8 +29,7 @@ if {$violations > 0} {
     error "finish: fill left $violations violations, see $drc_report"
 }
 
-# Write the layout and the netlists. The plain netlist leaves out the cells that have no
-# logic, and the one with supply pins keeps every cell for LVS.
+# Write the layout and netlists
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 write_def $build_dir/6_1_finish.def
@@ -38,11 +37,10 @@ set physical_cells [concat $fill_cells [list $tap_cell]]
 write_verilog -remove_cells $physical_cells $handoff_dir/$design.v
 write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
 
-# Save, then extract a SPEF file for each corner: max RC at ss, nominal at tt and min at ff.
-# The hand-off constraints are written with the views, from the extracted tree.
+# Save and extract each corner
 save_corner_stage 6_1_finish $handoff_dir/$design
 
-# Record each SPEF file's rules for the hand-off manifest
+# Record the extraction rules
 set record [open $report_dir/spef_rules.txt w]
 foreach scene [get_scenes func_*] {
     set corner [regsub {^func_} [get_property $scene name] {}]

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 lassign [cell_area] cell_count cell_area
 
-# Size the core at the planned utilization, with west and east the long edges
+# Size the core, long edges west and east
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} {
         set tech_site $found
@@ -35,15 +35,15 @@ set core_width [expr {sqrt($core_target / $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
 
-# Keep the outline that RTL freeze fixed, and report how far the netlist has moved from it
+# Keep the frozen outline
 if {[llength $frozen_core_size] == 2} {
     puts [format "floorplan: sized %.2f x %.2f um, frozen outline %.2f x %.2f um" \
         $core_width $core_height {*}$frozen_core_size]
     lassign $frozen_core_size core_width core_height
 }
 
-# Lift the core by whole rows until the bottom store row's top edge sits the set offset
-# above a multiple of the macro grid, since such rows routed where others overflowed.
+# Lift the core by whole rows until the bottom store row's top edge sits on the macro
+# grid offset. Rows at that offset routed where others overflowed.
 set store_height [expr {double([[[ord::get_db] findMaster $store_master] getHeight]) / $unit}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set row [expr {int(ceil($core_margin / $row_height))}]

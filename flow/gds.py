@@ -8,7 +8,7 @@ from pathlib import Path
 
 import klayout.db as kdb
 
-# Routing and pin layers of sky130A by GDS number: pins are datatype 16, drawing 20
+# sky130A metal layers
 METAL_LAYERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
@@ -39,7 +39,7 @@ def main():
         if not path.is_file():
             fail(f"cannot read {path}")
 
-    # Read the DEF with absolute LEF paths, so that no via is lost to a relative path
+    # Read the DEF with absolute LEF paths, to avoid losing vias to a relative path
     print(f"gds: reading {arguments.def_file}")
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
@@ -52,8 +52,7 @@ def main():
     if top is None:
         fail(f"no cell {arguments.design} in {arguments.def_file}")
 
-    # Empty the cells that came from LEF and fill them from the kit's layouts. The vias
-    # that the DEF made stay as they are.
+    # Replace the LEF cells by the kit's layouts
     placed = set()
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
@@ -66,8 +65,7 @@ def main():
     if missing:
         fail(f"{len(missing)} cells have no layout: {' '.join(missing[:10])}")
 
-    # Copy the block's pin shapes to the drawing layer, or the wires of a parent design
-    # can stop short of them
+    # Copy the pin shapes to the drawing layers, or a parent's wires can stop short of them
     copied = 0
     for name, number in METAL_LAYERS.items():
         pins = layout.find_layer(number, PIN_DATATYPE)
@@ -80,7 +78,7 @@ def main():
             copied += 1
     print(f"gds: copied {copied} pin shapes to the drawing layers")
 
-    # Keep only the design's own tree
+    # Write the design's tree alone
     output = kdb.Layout()
     output.dbu = layout.dbu
     output.create_cell(arguments.design).copy_tree(top)

@@ -41,9 +41,7 @@ if {[llength $rows] != 4} {
     error "global_place: found [llength $rows] store rows, expected 4"
 }
 
-# Draw the regions: the east band round clk_core's pin, the west band round the echo and
-# calibration pins, a read channel for each pair of targets and the north band. A gap of
-# region_gap is kept between regions and macro halos for the cells that join no group.
+# Draw the regions, each region_gap clear of the macro halos for the cells in no group
 set margin [expr {$macro_halo + $region_gap}]
 set core_pin_y [pin_y clk_core]
 set west_low [expr {min([pin_y clk_cal], [pin_y clk_echo]) - $west_band_reach}]
@@ -86,9 +84,8 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: [array size region_of] cells placed in regions by name"
 
-# Give unnamed logic a region where every neighbour that has one agrees, a ring at a time
-# outwards from the registers. Logic between regions stays free, so that the placer can
-# put it on the way. Wide nets such as resets and enables cast no vote.
+# Give other logic the region that all its neighbours in regions agree on, a ring a pass.
+# Logic between regions stays free, and wide nets such as resets cast no vote.
 set pass 0
 while {[llength $free] && $pass < $region_vote_passes} {
     set found {}
@@ -122,7 +119,7 @@ while {[llength $free] && $pass < $region_vote_passes} {
 }
 puts "global_place: [array size region_of] cells in regions after $pass passes, [llength $free] left free"
 
-# Create each region and report how full its cells make it
+# Create the regions
 set area [dict create]
 foreach name [array names region_of] {
     set master [[$block findInst $name] getMaster]
@@ -144,12 +141,11 @@ foreach name [array names region_of] {
     [dict get $groups $region_of($name)] addInst [$block findInst $name]
 }
 
-# Place for timing with the layer adjustments left at their defaults. The global routing
-# adjustments are set just before global routing, because the placer reads them too and
-# then swells cells until the rest overflow.
+# Place with the layer adjustments at their defaults. The placer reads them too, and then
+# swells cells until the rest overflow.
 global_placement -timing_driven -density $place_density
 
-# Drop the regions, so that repair and clock buffers can go anywhere from here on
+# Drop the regions
 foreach group [dict values $groups] {
     odb::dbGroup_destroy $group
 }
@@ -157,7 +153,7 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Take each DAC register to its pin, on the east edge, for the shortest port path
+# Move the DAC registers to their pins
 set moved 0
 foreach port [get_ports {dac_data[*] dac_frame}] {
     set drivers [get_fanin -to $port -startpoints_only -flat]

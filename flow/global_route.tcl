@@ -3,16 +3,15 @@
 source [file join [file dirname [info script]] corners.tcl]
 load_corners 5_1_hold {ss_100C_1v60 ff_n40C_1v95}
 
-# Reserve part of each layer's tracks for detailed routing. These are set here alone,
-# because the placer reads them too and would inflate the cells.
+# Set the layer adjustments here alone, because the placer reads them too and would
+# inflate the cells
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 set map_script [file normalize [file join [file dirname [info script]] .. scripts congestion_map.py]]
 
-# Stop on overflow, with a map and the hot spots of the congestion report, since detailed
-# routing must never start from an overflowing global route
+# Stop on overflow, with a congestion map
 proc stop_on_overflow {step} {
     set report $::congestion_report
     if {![file exists $report]} {
@@ -36,13 +35,13 @@ proc stop_on_overflow {step} {
     error "global_route: $step left an overflow of $overflow tracks, see $::report_dir/congestion.png"
 }
 
-# Route, keeping any overflow so that its places can be reported
+# Route globally
 set congestion_report $report_dir/congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
 stop_on_overflow "global_route"
 
-# Repair slew, setup and hold on the global routes and legalize
+# Repair on the global routes
 estimate_parasitics -global_routing
 foreach line [scene_slacks] {
     puts "global_route: before repair $line"
@@ -54,16 +53,13 @@ set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# Route every net again. An incremental route of the repaired nets left overflow
-# where a full one had none.
+# Route every net again, because an incremental route of the repaired nets left overflow
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
 stop_on_overflow "global_route after repair"
 
-# Repair once more on the routes that the detailed router will follow, and route the
-# changed nets. The router leads some nets round the crowded channel east of the stores at
-# two to five times their placed length, which no repair on the first routes saw. Slew and
-# capacitance keep a margin for the extraction after detailed routing.
+# Repair once more on the final routes, which take some nets round the crowded channel
+# east of the stores. Slew and capacitance keep a margin for the routed extraction.
 estimate_parasitics -global_routing
 puts [format "global_route: final routes: slew misses %d, capacitance misses %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -79,8 +75,7 @@ file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 stop_on_overflow "global_route of the repaired nets"
 
-# Repair antennas on the final routes. Ratios are kept 30% under the limits, since the
-# SRAM pins' gate area is an estimate and one diode a pin was not enough.
+# Repair antennas with a 30% margin, because the SRAM pins' gate area is an estimate
 set antenna_cell sky130_fd_sc_hd__diode_2
 set antennas_before [check_antennas]
 repair_antennas $antenna_cell -ratio_margin 30
@@ -92,7 +87,7 @@ foreach line [scene_slacks] {
     puts "global_route: after repair $line"
 }
 
-# Report the slew and capacitance misses that detailed routing starts from
+# Report slew and capacitance misses
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/global_route_limits.txt
 puts [format "global_route: slew misses %d, capacitance misses %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

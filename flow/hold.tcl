@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners 4_2_cts_repair {ss_100C_1v60 ff_n40C_1v95}
 estimate_parasitics -placement
 
-# Report the slack of each scene before repair
+# Report slack before repair
 set report $report_dir/hold_repair.txt
 set file [open $report w]
 puts $file "Before hold repair"
@@ -13,13 +13,12 @@ foreach line [scene_slacks] {
     puts "hold: $line"
 }
 
-# Repair hold in both modes at both corners
+# Repair hold
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] {$inst getName}]
 repair_hold -placement
 
-# Count the cells that the repair added, by master and by the kind of end that each
-# chain of them pads
+# Find the added cells
 set unit [$block getDbUnitsPerMicron]
 foreach name $before {
     set old($name) 1
@@ -30,7 +29,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Follow a chain of added cells to the pin that it pads
+# Classify the end a chain pads
 proc padded_end {inst} {
     for {set step 0} {$step < 100} {incr step} {
         foreach iterm [$inst getITerms] {
@@ -70,6 +69,7 @@ proc padded_end {inst} {
     return "unknown"
 }
 
+# Count the added cells by master and end
 set added 0
 set added_area 0.0
 set by_master {}
@@ -113,7 +113,7 @@ foreach mode [dict keys $modes] {
         -format full_clock_expanded -digits 3 >> $report
 }
 
-# Legalize the new cells
+# Legalize
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

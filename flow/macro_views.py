@@ -13,7 +13,7 @@ def copy_lef(source, target):
     text = source.read_text()
     count = 0
 
-    # Give every signal input a gate area, so that antenna repair protects it
+    # Give every input a gate area, so that antenna repair protects it
     def add_gate_area(match):
         nonlocal count
         body = match.group(2)

@@ -50,8 +50,8 @@ if {[llength $stores] != 8 || [llength $tables] != 2} {
 lassign [master_size $store_master] store_width store_height
 lassign [master_size $table_master] table_width table_height
 
-# Place the store array: a row per target, flush with the core's south edge. Rows 1 and 3
-# are mirrored, so that each pair's dout1 faces the read channel between them.
+# Place the store array, a row per target from the south edge. Rows 1 and 3 are mirrored
+# to face each pair's dout1 pins into one read channel.
 set west_x [expr {$core_x0 + $store_array_x}]
 set east_x [expr {$west_x + $store_width + $store_column_gap}]
 set channels [list 0.0 $read_channel $write_channel $read_channel]
@@ -69,10 +69,8 @@ for {set row 0} {$row < 4} {incr row} {
 }
 set array_x1 [expr {$east_x + $store_width}]
 
-# Place the tables in the north band, mirrored so that dout1 faces the band's logic, and
-# leave the middle of the north edge to the ring. Port 0 then faces the core's north edge:
-# the gap above each table is kept wide enough for rows, so that repair can buffer the
-# dout0 pins there. The 12 um that a 20 um gap left beyond the halo got no rows at all.
+# Place the tables in the north band, mirrored to face dout1 into the band. The gap above
+# each must hold rows for the dout0 buffers, because a 20 um gap got none.
 set top [top_on_grid [expr {$core_y1 - $table_north_gap - $macro_top_grid}]]
 set table_y [expr {$top - $table_height}]
 set row_strip [expr {$core_y1 - $top - $macro_halo}]
@@ -94,8 +92,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep logic out of the write channel between rows 1 and 2, where the din0 pins of four
-# stores face each other and the channel's mouths would overflow
+# Keep logic out of the write channel between rows 1 and 2, where four stores' din0
+# pins would overflow its mouths
 set channel_y0 [expr {[lindex $row_tops 1] + $macro_halo}]
 set channel_y1 [expr {[lindex $row_tops 2] - $store_height - $macro_halo}]
 set blockage [odb::dbBlockage_create $block \
@@ -103,8 +101,8 @@ set blockage [odb::dbBlockage_create $block \
     [expr {round($array_x1 * $unit)}] [expr {round($channel_y1 * $unit)}]]
 $blockage setSoft
 
-# Keep logic out of the north channel under the west table, where the top store row's
-# din0 pins and the north band's traffic to the west band meet
+# Keep logic out of the north channel under the west table, where the top row's din0
+# wires meet the north band's traffic to the west band
 set table_x1 [expr {$west_x + $table_width}]
 set north_y0 [expr {[lindex $row_tops end] + $macro_halo}]
 set north_y1 [expr {$table_y - $macro_halo}]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 2_4_pins
 
-# Join every supply pin to the block's two nets
+# Connect the supply pins
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}
 add_global_connection -net $power_net -pin_pattern {^vccd1$}
@@ -13,8 +13,7 @@ add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -power $power_net -ground $ground_net
 
-# Build the core grid: rails on met1, met4 straps that stop at the macro halos, and met5
-# straps over the whole core, which carry the block's supply pins
+# Build the core grid
 define_pdn_grid -name core -starts_with POWER -pins $top_layer
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
@@ -22,14 +21,14 @@ add_pdn_stripe -grid core -layer $top_layer -width $top_width -pitch $top_pitch 
 add_pdn_connect -grid core -layers [list met1 $strap_layer]
 add_pdn_connect -grid core -layers [list $strap_layer $top_layer]
 
-# Join each SRAM's met4 supply ring to the met5 straps that cross it
+# Connect the SRAM rings
 define_pdn_grid -name srams -macro -cells [join [lmap master $macro_masters {format "^%s$" $master}] |] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers [list $strap_layer $top_layer]
 
 pdngen
 
-# Every macro supply pin must reach the grid
+# Check the macro supply pins
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {

@@ -29,8 +29,7 @@ proc track {layer axis} {
     return [list [expr {double($origin) / $unit}] [expr {double($step) / $unit}]]
 }
 
-# Place a group of pins along one edge, in order, with the named pin on the track nearest
-# to the centre. West and east run top to bottom, north and south left to right.
+# Place pins in order along an edge, the named pin nearest the centre
 proc place_group {edge centre middle pins} {
     set layer [expr {$edge in {east west} ? $::pin_layer_east_west : $::pin_layer_north_south}]
     set axis [expr {$edge in {east west} ? "y" : "x"}]
@@ -54,21 +53,21 @@ proc place_group {edge centre middle pins} {
     puts [format "pins: %-5s %3d pins round %-12s at %8.2f um" $edge [llength $pins] $middle $centre]
 }
 
-# DAC port, round the middle of the east edge with clk_core at its centre
+# DAC port
 set dac_pins [concat [bus dac_data 95 48] dac_frame rst_core_n clk_core dac_sync [bus dac_data 47 0]]
 place_group east [expr {$die_y1 / 2}] clk_core $dac_pins
 
-# Echo ADC and calibration receiver on the west edge
+# Echo ADC and calibration receiver
 set echo_pins [concat [bus echo_data 23 12] echo_pulse clk_echo rst_echo_n [bus echo_data 11 0]]
 place_group west [expr {$die_y1 * $echo_pins_centre}] clk_echo $echo_pins
 set cal_pins [concat [bus cal_data 71 36] clk_cal rst_cal_n [bus cal_data 35 0]]
 place_group west [expr {$die_y1 * $cal_pins_centre}] clk_cal $cal_pins
 
-# Register ring at the middle of the north edge
+# Register ring
 set ring_pins [concat [bus ring_in_data 7 0] ring_in_valid rst_ring_n clk_ring ring_out_valid [bus ring_out_data 0 7]]
 place_group north [expr {$die_x1 / 2}] clk_ring $ring_pins
 
-# Test pins on the south edge, below the east band where most chains lie
+# Test pins below the east band
 set test_pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
     if {$chain == 8} {
@@ -85,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 place_group south [expr {($east_band_x0 + double([$core xMax]) / $unit) / 2}] scan_en $test_pins
 
-# Every port must now have a place
+# Check every port is placed
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "pins: [$bterm getName] was not placed"

@@ -24,7 +24,7 @@ proc input_port_of {net} {
     return ""
 }
 
-# Follow a clock net back through buffers, inverters and clock gates to its port
+# Trace a clock net back to its port
 proc clock_port {net} {
     global clock_port_of
     if {[info exists clock_port_of($net)]} {
@@ -50,7 +50,7 @@ proc clock_port {net} {
     return $port
 }
 
-# Follow a data net back through buffers to its port, constant or register
+# Trace a data net back through buffers
 proc data_source {net} {
     while {$net ne "NULL"} {
         set port [input_port_of $net]
@@ -87,8 +87,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan_stitch: [llength $flops] scan flops"
 
-# Mark synchronizer first stages: a flop fed from another domain, a port or a constant,
-# whose output goes only to the data pin of one flop of its own domain
+# Mark the synchronizer first stages
 foreach inst $flops {
     set first_stage($inst) 0
     lassign [data_source [[$inst findITerm D] getNet]] kind source
@@ -109,7 +108,7 @@ foreach inst $flops {
 }
 puts "scan_stitch: [llength [lmap inst $flops {expr {$first_stage($inst) ? 1 : [continue]}}]] synchronizer first stages"
 
-# Keep chain ends off first stages, and off flops that already drive a port
+# Bar chain ends on first stages and port drivers
 foreach inst $flops {
     set output [[$inst findITerm Q] getNet]
     set no_end($inst) [expr {$first_stage($inst) || ($output ne "NULL" && [llength [$output getBTerms]] > 0)}]
@@ -120,7 +119,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order a group of flops as a snake over horizontal strips, bottom to top
+# Snake through strips, bottom to top
 proc snake {group strip} {
     set keyed {}
     foreach inst $group {
@@ -131,7 +130,7 @@ proc snake {group strip} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# Split each domain into balanced bands by height, one chain a band, and snake through each
+# Cut each domain into chains by height
 set strip [expr {round(40.0 * $unit)}]
 set chains {}
 dict for {clock count} $scan_chains {
@@ -146,7 +145,7 @@ dict for {clock count} $scan_chains {
         set to [expr {($part + 1) * $total / $count - 1}]
         set order [snake [lrange $by_height $from $to] $strip]
 
-        # Put falling-edge flops first, so that no value is lost between edges
+        # Put falling-edge flops first, to avoid losing a value between edges
         set falling [lmap inst $order {expr {[string match *__sdf*n_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
         set rising [lmap inst $order {expr {[string match *__sdf*n_* [[$inst getMaster] getName]] ? [continue] : $inst}}]
         set order [concat $falling $rising]
@@ -209,7 +208,7 @@ foreach chain $chains {
         set previous [output_net $inst]
     }
 
-    # Hand the scan output over to the last flop's output net
+    # Drive the scan output from the last flop
     set out_port [$block findBTerm "scan_out\[$index\]"]
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
@@ -232,7 +231,7 @@ foreach chain $chains {
 }
 close $report
 
-# Remove the ties and buffers that drove the scan outputs before
+# Remove the old scan output drivers
 set removed 0
 while {[llength $spare_drivers]} {
     set next {}

@@ -6,7 +6,7 @@ load_stage 2_5_pdn
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Follow a net back through buffers and inverters to the port or cell pin that drives it
+# Trace a net back through buffers and inverters
 proc net_source {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -32,7 +32,7 @@ proc net_source {net} {
     return ""
 }
 
-# Check that every clock gate's test enable comes from test_mode
+# Check the clock gates' test enables
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $gates clock gates have SCE on test_mode"
 
-# Replace each flop by its scan twin under the same name, with the same connections. The
-# masters differ in pins, so the instance is made anew rather than swapped.
+# Replace each flop by its scan twin. The instance is made anew under the same name,
+# because the masters differ in pins.
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} {

@@ -84,16 +84,15 @@ set placement_padding_cell sky130_fd_sc_hd__conb_1
 # Scan
 set scan_chains {clk_core 13 clk_echo 1 clk_cal 1 clk_ring 1}
 
-# Global routing, set ahead of global_route only, since the placer would read them too.
-# No tracks are held back: this router's detailed pass routed a zero-adjustment global
-# route with no violation, and held-back tracks only moved the overflow into the channels.
+# Global routing
+# Hold no tracks back. Held-back tracks only moved the overflow into the channels.
 set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 
-# Slew and capacitance kept in hand, in percent, by the repair on the final global routes
+# Repair margins on the final routes, in percent
 set route_slew_margin 8
 set route_cap_margin 8
 
-# Clock trees: clk_core's own tree, and the tree builder for the short ones
+# Clock trees
 set pin_cell sky130_fd_sc_hd__clkinv_16
 set root_cell sky130_fd_sc_hd__clkinv_16
 set line_cell sky130_fd_sc_hd__clkinv_16

@@ -8,12 +8,12 @@ if {![file readable $spef]} {
     error "views: cannot read $spef"
 }
 
-# Load one corner alone, since with several the fast view takes the slow clock-to-output
+# Load one corner alone, because with several the fast view takes the slow clock-to-output
 read_corner_libraries [list $corner]
 read_db $build_dir/6_1_finish.odb
 
-# Time the functional mode from a copy of its SDC without the drivers of the ports, which
-# a timing model would count into every arc. The parent's own drivers take their place.
+# Drop the port drivers from the functional SDC, because a timing model would count them
+# into every arc
 set view_dir $build_dir/views
 file mkdir $view_dir
 set sdc_copy $view_dir/func_no_drivers.sdc
@@ -36,12 +36,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 read_spef $spef
 
-# Write the Liberty view of this corner
+# Write the Liberty view
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
 puts "views: wrote $handoff_dir/${design}_$corner.lib"
 
-# Record the slack of the checked ports with the block's drivers back in place, for the
-# comparison with this view read back alone
+# Record the port slacks with the drivers restored
 foreach line $drivers {
     eval $line
 }
@@ -60,7 +59,7 @@ foreach port [get_ports $::env(VIEW_CHECK_PORTS)] {
 close $file
 puts "views: wrote $count port slacks to $figures"
 
-# Write the abstract once, from the typical session
+# Write the abstract at tt
 if {$corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     puts "views: wrote $handoff_dir/$design.lef"
