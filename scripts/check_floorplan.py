@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-# Edge of every port, as the plan places them
+# Edge of every port
 PORT_SIDES = [
     (r"clk_core|rst_core_n|dac_data\[\d+\]|dac_frame|dac_sync", "east"),
     (r"clk_echo|rst_echo_n|echo_data\[\d+\]|echo_pulse", "west"),

@@ -43,8 +43,7 @@ run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code
 run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
 run_step four-state make four-state
 
-# Flow at full size through detailed routing and its ECO; the router's own stage fails on
-# any violation or overflow
+# Flow through the ECO, and checks of the layout
 run_step flow make eco
 run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
 run_step floorplan-check make check-floorplan

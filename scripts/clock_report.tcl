@@ -6,15 +6,14 @@ set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 puts "clock_report: $stage at $corner"
 
-# Read the corner's cell library and the SRAMs' typical view, which serves every corner
+# Read the corner's libraries
 read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach macro $macro_masters {
     read_liberty $::env(MACRO_VIEWS)/${macro}_TT_1p8V_25C.lib
 }
 read_db $build_dir/$stage.odb
 
-# Read the routed stage's extracted parasitics ahead of the constraints, whose port delays
-# follow the tree, or else estimate the wires with the flow's values and layers
+# Read the parasitics before the constraints, because port delays follow the tree
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 if {$spef ne ""} {
     if {![file readable $spef]} {
@@ -32,7 +31,7 @@ if {$spef eq ""} {
     puts "clock_report: parasitics estimated from the placement"
 }
 
-# Set the limits on insertion and skew, which clk_ring lacks
+# Set the insertion and skew limits
 set limits [dict create \
     clk_core [list $::env(CORE_INSERTION_LIMIT) $::env(CORE_SKEW_LIMIT)] \
     clk_echo [list $::env(SHORT_INSERTION_LIMIT) $::env(SHORT_SKEW_LIMIT)] \
@@ -56,8 +55,7 @@ proc judge {text pass} {
     puts "clock_report: $line"
 }
 
-# Insertion is the late arrival at each register and macro clock pin, and skew the
-# spread of those arrivals
+# Report insertion and skew
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
 set core_mean 0.0
 foreach clock {clk_core clk_echo clk_cal clk_ring} {
@@ -99,8 +97,7 @@ foreach clock {clk_core clk_echo clk_cal clk_ring} {
     }
 }
 
-# Show when the DAC registers receive their clock against clk_core's mean, and the spread
-# of the other sinks
+# Report the DAC registers' clock against the mean
 set dac_pins [lmap pin [get_fanin -to [get_ports {dac_data[*] dac_frame}] -startpoints_only -flat] {
     expr {[get_property $pin is_register_clock] ? $pin : [continue]}
 }]

@@ -35,8 +35,7 @@ if [ $after_base -eq 1 ] && [ "$stage" != "$base_stage" ]; then
         || { tail -20 "$log"; fail "writing the netlist of $base_stage failed"; }
     grep '^write_netlist:' "$log"
     functional "$folder/base_full.v" "$folder/base.v"
-    # The later netlist's clock-gate copies are made in the base one, on each gate's own nets,
-    # so that the later proof can pair every register and latch by name
+    # Make the clock-gate copies in the base netlist, to pair every latch by name
     python3 scripts/split_gate_copies.py "$folder/base.v" "$folder/latest.v" "$folder/base_split.v" \
         || fail "cannot make the clock-gate copies of $stage in $base_stage's netlist"
     echo "$folder/base.v $folder/latest.v $folder/base_split.v" > "$folder/chain"

@@ -11,8 +11,7 @@ from pathlib import Path
 BUDGET_SHARE = 0.02
 LIBRARY = "sky130_fd_sc_hd__"
 
-# Cells that hold repair adds are named hold<N>, and the flow's padding of single ends
-# hold_pad<N>
+# Hold repair and hold padding cell names
 HOLD_NAME = re.compile(r"^hold(_pad)?_?\d+$")
 DELAY_MASTER = re.compile(r"^sky130_fd_sc_hd__(dlygate4sd\d_\d|dlymetal6s\d+s_\d|clkdlybuf4s\d+_\d)$")
 PHYSICAL_MASTER = re.compile(r"^sky130_fd_sc_hd__(fill_\d+|decap_\d+|tapvpwrvgnd_1)$")

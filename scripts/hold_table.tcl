@@ -20,8 +20,7 @@ foreach file [list $database $spef {*}[dict values $modes]] {
     }
 }
 
-# Load the routed layout at this corner, both sign-off modes as written, and the
-# extracted parasitics
+# Load the routed layout
 puts "hold_table: reading $database"
 read_corner_libraries [list $corner]
 read_db $database
@@ -32,16 +31,14 @@ define_mode_scenes [list $corner] 0
 puts "hold_table: reading $spef"
 read_spef $spef
 
-# Read the constraints again with the parasitics in, so that the port delays taken from
-# the mean clock arrival count from the extracted tree, as sign-off's timing does
+# Read the constraints again, because port delays follow the extracted tree
 dict for {mode sdc} $modes {
     puts "hold_table: reading $sdc again for $mode"
     read_sdc -mode $mode $sdc
 }
 set_mode func
 
-# Sort the registers and SRAMs into domains by their functional clock, since the shift
-# mode runs all four from one clock
+# Sort the registers into domains by functional clock, because shift mode has one clock
 set_mode func
 set domains {clk_core clk_echo clk_cal clk_ring}
 foreach clock $domains {
@@ -97,8 +94,7 @@ set misses 0
 foreach mode [dict keys $modes] {
     set scene [get_scenes ${mode}_$corner]
 
-    # Crossings: paths between the domains' trees in shift, and paths into or out of
-    # the synchronizers' first stages in either mode
+    # Find the crossings
     set crossing [least [worst $scene -to $first_stage_data] [worst $scene -from $first_stage_clocks]]
     if {$mode eq "shift"} {
         foreach clock $domains {
@@ -124,8 +120,7 @@ foreach mode [dict keys $modes] {
             [expr {$overall eq "" ? "no path" : [format "%.3f ns" [lindex $overall 0]]}] $scene_worst]
     }
 
-    # A group with no timed path is a failure, except scan paths in the functional mode,
-    # where scan_en holds every scan flop on its data input
+    # Fail a group with no timed path, except scan paths in the functional mode
     foreach group {crossing macro scan overall} {
         set figure [set $group]
         if {$figure eq ""} {

@@ -11,8 +11,8 @@ fail() {
     exit 1
 }
 
-# Take the latest stage that exists and is newer than the synthesized netlist and every
-# earlier stage, so that a database left from an older layout is never taken
+# Take the latest stage newer than every earlier one, to avoid a database left from an
+# older layout
 chosen=""
 earlier=$NETLIST
 for stage in $stages; do

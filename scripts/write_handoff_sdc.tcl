@@ -23,7 +23,7 @@ foreach file [list $sdc $database $spef] {
     }
 }
 
-# Split the project SDC into whole commands, comments standing alone
+# Split the SDC into commands
 set input [open $sdc]
 set commands {}
 set pending ""
@@ -45,8 +45,7 @@ if {$pending ne ""} {
     fail "$sdc ends inside a command"
 }
 
-# Sort the commands: the sign-off's helpers are dropped, port delays that count from the
-# mean clock arrival are marked for numbers, and every other command is kept as written
+# Sort the commands
 set means [dict create]
 set kept {}
 set rewritten 0
@@ -107,13 +106,10 @@ read_sdc -mode project $sdc
 puts "handoff_sdc: reading $spef"
 read_spef $spef
 
-# Read the constraints again with the parasitics in, so that the reference pins count from
-# the extracted tree as in sign-off's timing
+# Read the constraints again, because the reference pins follow the extracted tree
 read_sdc -mode project $sdc
 
-# Find the register nearest each clock's mean arrival, as the project SDC does, and its
-# early and late clock arrival. Those are the latencies that the reference pin gives the
-# port delays in sign-off's timing.
+# Find each clock's reference register and its early and late arrival
 set latency [dict create]
 foreach clock [lsort -unique [dict values $means]] {
     set mean [mean_clock_arrival $clock]
@@ -133,9 +129,8 @@ foreach clock [lsort -unique [dict values $means]] {
         $clock $mean $corner [get_full_name $pin] $early $late]
 }
 
-# Write the stand-alone file. An input delay counts from the reference's late arrival for
-# setup and its early one for hold, and an output delay the other way round, since an
-# output is captured at that register's clock.
+# Write the stand-alone file. An input delay adds the late arrival for setup and the
+# early one for hold, and an output delay the other way round.
 set file [open $output w]
 set first 1
 foreach item $kept {
@@ -171,19 +166,15 @@ foreach item $kept {
 close $file
 puts "handoff_sdc: wrote $output"
 
-# Time the written file in a second mode, which gets the parasitics again since the
-# first reading covered only the scenes then defined. The arrivals above are taken while
-# the project's scene stands alone, because a pin's arrival properties range over every
-# scene.
+# Time the written file in a second mode. The parasitics are read again, because the
+# first reading covered only the scenes then defined.
 set_mode handoff
 define_scene handoff -mode handoff -liberty $liberty
 read_sdc -mode handoff $output
 read_spef $spef
 
-# Compare each rewritten port's slack under the written file with the project's. The
-# written numbers must never be the more optimistic, beyond their rounding to 1 ps. They
-# can be the more pessimistic, since a path that shares clock buffers with the reference
-# register gets reconvergence credit in the project's timing and none from a number.
+# Compare the port slacks with the project's. The written file must not be optimistic
+# beyond its 1 ps rounding, but may be pessimistic because it loses reconvergence credit.
 set rounding 0.001
 set compared 0
 set optimistic ""

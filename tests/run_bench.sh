@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench in Verilator and run its runs
+# Top-level testbench runs
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,7 +30,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 fi
 awk -v a="$start" -v b="$(now)" 'BEGIN { printf "built in %.1f s\n", b - a }'
 
-# Run each one and judge it by its last line, as sign-off does
+# Run each test and judge its last line
 failed=0
 total=0
 count=0

@@ -24,9 +24,8 @@ module four_state_tb;
     end
   end
 
-  // The bench reads ring_out_data only while a reply is due, so it is watched here whenever
-  // ring_out_valid is 1. Bytes without valid pass down an unreset pipeline and are X until
-  // it has filled, which the interface allows, so those are only counted.
+  // Watch ring_out_data while ring_out_valid is 1. Bytes without valid are X until the
+  // unreset pipeline fills, which the interface allows, so they are only counted.
   always @(negedge bench.clk_ring) begin
     if (bench.ring_cycle >= 0) begin
       ring_samples++;

@@ -22,8 +22,8 @@ mkdir -p "$work"
 # Take the chain lengths from the stitching report
 python3 tests/scan/chain_params.py "$report" "$work/scan_chains.svh" || exit 1
 
-# Simulate with the kit's cell and SRAM models. The SRAM models print every access that
-# the shift clock makes, so only the test's own lines are shown from the log.
+# Simulate with the kit's models, showing only the test's lines because the SRAM models
+# print every access
 log=$work/scan_sim.log
 echo "scan_sim: shifting through $netlist, log in $log"
 start=$SECONDS
@@ -35,7 +35,7 @@ status=$?
 grep -E '^scan: (chain|FAIL|  |[0-9]+ of)' "$log"
 echo "scan_sim: simulator exit $status after $((SECONDS - start)) s"
 
-# Judge by the exit and the verdict line together, since a crash can leave either alone
+# Judge by the exit and the verdict line, because a crash can leave either alone
 verdict=$(grep -E '^SCAN (PASS|FAIL)$' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$verdict" != "SCAN PASS" ]; then
     grep -iE 'error|fatal' "$log" | grep -v '^scan:' | head -10

@@ -9,7 +9,7 @@ module scan_shift_tb;
   localparam real PERIOD = 20.0;
   localparam int WINDOW = 64;
 
-  // Shift mode: one clock on every clock port, resets released, scan_en and test_mode high
+  // Shift mode stimulus
   logic        shift_clock = 1'b0;
   logic        scan_en = 1'b1;
   logic        test_mode = 1'b1;
@@ -45,8 +45,7 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
-  // A bit of each chain's own pseudo-random stream, so that a chain that is longer, shorter
-  // or fed from another chain's input shows a different stream
+  // Give each chain its own pseudo-random stream, to show a wrong length or input
   function automatic logic pattern(int chain, int index);
     logic [31:0] value;
     value = (index + 1) * 32'h9e3779b1 ^ (chain + 1) * 32'h85ebca6b;
