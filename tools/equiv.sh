@@ -22,8 +22,8 @@ done
 [ -z "$later" ] || [ -f "$split" ] || fail "no netlist with the later one's clock-gate copies, $split"
 [ -d "$SYNTH_DIR/stages" ] || fail "no synthesis stages in $SYNTH_DIR/stages"
 
-# Resolve every input before leaving the tree, since eqcheck refuses a path through a
-# symbolic link (build/ is one) and inputs in its own working folder
+# Resolve every input path, because eqcheck refuses a symbolic link (build/ is one) and
+# inputs in its own working folder
 absolute() {
     realpath -e "$1" || fail "cannot resolve $1"
 }
@@ -51,7 +51,7 @@ rm -rf in out
 mkdir -p in out
 echo "equiv: working in $work"
 
-# Copy the inputs one folder below the working folder
+# Copy the inputs
 cp "$netlist" in/net.v
 [ -z "$later" ] || cp "$later" in/later.v
 [ -z "$later" ] || cp "$split" in/split.v
@@ -64,7 +64,7 @@ for library in "${libraries[@]}"; do
     library_options+=(--lib "in/$(basename "$library")")
 done
 
-# Write the reference without the removed ports
+# Write the reference
 removed=()
 for port in $EQUIV_REMOVED_PORTS; do
     removed+=(--remove-port "$port")
@@ -76,8 +76,7 @@ gatesyn ref --top "$DESIGN" "${library_options[@]}" "${boxes[@]}" "${removed[@]}
 [ -s in/ref.v ] || fail "gatesyn ref wrote no reference"
 grep -q '^stop' in/ref.findings && fail "gatesyn ref stopped: $(grep '^stop' in/ref.findings | head -3)"
 
-# An x of the RTL (such as a table read past its end) may take any value in the netlist,
-# as in simulation, so x findings switch golden_x to dont_care
+# Let an x of the RTL (such as a table read past its end) take any value in the netlist
 golden_x=free
 x_findings=$(grep -cE '^(x|undriven|full_case|parallel_case) ' in/ref.findings)
 if [ "$x_findings" -gt 0 ]; then
@@ -89,8 +88,7 @@ clock_list=$(echo $EQUIV_CLOCKS | sed 's/ /, /g')
 constant_list=$(echo $EQUIV_HOLD | sed 's/ /, /g; s/=/: /g')
 echo "equiv: clocks $EQUIV_CLOCKS, held $EQUIV_HOLD, without $EQUIV_REMOVED_PORTS, budget $wall s a proof"
 
-# Run one job. Only exit 0 is a pass, because 2 (no answer) can hide a real fault. The
-# outer time-out is a guard in case the budget is not kept.
+# Run one job. Only exit 0 passes, because exit 2 (no answer) can hide a real fault.
 run_job() {
     local name=$1
     local start=$SECONDS
@@ -111,7 +109,7 @@ run_job() {
     esac
 }
 
-# Prove the first netlist against the reference, with registers free
+# Prove the first netlist against the reference
 cat > rtl.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -134,10 +132,8 @@ EOF
 echo "equiv: rtl: $netlist, $(grep -c '^ sky130_' in/net.v) cells, against the RTL"
 run_job rtl
 
-# Prove a later netlist, register by register, against the first with the later one's
-# clock-gate copies made in it on each gate's own nets. On this design eqcheck's cloned_gates
-# left unpaired the copies that drive registers with an asynchronous reset or a macro's clock
-# pin, and then every copy; with free registers it found no answer in 20 minutes.
+# Prove a later netlist register by register against the first, with the later one's
+# clock-gate copies made in it. Here cloned_gates left the copies unpaired.
 if [ -n "$later" ]; then
     cat > later.yaml <<EOF
 input_paths: ['in/split.v', 'in/later.v']

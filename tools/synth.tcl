@@ -5,23 +5,22 @@ set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set_thread_count $::env(SYNTH_THREADS)
 
-# Read the slow corner first, so that it sets the units, then the SRAMs' typical views
+# Read the slow corner first, because the first library sets the units
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach macro $::env(MACROS) {
     read_liberty $::env(MACRO_VIEWS)/${macro}_TT_1p8V_25C.lib
 }
 
-# Read the technology for wire estimates
+# Read the LEF views
 read_lef -tech $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 foreach macro $::env(MACROS) {
     read_lef $::env(MACRO_VIEWS)/$macro.lef
 }
 
-# Bar cells that the flow must not meet
-# Probe and low-power cells carry metal on every layer or need a second supply. The kit's
-# DRC exclusion list follows. Scan flops come from the scan swap after the floorplan, and
-# enable flops are barred because their scan twin (sedfxtp) is 0.4 ns slower at ss.
+# Bar unusable cells
+# Scan flops come from the later scan swap, and enable flops are barred because their scan
+# twin (sedfxtp) is 0.4 ns slower at ss.
 # Latches have no scan twin, and the plain clock gate lacks the test pin.
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
@@ -34,13 +33,13 @@ set dont_use {
 }
 set_dont_use $dont_use
 
-# Keep every register of the RTL, so that the sign-off's register pairing holds
+# Keep every register, so that the sign-off's register pairing holds
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL, with the kit's SRAM models as black boxes: the wrappers set the models'
-# parameters, which the Liberty cells lack, and Liberty stays the SRAMs' view
+# Read the RTL with the SRAM models as black boxes. The models are read because the
+# wrappers set their parameters, which the Liberty cells lack.
 set models {}
 set boxes {}
 foreach macro $::env(MACROS) {

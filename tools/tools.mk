@@ -3,22 +3,22 @@
 SYNTH_TOOL ?= gatesyn
 ROUTER_TOOL ?= laypnr
 
-# Synthesis: the script takes its inputs from the exported variables
+# Synthesis
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
-# Layout: one router session for each stage script
+# Layout, one session a stage
 RUN_STAGE = $(ROUTER_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
-# Tree builder options that stock OpenROAD lacks: bound the skew, which it would
-# otherwise spend on timing
+# Bound the tree's skew, which the tree builder would otherwise trade for timing. Stock
+# OpenROAD lacks this option.
 export CTS_ARGS ?= -max_skew 0.5
 
-# Simulation: poppy compiles and runs at once, in four states, and exits 1 on $error
+# Simulation
 SIM_TOOL ?= poppy
 RUN_SIM = $(SIM_TOOL) sim --threads $(THREADS)
 
-# Netlist simulation with the kit's cell models: specify paths and timing checks off
+# Netlist simulation without specify paths
 SIM_NETLIST_OPTIONS = -nospecify
 
-# Equivalence of a layout netlist with the RTL: reference, job file and eqcheck run
+# Equivalence check
 RUN_EQUIV = bash tools/equiv.sh
