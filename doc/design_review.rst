@@ -34,7 +34,7 @@ gives the result of the covering run, as the run records keep it.
        makes no update.
      - ``loopback``, with a moving target: the returned ratios follow the
        transmitted ones and the coefficients hold between pulses
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R2
      - With one pulse in flight, a pulse every 25,000 cycles and a range
        delay of 40,000 cycles, the next pulse arrives before the last is
@@ -43,7 +43,7 @@ gives the result of the covering run, as the run records keep it.
      - Each target queues up to 8 due times, and each replay reads the newest
        pulse in the store.
      - ``pulses_in_flight``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R3
      - A target's clock gate that closes one cycle after the last read
        address freezes eight samples in the read, rotation and synthesis
@@ -55,7 +55,7 @@ gives the result of the covering run, as the run records keep it.
        read and closes when the last valid sample has left ``target_synth``,
        and a target with no valid sample sends zero.
      - ``gate_zero``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R4
      - With clk_echo 100 ppm fast and the echo FIFO written in every cycle,
        the FIFO gains a word every 10,000 cycles. The latency passes the
@@ -66,7 +66,7 @@ gives the result of the covering run, as the run records keep it.
        and drains between pulses. The calibration FIFO drops or repeats whole
        words and counts them.
      - ``ppm_fast``, ``ppm_slow``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R5
      - ``rst_echo_n`` asserted for 2 us from sample 400 empties the echo FIFO
        while the core still waits for sample 401, and the next pulse becomes
@@ -79,7 +79,7 @@ gives the result of the covering run, as the run records keep it.
        marked not accepted while the core is in reset.
      - ``reset_echo`` (mid-pulse), ``reset_core``, ``reset_cal``,
        ``reset_ring``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R6
      - A DAC register on the latest leaf of the first tree plan (2.2 ns mean
        and 0.6 ns skew) with 0.4 ns clock-to-output needs 1.05 x (2.2 + 0.6 +
@@ -91,7 +91,7 @@ gives the result of the covering run, as the run records keep it.
        sit beside their pins on the earliest leaves and are clocked by 2.0 ns.
      - Run record of the trial clock tree (insertion, skew and DAC output
        slack at ss), then sign-off's output budget
-     - Open: the DAC outputs meet setup at ss (+0.062 ns), but only with the DAC registers 1.3 ns before clk_core's mean; three attempts missed (runs 003, 006, 007)
+     - Open: the DAC outputs meet setup at ss (+0.062 ns), but only with the DAC registers 1.3 ns before clk_core's mean. Three attempts missed (runs 003, 006, 007).
    * - R7
      - Two targets' full datapaths, about 30,000 cells or 0.37 mm2, fill a
        1,440 x 350 um read channel to 73% before any access to its 128 read
@@ -101,7 +101,7 @@ gives the result of the covering run, as the run records keep it.
        target sends one rotated sample east. The read channels hold read
        registers, replay control and rotation in about 250 um.
      - Density and congestion maps of the first placement
-     - Fixed; the read channels hold their share (run 002), and the layout routes with no overflow (run 007)
+     - Fixed. the read channels hold their share (run 002), and the layout routes with no overflow (run 007)
    * - R8
      - A core sized at 56% from the cell area after repair comes to about
        6.7 mm2 and leaves about 20 um a side for margin and growth under the
@@ -110,7 +110,7 @@ gives the result of the covering run, as the run records keep it.
      - The core is sized from the synthesized netlist, (0.9 + 2.66) / 0.56 =
        6.36 mm2.
      - The floorplan check script
-     - Fixed; the floorplan check passes at 56.0% (run 007)
+     - Fixed. the floorplan check passes at 56.0% (run 007)
    * - R9
      - The 512x32 macro blocks met4 over almost all of its area, so met4
        straps cannot cross it.
@@ -118,7 +118,7 @@ gives the result of the covering run, as the run records keep it.
      - met4 straps stop at the macro halos, and met5 straps over the core
        join each macro's met4 ring through a macro grid.
      - Sign-off's grid, routing and IR checks
-     - Fixed; grid, routing and IR (0.60%) pass in sign-off (run 008)
+     - Fixed. grid, routing and IR (0.60%) pass in sign-off (run 008)
    * - R10
      - The read address does not sit on the read data edge. Bits 8 and 7 are
        on the write data edge and bits 6 to 2 with ``csb1`` on the east edge.
@@ -126,7 +126,7 @@ gives the result of the covering run, as the run records keep it.
      - The specification lists the pin edges, the column gap is at least
        70 um, and the address registers sit by their pins.
      - The floorplan check script and the congestion map
-     - Fixed; the floorplan check passes and the column gaps route (run 007)
+     - Fixed. the floorplan check passes and the column gaps route (run 007)
    * - R11
      - Error, shift, add and saturation of the loop filter in one cycle take
        about 11.5 ns at ss.
@@ -134,7 +134,7 @@ gives the result of the covering run, as the run records keep it.
      - The scaled error is registered, and the 24-bit saturating accumulate
        alone closes in one cycle.
      - Placed timing at ss
-     - Fixed; setup at ss passes in sign-off (run 009)
+     - Fixed. setup at ss passes in sign-off (run 009)
    * - R12
      - A ring write to a table entry in the cycle that a lookup reads it gives
        undefined data from the 1rw1r macro for that microsecond.
@@ -142,14 +142,14 @@ gives the result of the covering run, as the run records keep it.
      - Lookups use cycles 1 to 15 of the microsecond and ring accesses cycles
        16 to 99.
      - ``table_write``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R13
      - A correlator gated off mid-window keeps its partial sums, and the first
        window after the loop is enabled again starts from them.
      - Minor
      - The sums are cleared when the loop is enabled and the gate opens.
      - ``loop_toggle``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - R14
      - At ``TARGETS`` = 5 the macros take 3.23 mm2, and with the cells the
        core needs about 7.6 mm2 at 56%.
@@ -157,7 +157,7 @@ gives the result of the covering run, as the run records keep it.
      - The RTL accepts 5, and the specification states that the outline holds
        two to four targets.
      - Cell count of the first synthesis and the sizing decision in the README
-     - Fixed; four targets, 86,874 cells, 6.33 mm2 (run 001)
+     - Fixed. four targets, 86,874 cells, 6.33 mm2 (run 001)
    * - R15
      - In ``shift`` about 1.0 ns of skew at ff between clk_core and the short
        trees needs three ``dlygate4sd3_1`` on each of about 250 crossing
@@ -165,7 +165,7 @@ gives the result of the covering run, as the run records keep it.
      - Minor
      - The hold-buffer budget counts 750 cells for these endpoints.
      - The hold table and the hold-buffer share on the routed netlist
-     - Fixed; every path holds and hold buffers take 1.71% (run 009)
+     - Fixed. every path holds and hold buffers take 1.71% (run 009)
    * - S1
      - The difference channel's error changed sign with the target's angle, so
        on one side of boresight the trim ran away instead of converging.
@@ -174,7 +174,7 @@ gives the result of the covering run, as the run records keep it.
        8)``, whose direction does not depend on the angle.
      - ``loopback`` with targets on both sides of boresight, and
        ``tests/test_model.py``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - S2
      - A reset of clk_cal alone zeroes the returned power while the
        transmitted power stays, and each window moves the sum gain outward.
@@ -182,7 +182,7 @@ gives the result of the covering run, as the run records keep it.
      - A window whose returned part saw the calibration link down makes no
        update, and the windows after it accumulate afresh.
      - ``reset_cal``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - S3
      - After the range delay was shortened, a new entry fell due ahead of an
        older one, and a queue served in arrival order blocked it behind the
@@ -192,7 +192,7 @@ gives the result of the covering run, as the run records keep it.
        entry that falls due during a replay is freed and counted in
        ``REPLAY_DROPS``.
      - ``pulses_in_flight``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - S4
      - A one-cycle gap in the echo FIFO within a pulse stalled the writes, and
        a replay at the smallest range delay caught up with its capture and
@@ -202,7 +202,7 @@ gives the result of the covering run, as the run records keep it.
        pause within a pulse at 200 ppm. This takes one cycle of the latency
        budget.
      - ``ppm_slow``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - S5
      - A discarded capture had already overwritten part of the pulse that the
        queued replays were to send, and they sent the mix.
@@ -211,7 +211,7 @@ gives the result of the covering run, as the run records keep it.
        pulse until the next capture. Replays that fall due meanwhile are
        freed and counted.
      - ``reset_echo``
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
    * - S6
      - The ring side could miss a short core reset, and a stale write then
        reached the freshly reset core a second time.
@@ -219,7 +219,7 @@ gives the result of the covering run, as the run records keep it.
      - A link handshake on each crossing holds each side in reset until it
        has seen the other side's reset and its acknowledgement has returned.
      - ``reset_core`` with a 10 ns pulse
-     - Fixed; the covering run passes (run 009)
+     - Fixed, and the covering run passes (run 009)
 
 Review of the clock-tree change
 -------------------------------
@@ -252,11 +252,11 @@ of the run that covers each, as its record keeps it.
        not the 0.93 to 1.04 ns of the budget, and the falling data edge
        governs it.
      - Moderate
-     - The DAC registers are ``sdfrtp_1`` and the port buffers ``buf_6``;
-       the tree times the registers against the output slack itself, with
+     - The DAC registers are ``sdfrtp_1`` and the port buffers ``buf_6``.
+       The tree times the registers against the output slack itself, with
        a margin of 0.1 ns.
      - Sign-off's ``slack`` check
-     - DAC outputs meet setup; ``slack`` passes (run 013)
+     - DAC outputs meet setup, and ``slack`` passes (run 013)
    * - C3
      - The short trees' set latency leaves only 0.02 to 0.03 ns of margin
        to the shift window at ss.
@@ -271,7 +271,7 @@ of the run that covers each, as its record keeps it.
      - Minor
      - Not changed.
      - Sign-off's ``electrical`` and ``clocks`` checks
-     - ``electrical`` passes; open as a weakness (run 013)
+     - ``electrical`` passes (run 013). Open as a weakness.
    * - C5
      - The crossing gap in shift, with derates, is 2.05 ns at ss and
        0.92 ns at ff between clk_core and the short trees.

@@ -158,8 +158,8 @@ Microsecond counter
 The microsecond counter ``u`` is 0 in cycle 0 and counts 0 to 99 and round
 again. A rising edge of ``dac_sync`` (0 on the pin in cycle ``n - 1`` and 1 in
 cycle ``n``) makes ``u`` 0 in cycle ``n + 2``, because the pin is registered
-before the edge is found; holding ``dac_sync`` high has no further effect. Rising edges of ``dac_sync`` must be at least 100 cycles
-apart.
+before the edge is found. Holding ``dac_sync`` high has no further effect.
+Rising edges of ``dac_sync`` must be at least 100 cycles apart.
 
 ``dac_frame`` is 1 in every cycle ``n`` in which ``u(n - 14)`` was 0, so it
 marks the first output sample of each microsecond. It is 0 in cycles 0 to 13.
@@ -326,7 +326,7 @@ Alignment loop
 --------------
 
 The loop keeps the three analog channels of the DAC port phase-coherent. The
-calibration receiver returns the three channels on ``cal_data``; after the
+calibration receiver returns the three channels on ``cal_data``. After the
 crossing, one returned sample ``t'`` per channel is taken in every core cycle.
 The transmitted sample ``t`` of each channel is the summed channel before the
 trim, shifted to 12 bits (``y >>> 4``). ``LOOP_DELAY`` (``L``) is the loop
@@ -442,7 +442,7 @@ Register map
 ------------
 
 Addresses are word addresses. Reads of unused addresses and unused bits
-return 0, and writes to them, or to read-only registers, are ignored; both are
+return 0, and writes to them, or to read-only registers, are ignored. Both are
 accepted. A ring write executed in cycle ``n`` holds its new value from cycle
 ``n + 1``. Counters count up to 65,535 and stay there. Every register returns
 to its default on a core reset. Fields are right-aligned. ``RANGE_RATE``,
@@ -663,9 +663,9 @@ Where requests meet
      - The write wins and that update of that part is lost.
    * - Ring read of a trim coefficient during updates
      - Each part is read in one cycle. An update can fall between the reads of
-       I and Q; read ``LOOP_UPDATES`` before and after to detect it.
+       I and Q. Read ``LOOP_UPDATES`` before and after to detect it.
    * - Capture when a target's queue is full
-     - Not queued for that target; ``QUEUE_OVERFLOWS`` counts it. The store is
+     - Not queued for that target, and ``QUEUE_OVERFLOWS`` counts it. The store is
        still written.
    * - Queue entry due during a replay of that target
      - Freed and counted in ``REPLAY_DROPS``.
@@ -717,21 +717,21 @@ accepts no transfer.
      - Registers to defaults, queues empty, stores hold no valid pulse,
        ``dac_data`` and ``dac_frame`` 0, ``phi`` and ``u`` restart with the
        core cycle count
-     - Echo and calibration links down; ring frames for this node leave not
-       accepted
+     - Echo and calibration links down. Ring frames for this node leave not
+       accepted.
    * - ``rst_echo_n``
      - Echo registers and FIFO empty
-     - Echo link down: a capture in progress is discarded; the next capture
-       needs a new rising edge of ``echo_pulse``
+     - Echo link down. A capture in progress is discarded, and the next
+       capture needs a new rising edge of ``echo_pulse``.
    * - ``rst_cal_n``
      - Calibration registers and FIFO empty
-     - Calibration link down: returned samples are 0; windows that overlap it
-       are invalid
+     - Calibration link down. Returned samples are 0, and windows that
+       overlap it are invalid.
    * - ``rst_ring_n``
      - Ring pipeline empty, ``ring_out_valid`` 0
      - An access that reached the core finishes there, and one handed over
-       in the last ring cycle before the reset may be cancelled; no reply is
-       sent
+       in the last ring cycle before the reset may be cancelled. No reply is
+       sent.
 
 A discarded capture writes an end word at the next address in the cycle
 after its last written word, so a replay that trails it stops there. Each

@@ -487,7 +487,7 @@ the outputs meeting setup, the latest sink at 2.64 ns and the mean at
 2.23 ns, so the DAC registers lie 0.29 ns before the mean, within the 0.5 ns
 window. The latest sink is within the window below 2.65 ns, but about 130
 sinks behind clock-gate copies near the pin come as early as 1.72 ns, so
-the skew target is missed at ss (0.92 ns); it is met at tt (0.55 ns) and ff
+the skew target is missed at ss (0.92 ns). It is met at tt (0.55 ns) and ff
 (0.37 ns).
 
 The short trees are delayed at their pins to a mean of 1.8 ns at ss. In

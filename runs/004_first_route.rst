@@ -99,7 +99,7 @@ gave in ns:
 
 The shift misses at ss are the 97 DAC outputs. In shift their budget counts
 from clk_shift's mean arrival, so the early DAC leaves of run 003 launch too
-soon for the 0.5 ns minimum output delay; padding them would break their
+soon for the 0.5 ns minimum output delay. Padding them would break their
 functional setup. This is the same cause as the clock tree's skew.
 
 The hold buffers came to 2,417 cells and 21,896 um2 against a budget of

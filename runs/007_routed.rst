@@ -116,7 +116,7 @@ Every crossing, macro and scan path holds in both modes at every corner. The
 one miss, shift mode at ss on the DAC outputs, was read wrongly: the script
 read the constraints before the parasitics, so the port delays taken from
 clk_shift's mean arrival counted from the unextracted tree. Run 009 found and
-corrected this; sign-off's timing read these paths at +0.34 ns.
+corrected this, and sign-off's timing read these paths at +0.34 ns.
 
 ``make hold-share``: 2,095 hold buffers of 18,867 um2 against a budget of
 21,917 um2 (2% of 1,095,845 um2 of standard cells), a share of 1.72%, inside

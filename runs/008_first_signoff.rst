@@ -32,7 +32,7 @@ Failed:
   clk_core's mean, against 0.5 ns, and in shift 119 port registers of the
   short trees lie up to 2.0 ns from clk_shift's mean, against 1.2 ns. Both
   come from clk_core's long tree (runs 003 and 006).
-- record: no row yet in ``runs/signoff.csv``; the next whole run records
+- record: no row yet in ``runs/signoff.csv``. The next whole run records
   one.
 
 The first three are layout faults, which a scripted ECO stage on the routed

@@ -20,7 +20,7 @@ database of run 007 cleared the four layout misses of run 008 (commit
   that meet setup with 30 ps to spare and cost the least hold.
 
 The incremental global route leaves 1 track of overflow at one gcell, where a
-pin moved beside kept fill; the stage lets up to 5 tracks pass to the detailed
+pin moved beside kept fill. The stage lets up to 5 tracks pass to the detailed
 router, which must then finish with no violation. This departs from the
 flow's rule that detailed routing starts only from no overflow.
 
@@ -47,7 +47,7 @@ flow's rule that detailed routing starts only from no overflow.
      - +0.046 ns
 
 The whole sign-off then ran again with ``--record`` (45 minutes) and wrote
-``runs/signoff.csv``; its verdict lines are in
+``runs/signoff.csv``. Its verdict lines are in
 ``runs/signoff/009_signoff.txt``:
 
 .. code-block:: text

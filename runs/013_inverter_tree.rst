@@ -4,17 +4,17 @@ Run 013: clk_core's own inverter tree, routed
 This run builds clk_core's tree from the flow's clock-tree stage
 (``flow/cts.tcl``) and routes it to the finished layout. The tree runs
 from one pin inverter through root inverters to lines of two ``clkinv_16``
-along the channels, then leaf inverters, hubs and taps; the DAC registers
+along the channels, then leaf inverters, hubs and taps. The DAC registers
 (``sdfrtp_1`` with ``buf_6`` port buffers) hang on inverter pairs from the
 pin. Every net of the tree is a clock net, so the placement estimate times
-it with the clock layers' RC; run 011 had missed this. Balancing sizes
+it with the clock layers' RC, which run 011 had missed. Balancing sizes
 lines, hubs and taps toward the DAC registers' arrival, within 0.18 ns of
 slew at the sinks and 0.4 ns at each balanced cell's own loads. The short
 trees are delayed at their pins to about 1.8 ns at ss, so that shift sees
 them near clk_core.
 
 The flow ran from synthesis to the hand-off views in build ``build/rtg``
-from a fresh build folder; figures below are from ``make clock-report
+from a fresh build folder. Figures below are from ``make clock-report
 CLOCK_STAGE=6_1_finish``, which reads each corner's extracted parasitics.
 The tree and flow are those of commit ``7c513e5``.
 
@@ -46,9 +46,9 @@ The tree and flow are those of commit ``7c513e5``.
 Sign-off's ``clocks`` and ``slack`` checks, run with ``--only clocks,slack``
 on the layout before the slew limit (same tree otherwise): slack passed
 (setup +0.193 ns, hold +0.131 ns), and ``clocks`` passed every item but the
-pending row for port skew, which it reported as no longer failing; the row
+pending row for port skew, which it reported as no longer failing. The row
 was removed. That layout left 55 slew misses at hub outputs (up to 1.006 ns
-against 0.75 ns), where balancing had slowed hubs to ``clkinv_2``; the slew
+against 0.75 ns), where balancing had slowed hubs to ``clkinv_2``. The slew
 limit at each balanced cell's loads removed them (0 misses after the ECO
 stage of this run).
 
@@ -64,8 +64,8 @@ and estimated:
   whose own copy at ``sdlclkp_1`` breaks the sink slew limit.
 - 70 sinks at the far west end arrive at 2.61 to 2.65 ns, 0.22 ns later
   than the estimate. Their line's second inverter stands at the path's
-  midpoint and drives 1.8 mm to the leaf; the estimate misjudges that long
-  stage most.
+  midpoint and drives 1.8 mm to the leaf, and the estimate misjudges that
+  long stage most.
 - Over all sinks the routed arrival is 0.04 ns later than the estimate on
   average, from -0.08 to +0.24 ns.
 

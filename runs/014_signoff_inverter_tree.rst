@@ -5,7 +5,7 @@ Run 014: whole sign-off of the run-013 layout
 ``7c513e5``, built from a fresh build folder), without ``--record``. The
 pending list at its start still held the port-skew row, which was removed
 after this run. Verdict lines, the hold table and the hold-buffer share are
-in ``runs/signoff/014_*.txt``; the clock report is
+in ``runs/signoff/014_*.txt``, and the clock report is
 ``runs/signoff/013_clock_report.txt``.
 
 Verdict::
@@ -19,10 +19,10 @@ What failed:
   12,374 pins, in both modes (worst
   ``u_target[2].u_synth.sum_sample_q[1]$_DFF_P_/CLK``). The pins sit behind
   clock-gate copies (``sdlclkp_4``, the largest size) that drive six sinks
-  spread over up to 150 um; their slew at ss was 0.26 ns in the routed
+  spread over up to 150 um. Their slew at ss was 0.26 ns in the routed
   timing, and the tree's balancing checks the sink slew only for the cells
   that it resizes. The third failing item is the pending port-skew row,
-  which sign-off reports as no longer failing; the row is gone.
+  which sign-off reports as no longer failing. The row is gone.
 - ``record``: power (185.96 mW) and timed endpoints (58,535) differ from the
   figures recorded for run 009 (193.37 mW, 57,179). The layout changed, and
   this run was not made with ``--record``.
@@ -31,10 +31,13 @@ Passed, among the 28: slack, electrical (no slew miss, after the slew limit
 of run 013), corners, parasitics, power, ir, routing, drc, lvs, antenna,
 equiv, rtl, gatesim, crossings, structure.
 
-Project checks on the same layout: hold table, worst +0.142 ns (ff, scan
-path); hold-buffer share 0.89% of standard-cell area (1,074 cells), against
-2%; clk_core skew at ss 0.916 ns against 0.6 ns (open). Equivalence, scan
-shift and four-state runs were not rerun on this layout.
+Project checks on the same layout gave these results:
+
+- hold table: worst +0.142 ns (ff, scan path)
+- hold-buffer share: 0.89% of standard-cell area (1,074 cells), against 2%
+- clk_core skew at ss: 0.916 ns against 0.6 ns (open)
+
+Equivalence, scan shift and four-state runs were not rerun on this layout.
 
 Run 015, after this run: clock-gate copies of at most four sinks in place
 of eight (commit ``53d00b1``), the flow rerun from the clock-tree stage and

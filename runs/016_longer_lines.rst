@@ -37,7 +37,7 @@ commit ``53d00b1``'s own ``4_2_cts_repair``, built in the same session.
 Result: the latest sink came 0.16 ns later, not earlier. Two more
 ``clkinv_16`` stages cost more than the shorter wire saved, so the length
 of a line's last segment is not, by itself, what makes the far-west sinks
-late; where the rest of their delay lies was not measured in this trial.
+late. Where the rest of their delay lies was not measured in this trial.
 The change was not kept. The trial's build folder and
-logs were not kept either; the figures above are copied from its clock
+logs were not kept either, and the figures above are copied from its clock
 report and tree log lines.

@@ -13,7 +13,7 @@ Verdict::
    SIGNOFF PASS rtg: 29 passed; not applicable: frozen, rebuilt, levels,
    faults, record
 
-``record`` is not applicable in a ``--record`` run; the run wrote its 17
+``record`` is not applicable in a ``--record`` run. The run wrote its 17
 figures to ``runs/signoff.csv``. The layout reproduced run 015's clock
 figures exactly (clk_core skew 0.918 / 0.564 / 0.387 ns at ss / tt / ff).
 
@@ -52,7 +52,7 @@ Project checks:
 
 - ``make check-floorplan``: every check passed.
 - ``make clock-report CLOCK_STAGE=6_1_finish``: clk_core skew at ss fails
-  (0.918 ns against 0.6 ns); every other figure passes.
+  (0.918 ns against 0.6 ns). Every other figure passes.
 - ``make hold-table``: no miss. The crossing, macro and scan rows are the
   same in both modes at each corner. Hold slack does not depend on the
   period, and each group's worst path lies inside one domain, whose tree is

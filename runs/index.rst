@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something; its record is the file named in the
-first column. WNS and TNS are setup at ss_100C_1v60, hold is the worst hold
-slack at ff_n40C_1v95, both in ns; from run 008 on they are sign-off's, over
+Each row is a run that decided something, and its record is the file named in
+the first column. WNS and TNS are setup at ss_100C_1v60, hold is the worst hold
+slack at ff_n40C_1v95, both in ns. From run 008 on they are sign-off's, over
 every mode and corner. Area is the standard-cell area in um2 without fill
 (the flow's figure before run 008, which counts fill-free cells with taps). A dash means the stage was not reached.
 
