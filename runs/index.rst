@@ -172,3 +172,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,106,580
+   * - 018 shorter tree spans and hub delay pairs
+     - a35588d
+     - sign-off
+     - +0.164
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1,108,761
