@@ -12,7 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
+# Hold scan shift off in functional operation
 set_case_analysis 0 [get_ports scan_en]
+# Let the clock gates pass their enable and every reset come from its synchronizer
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation

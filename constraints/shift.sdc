@@ -10,7 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
+# Switch every scan flop to its scan input
 set_case_analysis 1 [get_ports scan_en]
+# Hold the clock gates open and take every reset straight from its pin
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
