@@ -9,15 +9,15 @@ straps across the block. This page tells you what the chip top must provide
 around it. The ports and registers are specified in Interface, and the sizes
 and budgets in the specification.
 
-Figures on this page come from run 017 (the layout built from commit
-``f451a02``, whose flow equals that of commit ``53d00b1``), unless a figure
-names another source. Sign-off run 017 on this layout passed all 29 of its
+Figures on this page come from run 018 (the layout built with the flow of
+commit ``a35588d``, which brought a new clk_core tree), unless a figure names
+another source. Sign-off run 018 on this layout passed all 29 of its
 applicable checks.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every file below into ``build/rtg/handoff/`` from a
+``make handoff`` builds the files below into ``build/rtg/handoff/`` from a
 clean checkout. It runs ``make finish``, which builds the layout, the
 netlists, the parasitics and the views, and then ``make hold-table`` and
 ``make hold-share``, which write the two reports.
@@ -34,11 +34,11 @@ netlists, the parasitics and the views, and then ``make hold-table`` and
    * - ``rtg.lef``
      - Abstract, written in the tt session. Signal pins are on met2 and met3
        and supply pins on met5. An obstruction covers the whole outline on
-       every layer from li1 to met5.
+       all layers from li1 to met5.
    * - ``rtg.v``
      - Netlist without fill, decap and tap cells, for timing
    * - ``rtg_power.v``
-     - Netlist with every cell and its supply pins, for LVS
+     - Netlist with all cells and their supply pins, for LVS
    * - ``rtg_ss_100C_1v60.lib``, ``rtg_tt_025C_1v80.lib``,
        ``rtg_ff_n40C_1v95.lib``
      - Liberty timing view of each corner, for the functional mode
@@ -56,13 +56,12 @@ netlists, the parasitics and the views, and then ``make hold-table`` and
    * - ``hold_buffer_share.txt``
      - Hold buffers as a share of the standard-cell area
    * - ``manifest.txt``
-     - Every file with the script that wrote it, its layout stage, the
-       commit of the tree that built it and its SHA-256
+     - Each file with the script that wrote it, its layout stage, the commit
+       of the tree that built it and its SHA-256
 
-In run 017 the layout, netlists, parasitics, views and constraints were built
-at commit ``f451a02``. The two hold reports were run afterwards on the same
-routed database from a later tree, and the manifest gives them the commit of
-that tree (``1faa0e7`` with edits not yet committed).
+For run 018 the manifest gives all 18 files, the two hold reports included,
+the commit ``86bf023`` with edits not yet committed (``+changes``). That
+commit differs from ``a35588d`` in this page only.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -71,23 +70,24 @@ The Liberty view of each corner is written in a session with only that
 corner loaded, because with several corners loaded the fast view would take
 the slow clock-to-output delays. The view is timed from the functional
 constraints with the port drivers removed, so its arcs are indexed by the
-transition that your own drivers give. ``scan_en`` and ``scan_in`` carry no
+transition that your drivers give. ``scan_en`` and ``scan_in`` carry no
 arcs, because the functional mode holds them at 0. Shift timing therefore
 needs the netlist, the parasitics and the shift constraints.
 
 After each view was written, compare_views read it back alone, timed it with
 the delivered functional SDC of its corner and compared the setup and hold
-slack of every DAC, echo, calibration and ring port with the routed block.
-The tolerance is 0.020 ns. None of the 426 checks of any corner was beyond
-it, and the largest difference was 0.0045 ns (``dac_data[53]``, setup at ss).
+slack of the DAC, echo, calibration and ring ports with the routed block in
+426 checks. No check at any corner was beyond the tolerance of 0.020 ns, and
+the largest difference was 0.0043 ns (``dac_data[57]``, setup at ss).
 
 The views carry no on-chip-variation derate. compare_views applied the
-derates of the delivered SDC to the view itself and matched the routed block,
-and the clock arcs of the views agree. The spread between the earliest and
-the latest clk_core sink in each view is the skew of the clock report
-divided by 1.05 (0.874 against 0.918 ns at ss, 0.537 against 0.564 ns at tt,
-0.368 against 0.387 ns at ff). This was established from the files, not by a
-separate timing run. Your top-level timing must therefore apply the block's
+derates of the delivered SDC to the view itself and matched the routed block.
+For rising edges at input transitions up to 0.12 ns, the spread between the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of clk_core in each
+view is the skew of the clock report divided by 1.05, to within 0.004 ns
+(0.604 against 0.634 ns at ss, 0.379 to 0.382 against 0.398 ns at tt, 0.262
+to 0.263 against 0.275 ns at ff). This comparison was made from the files,
+not by a timing run. Your top-level timing must therefore apply the block's
 derates (0.95 early and 1.05 late on cells and nets) to the ``rtg`` instance
 as to any other cell.
 
@@ -95,17 +95,18 @@ Constraints
 ~~~~~~~~~~~
 
 The delivered SDC files stand alone and read no installed script. Each keeps
-the block's driving cells (``sky130_fd_sc_hd__clkbuf_8`` on the clock pins
-and ``sky130_fd_sc_hd__buf_4`` on the other inputs), the 10 fF output load,
-the derates, the clock uncertainties and the case analysis on ``scan_en``,
-``test_mode`` and, in ``func``, ``scan_in``. The block's own constraints count
-some port delays from the mean clock arrival at the registers (the scan
-outputs in ``func`` and every port in ``shift``). The delivered files give
-those delays as numbers for their corner, with a comment that names the
-reference register and the mean, and that is why there is one file per
-corner. When each file was written, it was timed against the block's own
-constraints on the routed layout. Its port checks came out equal or more
-pessimistic by up to 0.142 ns (``scan_out[13]`` at ss), never optimistic.
+the driving cells of the block (``sky130_fd_sc_hd__clkbuf_8`` on the clock
+pins and ``sky130_fd_sc_hd__buf_4`` on the other inputs), the 10 fF output
+load, the derates, the clock uncertainties and the case analysis on
+``scan_en``, ``test_mode`` and, in ``func``, ``scan_in``. The constraints of
+the block count some port delays from the mean clock arrival at the
+registers (the scan outputs in ``func`` and all ports in ``shift``). The
+delivered files give those delays as numbers for their corner, with a
+comment that names the reference register and the mean, and that is why
+there is one file per corner. When each file was written, it was timed
+against the block constraints on the routed layout. Its port checks came out
+equal, within the 0.001 ns rounding of the written delays, or more
+pessimistic by up to 0.143 ns (``scan_out[13]`` at ss).
 
 Pins and outline
 ----------------
@@ -115,7 +116,7 @@ south-west corner. Signal pins are 0.3 um wide and 0.8 um deep on met3 at a
 4.08 um pitch on the west and east edges, and 0.14 x 0.49 um on met2 at a
 2.76 um pitch on the north and south edges. The table gives pin centres, as
 y from the south edge on the west and east edges and as x from the west edge
-on the north and south edges.
+on the north and south edges. They match the run-018 abstract pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +188,7 @@ on the north and south edges.
      - See `Supplies`_
 
 clk_core lies 0.2 um from the middle of the east edge and clk_ring at the
-middle of the north edge. Because the abstract obstructs every layer over the
+middle of the north edge. Because the abstract obstructs all layers over the
 whole outline, the chip routes nothing across the block and reaches each
 signal pin from outside the edge.
 
@@ -202,13 +203,13 @@ straps run along the north edge, two for ``VPWR`` at y = 2,944.5 um (x =
 2,951.3 um (x = 101.62 to 1,783.22 um). That gives 23 pin shapes for ``VPWR``
 and 22 for ``VGND``.
 
-Join every strap to the chip grid on met5 at both of its ends, which stop
+Join each strap to the chip grid on met5 at both of its ends, which stop
 12.42 um inside the west edge and 12.00 um inside the east edge. Inside the
 outline the straps cannot be reached from another layer, because met5 is the
 top routing layer of the kit and the abstract obstructs met4 over the block.
 
-Sign-off run 017 computed the static IR drop at 1.80 V and 194 mW, with ideal
-supplies on every met5 pin shape:
+Sign-off run 018 computed the static IR drop at 1.80 V and 196.8 mW, with
+ideal supplies on the met5 pin shapes:
 
 .. list-table::
    :header-rows: 1
@@ -217,39 +218,39 @@ supplies on every met5 pin shape:
      - Worst drop
      - Share of the supply
    * - ``VPWR``
-     - 7.75 mV
-     - 0.43%
+     - 9.94 mV
+     - 0.55%
    * - ``VGND``
-     - 2.90 mV
-     - 0.16%
+     - 3.86 mV
+     - 0.21%
 
 Each rail is well within the specification's 3%, and the two together come
-to 0.59%. About 39 mW of the power is SRAM power taken from the typical
-Liberty view of the macros, so these figures are estimates.
+to 0.77%. These figures are estimates, because about 39 mW of the power is
+SRAM power taken from the typical Liberty view of the macros.
 
 Because each pin shape was held at the supply over its whole length, the
 figures leave out the drop along the straps themselves and in the chip grid.
-A hand estimate, which was not run, puts the drop at the middle of the block
-at about 12 mV (0.7%) when every strap is fed at both ends. It assumes
-0.0285 ohm per square of met5 (the value used in the run), which gives about
-19 ohm along one strap, and 108 mA per rail spread evenly across the width.
-Fed at one end only, a strap drops about four times as much. In a hierarchy
-the drops of the levels add, and the drop of the chip grid must fit the
-chip's own share.
+A hand estimate, which was not simulated, puts the drop at the middle of the
+block at about 12 mV (0.7%) when each strap is fed at both ends. It assumes
+0.0285 ohm per square of met5 (the value used in sign-off), which gives about
+19 ohm along one strap, and the 109 mA per rail of run 018 spread evenly
+across the width. Fed at one end only, a strap drops about four times as
+much. In a hierarchy the drops of the levels add, and the drop of the chip
+grid must fit the share left for the chip.
 
 Clocks
 ------
 
-Each of the four clocks enters on its own pin and has its own tree inside the
-block. clk_echo and clk_cal are forwarded by the echo ADC and the calibration
+Each of the four clocks has a separate pin and tree inside the block.
+clk_echo and clk_cal are forwarded by the echo ADC and the calibration
 receiver, and like clk_ring they are asynchronous to clk_core. In ``func`` no
-relation between the four pins is required, because every crossing is bounded
+relation between the four pins is required, because each crossing is bounded
 in delay without clock latency. The constraints drive each clock pin with a
 ``sky130_fd_sc_hd__clkbuf_8``.
 
-The project's clock report gives the insertion of each tree, as the late
-arrival at every register and SRAM clock pin in ns after the clock edge at
-the block pin, with the 5% late derate and the ``clkbuf_8`` driver.
+The clock report of the project gives the insertion of each tree, as the
+late arrival at the register and SRAM clock pins in ns after the clock edge
+at the block pin, with the 5% late derate and the ``clkbuf_8`` driver.
 
 .. list-table::
    :header-rows: 1
@@ -260,45 +261,45 @@ the block pin, with the 5% late derate and the ``clkbuf_8`` driver.
      - ff_n40C_1v95, min / mean / max
      - Skew at ss, tt, ff
    * - clk_core (11,093)
-     - 1.790 / 2.204 / 2.708
-     - 1.004 / 1.259 / 1.568
-     - 0.689 / 0.867 / 1.076
-     - 0.918, 0.564, 0.387
+     - 1.949 / 2.232 / 2.583
+     - 1.099 / 1.281 / 1.497
+     - 0.756 / 0.883 / 1.032
+     - 0.634, 0.398, 0.275
    * - DAC registers of clk_core (97)
-     - 1.975 to 1.986
-     - 1.101 to 1.108
-     - 0.751 to 0.757
+     - 1.955 to 1.965
+     - 1.099 to 1.105
+     - 0.756 to 0.760
      -
    * - clk_echo (267)
-     - 1.884 / 1.900 / 1.907
-     - 1.036 / 1.045 / 1.050
-     - 0.695 / 0.701 / 0.705
-     - 0.022, 0.014, 0.010
+     - 1.890 / 1.906 / 1.916
+     - 1.039 / 1.049 / 1.055
+     - 0.697 / 0.704 / 0.708
+     - 0.026, 0.016, 0.011
    * - clk_cal (685)
-     - 1.883 / 1.928 / 1.954
-     - 1.032 / 1.059 / 1.076
-     - 0.691 / 0.709 / 0.720
-     - 0.072, 0.044, 0.029
+     - 1.924 / 1.961 / 1.986
+     - 1.051 / 1.074 / 1.089
+     - 0.702 / 0.717 / 0.727
+     - 0.061, 0.038, 0.025
    * - clk_ring (349)
-     - 1.663 / 1.678 / 1.684
-     - 0.914 / 0.927 / 0.931
-     - 0.611 / 0.622 / 0.625
-     - 0.021, 0.017, 0.014
+     - 1.724 / 1.743 / 1.759
+     - 0.949 / 0.962 / 0.972
+     - 0.634 / 0.647 / 0.655
+     - 0.035, 0.023, 0.021
 
 The specification limits clk_core to 4.5 ns of insertion and 0.6 ns of skew,
 and clk_echo and clk_cal to 3.5 ns and 0.5 ns. It sets no limit for
-clk_ring. The
-skew of clk_core at ss (0.918 ns) misses the 0.6 ns target and is an open
-item, while tt (0.564 ns) and ff (0.387 ns) meet it. The DAC registers lie
-0.218 to 0.229 ns before the mean of clk_core at ss.
+clk_ring. The skew of clk_core at ss (0.634 ns) misses the specification's
+0.6 ns target and is an open item, while tt (0.398 ns) and ff (0.275 ns)
+meet it. The DAC registers lie 0.267 to 0.277 ns before the mean of clk_core
+at ss.
 
 The delivered SDCs write the mean arrivals below into the port delays that
 count from the mean (see `Constraints`_). Each mean is taken midway between
 the early and late arrival over the rising-edge registers, which makes it the
-mean of the clock report without the derate (2.099 against 2.204 ns for
+mean of the clock report without the derate (2.126 against 2.232 ns for
 clk_core at ss). Each delay then counts from the register nearest the mean,
 at its early or late arrival, whichever is the more pessimistic for the
-check (1.994 or 2.203 ns for clk_core at ss).
+check (2.019 or 2.232 ns for clk_core at ss).
 
 .. list-table::
    :header-rows: 1
@@ -309,47 +310,47 @@ check (1.994 or 2.203 ns for clk_core at ss).
      - ff (ns)
      - Port delays that count from it
    * - clk_core
-     - 2.099
-     - 1.199
-     - 0.826
+     - 2.126
+     - 1.220
+     - 0.841
      - ``scan_out[12:0]`` in ``func``
    * - clk_echo
-     - 1.809
-     - 0.996
-     - 0.668
+     - 1.815
+     - 0.999
+     - 0.670
      - ``scan_out[13]`` in ``func``
    * - clk_cal
-     - 1.836
-     - 1.009
-     - 0.675
+     - 1.867
+     - 1.023
+     - 0.683
      - ``scan_out[14]`` in ``func``
    * - clk_ring
-     - 1.598
-     - 0.882
-     - 0.592
+     - 1.660
+     - 0.916
+     - 0.616
      - ``scan_out[15]`` in ``func``
    * - clk_shift
-     - 2.064
-     - 1.175
-     - 0.807
-     - Every port in ``shift``
+     - 2.092
+     - 1.196
+     - 0.823
+     - All ports in ``shift``
 
 The functional port budgets count from the clock edge at the block pin, and
 the tree inside the block is spent within them. The registers behind the
-ports are clocked one tree latency after the pin (1.79 to 2.71 ns for
-clk_core at ss). A chip tree that balances its own registers that exchange
+ports are clocked one tree latency after the pin (1.95 to 2.58 ns for
+clk_core at ss). A chip tree that balances the chip registers that exchange
 data with these ports must allow for these latencies. If it clocks the block
 pin together with those registers, the budgets and the views already account
 for the latency. If it clocks the pin earlier by the insertion that the view
 gives (``min_clock_tree_path`` and ``max_clock_tree_path``), to line the block
-registers up with its own, the chip side of each port must meet its budget
-against that earlier pin edge. In either case, time the top with the views
-and propagated clocks.
+registers up with the chip registers, the chip side of each port must meet
+its budget against that earlier pin edge. In either case, time the top with
+the views and propagated clocks.
 
 In ``shift`` one clock drives all four clock pins, and the shift constraints
-assume the same edge at every pin. The worst hold margin between two trees
-in shift was 0.205 ns at ff (from clk_cal into the other domains, in the log
-of the hold-table run), so the chip must deliver the shift clock to the four
+assume the same edge at each pin. The worst hold margin between two trees in
+shift was 0.166 ns at ff (from clk_cal into the other domains, as the
+hold-table run reports), so the chip must deliver the shift clock to the four
 pins with less skew than that.
 
 Port timing
@@ -357,8 +358,8 @@ Port timing
 
 The block was closed with these budgets, which the delivered ``func`` SDCs
 keep unchanged. The setup uncertainty is 0.3 ns, the hold uncertainty
-0.05 ns, and the derates are 5%. Every data input is driven by a
-``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. The DAC
+0.05 ns, and the derates are 5%. Each data input is driven by a
+``sky130_fd_sc_hd__buf_4`` and each output loaded with 10 fF. The DAC
 budgets are derived in the specification, section Timing budgets.
 
 .. list-table::
@@ -409,42 +410,43 @@ wrote each view:
      - tt setup, hold (ns)
      - ff setup, hold (ns)
    * - ``dac_data``, ``dac_frame``
-     - +0.060, +3.060
-     - +1.510, +1.862
-     - +2.072, +1.394
+     - +0.137, +3.040
+     - +1.553, +1.859
+     - +2.095, +1.399
    * - ``dac_sync``
-     - +2.089, +0.655
-     - +2.811, +0.431
-     - +3.019, +0.395
+     - +0.349, +2.093
+     - +1.964, +1.173
+     - +2.452, +0.925
    * - ``echo_data``, ``echo_pulse``
-     - +3.961, +1.098
-     - +4.742, +0.941
-     - +4.922, +0.939
+     - +3.973, +1.084
+     - +4.750, +0.934
+     - +4.927, +0.935
    * - ``cal_data``
-     - +4.215, +0.910
-     - +5.109, +0.849
-     - +5.351, +0.876
+     - +4.269, +0.869
+     - +5.135, +0.828
+     - +5.364, +0.864
    * - ``ring_in_data``, ``ring_in_valid``
-     - +20.821, +1.146
-     - +22.419, +0.487
-     - +22.883, +0.314
+     - +20.597, +1.659
+     - +22.320, +0.744
+     - +22.839, +0.501
    * - ``ring_out_data``, ``ring_out_valid``
-     - +20.137, +2.779
-     - +21.846, +1.463
-     - +22.489, +0.944
+     - +19.168, +3.356
+     - +21.310, +1.739
+     - +22.117, +1.123
 
-The DAC outputs have the least margin, 0.060 ns of setup at ss
-(``dac_data[50]``), and the 6.5 ns output budget has no room to grow.
+The DAC outputs have the least margin, 0.137 ns of setup at ss
+(``dac_data[43]``), followed by ``dac_sync`` with 0.349 ns. Neither 6.5 ns
+budget has room to grow.
 
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset. You can assert and
+Each domain has a separate asynchronous, active-low reset. You can assert and
 release it at any time. Assertion clears the domain at once, and the release
 passes through a two-stage synchronizer (``reset_sync``, two
 ``sky130_fd_sc_hd__sdfrtp_1``) on the clock of its domain and takes effect
-after two edges of it. The chip needs no synchronizer of its own. Because the
-link handshake carries each reset across every crossing, the other side of
+after two edges of it. The chip needs no further synchronizer. Because the
+link handshake carries each reset across the crossings, the other side of
 each crossing sees the reset whatever its width (Interface, section Resets).
 
 .. list-table::
@@ -474,7 +476,7 @@ each crossing sees the reset whatever its width (Interface, section Resets).
 In ``func`` each reset pin is given its clock with 0 ns of input delay, the
 bound in the table replaces its setup check, and no hold is checked from it.
 The views carry a setup arc from each reset pin to its clock. While
-``test_mode`` is 1 every reset comes straight from its pin to the registers,
+``test_mode`` is 1 each reset comes straight from its pin to the registers,
 within 20 ns.
 
 Neither Interface nor the constraints state a minimum assertion width.
@@ -491,11 +493,11 @@ Test
 
 Scan shift is the only test mode that the constraints time. Set ``scan_en``
 and ``test_mode`` to 1 and drive one 40 ns shift clock (clk_shift) on all four
-clock pins. With ``test_mode`` at 1 every clock gate is open and every reset
+clock pins. With ``test_mode`` at 1 all clock gates are open and each reset
 comes straight from its pin. In functional operation hold ``scan_en``,
 ``test_mode`` and ``scan_in`` at 0, as the functional constraints assume.
 
-Every flip-flop is a scan flip-flop, and chain ``i`` runs from ``scan_in[i]``
+All flip-flops are scan flip-flops, and chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``:
 
 .. list-table::
@@ -519,7 +521,7 @@ to ``scan_out[i]``:
 
 The chains hold 12,374 flip-flops. Loading them takes 852 shift cycles
 (34.08 us at 40 ns). The shift constraints use 0.3 ns of setup and 0.05 ns of
-hold uncertainty and count every port delay from the mean clock arrival at
+hold uncertainty and count all port delays from the mean clock arrival at
 the registers:
 
 .. list-table::
@@ -544,11 +546,11 @@ the registers:
 Both modes treat ``scan_en`` and ``test_mode`` as constants. No delivered
 constraint times a change of either, and capture cycles (``scan_en`` at 0
 with ``test_mode`` at 1) are not timed. Change them only while the clocks are
-stopped or with a margin that your own timing checks.
+stopped or with a margin that your top-level timing covers.
 
-In the layout ``scan_out`` carries the last flip-flop of its chain in every
-mode, so it toggles in functional operation, although the RTL ties it to 0.
-In run 017 a simulation that shifts through every chain of the hand-off
+In the layout ``scan_out`` carries the last flip-flop of its chain in all
+modes, so it toggles in functional operation, although the RTL ties it to 0.
+In run 018 a simulation that shifts through the chains of the hand-off
 netlist passed on all 16 chains. Sign-off compared the netlist with the RTL
 with ``scan_en`` and ``test_mode`` at 0 only, and left ``scan_out`` out.
 
@@ -556,20 +558,20 @@ SRAM timing
 -----------
 
 The SRAMs have a typical Liberty view only (1.8 V, 25 C). The block is timed
-from that view at every corner with a 10% derate on the SRAM cells (0.90
-early and 1.10 late), which the delivered SDCs keep. Every figure on a path
-that starts or ends at an SRAM pin is therefore an estimate at ss and ff, and
-so are the SRAM power and the IR figures above.
+from that view at all corners with a 10% derate on the SRAM cells (0.90
+early and 1.10 late), which the delivered SDCs keep. Figures on a path that
+starts or ends at an SRAM pin are therefore estimates at ss and ff, and so
+are the SRAM power and the IR figures above.
 
 Hold table and hold-buffer share
 --------------------------------
 
-Both reports are in the hand-off folder and were run on the run-017 layout.
+Both reports are in the hand-off folder and were run on the run-018 layout.
 ``hold_table.txt`` gives the worst hold slack of the routed layout, timed with
-the block's own constraints and the SPEF of each corner. Crossing paths run
-into or out of a synchronizer's first stage, and in ``shift`` also between
-the trees. Macro paths end at an SRAM input, and their figures are estimates
-at ss and ff. Scan paths end at a scan input.
+the block constraints and the SPEF of each corner. Crossing paths run into
+or out of a synchronizer's first stage, and in ``shift`` also between the
+trees. Macro paths end at an SRAM input, and their figures are estimates at
+ss and ff. Scan paths end at a scan input.
 
 .. list-table::
    :header-rows: 1
@@ -580,48 +582,30 @@ at ss and ff. Scan paths end at a scan input.
      - Macro (ns)
      - Scan (ns)
      - Overall (ns)
-   * - func
+   * - func and shift
      - ss_100C_1v60
-     - +0.709
-     - +0.714
-     - +0.586
-     - +0.586
-   * - shift
-     - ss_100C_1v60
-     - +0.709
-     - +0.714
-     - +0.586
-     - +0.586
-   * - func
+     - +0.712
+     - +0.712
+     - +0.608
+     - +0.608
+   * - func and shift
      - tt_025C_1v80
-     - +0.312
-     - +0.358
-     - +0.262
-     - +0.262
-   * - shift
-     - tt_025C_1v80
-     - +0.312
-     - +0.358
-     - +0.262
-     - +0.229
-   * - func
+     - +0.305
+     - +0.355
+     - +0.224
+     - +0.224
+   * - func and shift
      - ff_n40C_1v95
-     - +0.171
-     - +0.235
-     - +0.124
-     - +0.124
-   * - shift
-     - ff_n40C_1v95
-     - +0.171
-     - +0.235
-     - +0.124
-     - +0.096
+     - +0.165
+     - +0.223
+     - +0.104
+     - +0.104
 
-Every path holds. The worst is +0.096 ns at ``ring_out_data[6]`` in ``shift``
-at ff.
+All paths hold. The worst is +0.104 ns at ff in both modes, at the scan
+input of ``u_angle_tables.elevation_read_word[7]``.
 
 ``hold_buffer_share.txt`` counts the cells that hold repair added, and delay
 cells on data paths under other names, against the standard-cell area of
-``rtg.v`` without fill, decap and tap cells. Hold buffers take 947 cells and
-8,534.4 um2, which is 0.77% of the 1,106,581.3 um2 of standard cells, against
-the specification's 2% (22,131.6 um2).
+``rtg.v`` without fill, decap and tap cells. Hold buffers take 782 cells and
+7,121.8 um2, which is 0.64% of the 1,108,760.9 um2 of standard cells, against
+the specification's 2% (22,175.2 um2).
