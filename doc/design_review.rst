@@ -286,7 +286,7 @@ of the run that covers each, as its record keeps it.
      - The hold-buffer share counts hold repair's cells and every delay
        cell on a data path.
      - Hold-buffer share of the routed netlist
-     - Not rerun on the run-013 layout
+     - 0.64% of standard-cell area with those cells counted (run 018)
    * - C7
      - The budget cites runs by number and gives two figures for one mean.
      - Minor

@@ -481,14 +481,16 @@ the mean. The same windows hold at tt and ff.
 The farthest registers lie about 2.3 mm of channel from the clk_core pin,
 since the SRAMs block met3 and met4. The tree therefore runs lines of two
 ``clkinv_16`` inverters along the channels, with the fan-out (a leaf
-inverter, a hub and a tap or clock-gate copy) at the far end. As built and
-routed (run record 013), the DAC registers sit at 1.94 to 1.95 ns at ss with
-the outputs meeting setup, the latest sink at 2.64 ns and the mean at
-2.23 ns, so the DAC registers lie 0.29 ns before the mean, within the 0.5 ns
-window. The latest sink is within the window below 2.65 ns, but about 130
-sinks behind clock-gate copies near the pin come as early as 1.72 ns, so
-the skew target is missed at ss (0.92 ns). It is met at tt (0.55 ns) and ff
-(0.37 ns).
+inverter, a hub and a tap or clock-gate copy) at the far end. Each line
+serves leaves within 500 um of one another, each leaf hubs within 250 um
+and each hub taps within 200 um. A hub whose sinks still come before the DAC
+registers after sizing gets an inverter pair ahead of it. As built and
+routed (run 018), the DAC registers sit at 1.955 to 1.965 ns at ss with the
+outputs meeting setup, the earliest sink at 1.949 ns, the latest at
+2.583 ns and the mean at 2.232 ns. The DAC registers lie 0.27 ns before the
+mean, within the 0.5 ns window, and the latest sink is within the window
+below 2.65 ns. The skew is 0.634 ns at ss, so the target is missed there by
+0.034 ns. It is met at tt (0.398 ns) and ff (0.275 ns).
 
 The short trees are delayed at their pins to a mean of 1.8 ns at ss. In
 ``shift`` their port registers then lie within 1.2 ns of the shift clock's
