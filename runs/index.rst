@@ -181,3 +181,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,108,761
+   * - 019 release 1.0, clean clone
+     - d5aec6d
+     - sign-off
+     - +0.164
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1,108,761
