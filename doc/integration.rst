@@ -59,9 +59,10 @@ netlists, the parasitics and the views, and then ``make hold-table`` and
      - Each file with the script that wrote it, its layout stage, the commit
        of the tree that built it and its SHA-256
 
-For run 018 the manifest gives all 18 files, the two hold reports included,
-the commit ``86bf023`` with edits not yet committed (``+changes``). That
-commit differs from ``a35588d`` in this page only.
+In release 1.0 (run 019, a clean clone) the manifest gives all 18 files,
+the two hold reports included, the release commit ``d5aec6d``. The routed
+database, netlist and SPEF are the same, byte for byte, as run 018's, whose
+figures this page gives.
 
 Liberty views
 ~~~~~~~~~~~~~
