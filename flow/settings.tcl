@@ -101,7 +101,7 @@ set line_inverters 2
 set line_bias 1.0
 set root_lines 7
 set line_span 500.0
-set balance_margin 0.05
+set balance_margin 0.01
 set balance_passes 3
 set rehang_reach 250.0
 set sink_slew_limit 0.18
@@ -129,8 +129,8 @@ set gated_tap_sinks 4
 set tap_span 150.0
 set tap_slew 0.12
 set channel_min_width 100.0
-set dac_window 0.55
-set dac_slack_margin 0.1
+set dac_window 0.52
+set dac_slack_margin 0.05
 set dac_first_cell sky130_fd_sc_hd__clkinv_2
 set dac_pair_step 0.2
 set dac_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
