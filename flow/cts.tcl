@@ -575,6 +575,9 @@ foreach tap $taps {
     foreach candidate $hub_nets {
         lassign $candidate net hub_x hub_y hub_input
         if {$net eq $home || abs($hub_x - $x) + abs($hub_y - $y) > $rehang_reach} continue
+
+        # Skip a hub that is already full, since its routed net comes out slower than estimated
+        if {[llength [$net getITerms]] > $rehang_hub_taps} continue
         $input disconnect
         $input connect $net
         lassign [span_of $pins] earliest

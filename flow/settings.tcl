@@ -101,9 +101,10 @@ set line_inverters 2
 set line_bias 1.0
 set root_lines 7
 set line_span 500.0
-set balance_margin 0.01
+set balance_margin 0.0
 set balance_passes 3
 set rehang_reach 250.0
+set rehang_hub_taps 10
 set sink_slew_limit 0.18
 set tree_slew_limit 0.4
 set line_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
