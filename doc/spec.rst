@@ -484,13 +484,14 @@ since the SRAMs block met3 and met4. The tree therefore runs lines of two
 inverter, a hub and a tap or clock-gate copy) at the far end. Each line
 serves leaves within 500 um of one another, each leaf hubs within 250 um
 and each hub taps within 200 um. A hub whose sinks still come before the DAC
-registers after sizing gets an inverter pair ahead of it. As built and
-routed (run 018), the DAC registers sit at 1.955 to 1.965 ns at ss with the
-outputs meeting setup, the earliest sink at 1.949 ns, the latest at
-2.583 ns and the mean at 2.232 ns. The DAC registers lie 0.27 ns before the
-mean, within the 0.5 ns window, and the latest sink is within the window
-below 2.65 ns. The skew is 0.634 ns at ss, so the target is missed there by
-0.034 ns. It is met at tt (0.398 ns) and ff (0.275 ns).
+registers after sizing gets an inverter pair ahead of it, and an early tap
+may move only to a nearby hub with at most ten loads. The DAC registers
+are placed as late as their outputs allow with 0.05 ns of setup slack kept
+at ss. As built and routed (run 022), the DAC registers sit at 2.008 to
+2.020 ns at ss, the earliest sink at 1.993 ns, the latest at 2.574 ns and
+the mean at 2.265 ns. The DAC registers lie 0.25 ns before the mean, within
+the 0.5 ns window. The skew is 0.581 ns at ss, 0.365 ns at tt and 0.260 ns
+at ff, within the 0.6 ns target at every corner.
 
 The short trees are delayed at their pins to a mean of 1.8 ns at ss. In
 ``shift`` their port registers then lie within 1.2 ns of the shift clock's
