@@ -190,3 +190,30 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,108,761
+   * - 020 DAC registers later (routed skew 0.657 ns, not kept)
+     - 003f085
+     - clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 021 hub load limit, trials to the finished layout
+     - 003f085 with trial changes
+     - clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 022 release 1.1, clean clone, signed off
+     - 933cb41
+     - sign-off
+     - +0.099
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
