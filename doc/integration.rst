@@ -9,10 +9,10 @@ straps across the block. This page tells you what the chip top must provide
 around it. The ports and registers are specified in Interface, and the sizes
 and budgets in the specification.
 
-Figures on this page come from run 018 (the layout built with the flow of
-commit ``a35588d``, which brought a new clk_core tree), unless a figure names
-another source. Sign-off run 018 on this layout passed all 29 of its
-applicable checks.
+Figures on this page come from run 022 (release 1.1, the layout built in a
+clean clone of commit ``933cb41`` with a changed clk_core tree), unless a
+figure names another source. Sign-off run 022 on this layout passed all 29
+of its applicable checks.
 
 Hand-off views
 --------------
@@ -59,10 +59,8 @@ netlists, the parasitics and the views, and then ``make hold-table`` and
      - Each file with the script that wrote it, its layout stage, the commit
        of the tree that built it and its SHA-256
 
-In release 1.0 (run 019, a clean clone) the manifest gives all 18 files,
-the two hold reports included, the release commit ``d5aec6d``. The routed
-database, netlist and SPEF are the same, byte for byte, as run 018's, whose
-figures this page gives.
+In release 1.1 the manifest gives all 18 files, the two hold reports
+included, each with commit ``933cb41`` and a matching SHA-256.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -79,18 +77,18 @@ After each view was written, compare_views read it back alone, timed it with
 the delivered functional SDC of its corner and compared the setup and hold
 slack of the DAC, echo, calibration and ring ports with the routed block in
 426 checks. No check at any corner was beyond the tolerance of 0.020 ns, and
-the largest difference was 0.0043 ns (``dac_data[57]``, setup at ss).
+the largest difference was 0.0043 ns (``dac_data[53]``, setup at ss).
 
 The views carry no on-chip-variation derate. compare_views applied the
 derates of the delivered SDC to the view itself and matched the routed block.
 For rising edges at input transitions up to 0.12 ns, the spread between the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of clk_core in each
-view is the skew of the clock report divided by 1.05, to within 0.004 ns
-(0.604 against 0.634 ns at ss, 0.379 to 0.382 against 0.398 ns at tt, 0.262
-to 0.263 against 0.275 ns at ff). This comparison was made from the files,
-not by a timing run. Your top-level timing must therefore apply the block's
-derates (0.95 early and 1.05 late on cells and nets) to the ``rtg`` instance
-as to any other cell.
+view is the skew of the clock report divided by 1.05, to within 0.001 ns
+(0.553 against 0.581 ns at ss, 0.348 against 0.365 ns at tt, 0.248 against
+0.260 ns at ff). This comparison was made from the files, not by a timing
+run. Your top-level timing must therefore apply the block's derates (0.95
+early and 1.05 late on cells and nets) to the ``rtg`` instance as to any
+other cell.
 
 Constraints
 ~~~~~~~~~~~
@@ -107,7 +105,7 @@ comment that names the reference register and the mean, and that is why
 there is one file per corner. When each file was written, it was timed
 against the block constraints on the routed layout. Its port checks came out
 equal, within the 0.001 ns rounding of the written delays, or more
-pessimistic by up to 0.143 ns (``scan_out[13]`` at ss).
+pessimistic by up to 0.142 ns (``scan_out[13]`` at ss).
 
 Pins and outline
 ----------------
@@ -117,7 +115,7 @@ south-west corner. Signal pins are 0.3 um wide and 0.8 um deep on met3 at a
 4.08 um pitch on the west and east edges, and 0.14 x 0.49 um on met2 at a
 2.76 um pitch on the north and south edges. The table gives pin centres, as
 y from the south edge on the west and east edges and as x from the west edge
-on the north and south edges. They match the run-018 abstract pin by pin.
+on the north and south edges. They match the run-022 abstract pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +207,7 @@ Join each strap to the chip grid on met5 at both of its ends, which stop
 outline the straps cannot be reached from another layer, because met5 is the
 top routing layer of the kit and the abstract obstructs met4 over the block.
 
-Sign-off run 018 computed the static IR drop at 1.80 V and 196.8 mW, with
+Sign-off run 022 computed the static IR drop at 1.80 V and 196.7 mW, with
 ideal supplies on the met5 pin shapes:
 
 .. list-table::
@@ -219,22 +217,24 @@ ideal supplies on the met5 pin shapes:
      - Worst drop
      - Share of the supply
    * - ``VPWR``
-     - 9.94 mV
-     - 0.55%
+     - 10.2 mV
+     - 0.57%
    * - ``VGND``
      - 3.86 mV
      - 0.21%
 
 Each rail is well within the specification's 3%, and the two together come
-to 0.77%. These figures are estimates, because about 39 mW of the power is
-SRAM power taken from the typical Liberty view of the macros.
+to 0.78%. These figures are estimates, because sign-off's power report for run
+022 gives the SRAMs 76.8 mW, of which 38.8 mW comes from their typical
+Liberty view and 38 mW from the power stated for each macro in the
+specification's limits.
 
 Because each pin shape was held at the supply over its whole length, the
 figures leave out the drop along the straps themselves and in the chip grid.
 A hand estimate, which was not simulated, puts the drop at the middle of the
 block at about 12 mV (0.7%) when each strap is fed at both ends. It assumes
 0.0285 ohm per square of met5 (the value used in sign-off), which gives about
-19 ohm along one strap, and the 109 mA per rail of run 018 spread evenly
+19 ohm along one strap, and the 109 mA per rail of run 022 spread evenly
 across the width. Fed at one end only, a strap drops about four times as
 much. In a hierarchy the drops of the levels add, and the drop of the chip
 grid must fit the share left for the chip.
@@ -262,45 +262,44 @@ at the block pin, with the 5% late derate and the ``clkbuf_8`` driver.
      - ff_n40C_1v95, min / mean / max
      - Skew at ss, tt, ff
    * - clk_core (11,093)
-     - 1.949 / 2.232 / 2.583
-     - 1.099 / 1.281 / 1.497
-     - 0.756 / 0.883 / 1.032
-     - 0.634, 0.398, 0.275
+     - 1.993 / 2.265 / 2.574
+     - 1.124 / 1.294 / 1.489
+     - 0.769 / 0.890 / 1.029
+     - 0.581, 0.365, 0.260
    * - DAC registers of clk_core (97)
-     - 1.955 to 1.965
-     - 1.099 to 1.105
-     - 0.756 to 0.760
+     - 2.008 to 2.020
+     - 1.143 to 1.150
+     - 0.795 to 0.801
      -
    * - clk_echo (267)
-     - 1.890 / 1.906 / 1.916
-     - 1.039 / 1.049 / 1.055
-     - 0.697 / 0.704 / 0.708
-     - 0.026, 0.016, 0.011
+     - 1.889 / 1.905 / 1.913
+     - 1.039 / 1.048 / 1.054
+     - 0.697 / 0.703 / 0.707
+     - 0.024, 0.015, 0.011
    * - clk_cal (685)
-     - 1.924 / 1.961 / 1.986
-     - 1.051 / 1.074 / 1.089
-     - 0.702 / 0.717 / 0.727
-     - 0.061, 0.038, 0.025
+     - 1.916 / 1.955 / 1.974
+     - 1.046 / 1.071 / 1.083
+     - 0.698 / 0.715 / 0.723
+     - 0.059, 0.038, 0.025
    * - clk_ring (349)
-     - 1.724 / 1.743 / 1.759
-     - 0.949 / 0.962 / 0.972
-     - 0.634 / 0.647 / 0.655
-     - 0.035, 0.023, 0.021
+     - 1.736 / 1.753 / 1.761
+     - 0.953 / 0.967 / 0.973
+     - 0.638 / 0.650 / 0.656
+     - 0.026, 0.020, 0.018
 
 The specification limits clk_core to 4.5 ns of insertion and 0.6 ns of skew,
 and clk_echo and clk_cal to 3.5 ns and 0.5 ns. It sets no limit for
-clk_ring. The skew of clk_core at ss (0.634 ns) misses the specification's
-0.6 ns target and is an open item, while tt (0.398 ns) and ff (0.275 ns)
-meet it. The DAC registers lie 0.267 to 0.277 ns before the mean of clk_core
-at ss.
+clk_ring. The skew of clk_core meets the specification's 0.6 ns target at
+all three corners, with 0.019 ns to spare at ss. The DAC registers lie 0.245
+to 0.257 ns before the mean of clk_core at ss.
 
 The delivered SDCs write the mean arrivals below into the port delays that
 count from the mean (see `Constraints`_). Each mean is taken midway between
 the early and late arrival over the rising-edge registers, which makes it the
-mean of the clock report without the derate (2.126 against 2.232 ns for
+mean of the clock report without the derate (2.157 against 2.265 ns for
 clk_core at ss). Each delay then counts from the register nearest the mean,
 at its early or late arrival, whichever is the more pessimistic for the
-check (2.019 or 2.232 ns for clk_core at ss).
+check (2.049 or 2.265 ns for clk_core at ss).
 
 .. list-table::
    :header-rows: 1
@@ -311,34 +310,34 @@ check (2.019 or 2.232 ns for clk_core at ss).
      - ff (ns)
      - Port delays that count from it
    * - clk_core
-     - 2.126
-     - 1.220
-     - 0.841
+     - 2.157
+     - 1.233
+     - 0.848
      - ``scan_out[12:0]`` in ``func``
    * - clk_echo
-     - 1.815
+     - 1.814
      - 0.999
      - 0.670
      - ``scan_out[13]`` in ``func``
    * - clk_cal
-     - 1.867
-     - 1.023
-     - 0.683
+     - 1.862
+     - 1.020
+     - 0.681
      - ``scan_out[14]`` in ``func``
    * - clk_ring
-     - 1.660
-     - 0.916
-     - 0.616
+     - 1.669
+     - 0.921
+     - 0.619
      - ``scan_out[15]`` in ``func``
    * - clk_shift
-     - 2.092
-     - 1.196
-     - 0.823
+     - 2.119
+     - 1.207
+     - 0.828
      - All ports in ``shift``
 
 The functional port budgets count from the clock edge at the block pin, and
 the tree inside the block is spent within them. The registers behind the
-ports are clocked one tree latency after the pin (1.95 to 2.58 ns for
+ports are clocked one tree latency after the pin (1.99 to 2.57 ns for
 clk_core at ss). A chip tree that balances the chip registers that exchange
 data with these ports must allow for these latencies. If it clocks the block
 pin together with those registers, the budgets and the views already account
@@ -350,9 +349,8 @@ the views and propagated clocks.
 
 In ``shift`` one clock drives all four clock pins, and the shift constraints
 assume the same edge at each pin. The worst hold margin between two trees in
-shift was 0.166 ns at ff (from clk_cal into the other domains, as the
-hold-table run reports), so the chip must deliver the shift clock to the four
-pins with less skew than that.
+shift was 0.164 ns at ff, from clk_cal into the other domains, so the chip
+must deliver the shift clock to the four pins with less skew than that.
 
 Port timing
 -----------
@@ -411,33 +409,32 @@ wrote each view:
      - tt setup, hold (ns)
      - ff setup, hold (ns)
    * - ``dac_data``, ``dac_frame``
-     - +0.137, +3.040
-     - +1.553, +1.859
-     - +2.095, +1.399
+     - +0.085, +3.088
+     - +1.510, +1.899
+     - +2.057, +1.434
    * - ``dac_sync``
-     - +0.349, +2.093
-     - +1.964, +1.173
-     - +2.452, +0.925
+     - +1.621, +1.044
+     - +2.585, +0.633
+     - +2.859, +0.551
    * - ``echo_data``, ``echo_pulse``
      - +3.973, +1.084
-     - +4.750, +0.934
-     - +4.927, +0.935
+     - +4.745, +0.934
+     - +4.924, +0.935
    * - ``cal_data``
-     - +4.269, +0.869
-     - +5.135, +0.828
-     - +5.364, +0.864
+     - +4.251, +0.880
+     - +5.127, +0.836
+     - +5.359, +0.870
    * - ``ring_in_data``, ``ring_in_valid``
-     - +20.597, +1.659
-     - +22.320, +0.744
-     - +22.839, +0.501
+     - +20.606, +1.636
+     - +22.322, +0.733
+     - +22.840, +0.494
    * - ``ring_out_data``, ``ring_out_valid``
-     - +19.168, +3.356
-     - +21.310, +1.739
-     - +22.117, +1.123
+     - +19.844, +2.846
+     - +21.689, +1.500
+     - +22.379, +0.970
 
-The DAC outputs have the least margin, 0.137 ns of setup at ss
-(``dac_data[43]``), followed by ``dac_sync`` with 0.349 ns. Neither 6.5 ns
-budget has room to grow.
+The DAC outputs have the least margin, 0.085 ns of setup at ss
+(``dac_data[19]``), and their 6.5 ns budget has no room to grow.
 
 Resets
 ------
@@ -551,7 +548,7 @@ stopped or with a margin that your top-level timing covers.
 
 In the layout ``scan_out`` carries the last flip-flop of its chain in all
 modes, so it toggles in functional operation, although the RTL ties it to 0.
-In run 018 a simulation that shifts through the chains of the hand-off
+In run 022 a simulation that shifts through the chains of the hand-off
 netlist passed on all 16 chains. Sign-off compared the netlist with the RTL
 with ``scan_en`` and ``test_mode`` at 0 only, and left ``scan_out`` out.
 
@@ -567,46 +564,49 @@ are the SRAM power and the IR figures above.
 Hold table and hold-buffer share
 --------------------------------
 
-Both reports are in the hand-off folder and were run on the run-018 layout.
+Both reports are in the hand-off folder and were run on the run-022 layout.
 ``hold_table.txt`` gives the worst hold slack of the routed layout, timed with
 the block constraints and the SPEF of each corner. Crossing paths run into
 or out of a synchronizer's first stage, and in ``shift`` also between the
 trees. Macro paths end at an SRAM input, and their figures are estimates at
-ss and ff. Scan paths end at a scan input.
+ss and ff. Scan paths end at a scan input. The groups are the same in both
+modes unless the table names ``shift``. Overall is the worst path of each
+mode, ports included.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Corner
+   * - Corner
      - Crossing (ns)
      - Macro (ns)
      - Scan (ns)
-     - Overall (ns)
-   * - func and shift
-     - ss_100C_1v60
-     - +0.712
-     - +0.712
-     - +0.608
-     - +0.608
-   * - func and shift
-     - tt_025C_1v80
-     - +0.305
-     - +0.355
-     - +0.224
-     - +0.224
-   * - func and shift
-     - ff_n40C_1v95
-     - +0.165
-     - +0.223
-     - +0.104
-     - +0.104
+     - Overall, ``func`` (ns)
+     - Overall, ``shift`` (ns)
+   * - ss_100C_1v60
+     - +0.691
+     - +0.679
+     - +0.598
+     - +0.598
+     - +0.598
+   * - tt_025C_1v80
+     - +0.311
+     - +0.333
+     - +0.267
+     - +0.267
+     - +0.232
+   * - ff_n40C_1v95
+     - +0.166, +0.164 in ``shift``
+     - +0.209
+     - +0.137
+     - +0.137
+     - +0.100
 
-All paths hold. The worst is +0.104 ns at ff in both modes, at the scan
-input of ``u_angle_tables.elevation_read_word[7]``.
+All paths hold. The worst is +0.100 ns at ff in ``shift``, at the output
+``ring_out_data[6]``. In ``func`` it is +0.137 ns at ff, at the scan input of
+``u_target[3].u_replay.sine_qs[3]``.
 
 ``hold_buffer_share.txt`` counts the cells that hold repair added, and delay
 cells on data paths under other names, against the standard-cell area of
-``rtg.v`` without fill, decap and tap cells. Hold buffers take 782 cells and
-7,121.8 um2, which is 0.64% of the 1,108,760.9 um2 of standard cells, against
-the specification's 2% (22,175.2 um2).
+``rtg.v`` without fill, decap and tap cells. Hold buffers take 817 cells and
+7,277.0 um2, which is 0.66% of the 1,107,295.7 um2 of standard cells, against
+the specification's 2% (22,145.9 um2).
