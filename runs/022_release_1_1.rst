@@ -56,9 +56,9 @@ signed off. ``signoff/pending`` is empty.
      - 0.57% / 0.21%
 
 The layout and the clock report reproduce run 021's trial C exactly (the
-same stage figures and clock report lines). CI (``make ci``) was started on
-commit ``af2dccf``, which differs from ``933cb41`` in records and the
-specification only; its result is in the README.
+same stage figures and clock report lines). CI (``make ci``) passed on commit
+``af2dccf``, which differs from ``933cb41`` in records and the
+specification only: 10 steps, none failed, in 10.6 minutes.
 
 Not run or not met:
 
