@@ -32,10 +32,14 @@ foreach inst [$block getInsts] {
 # Classify the end a chain pads
 proc padded_end {inst} {
     for {set step 0} {$step < 100} {incr step} {
+        set net ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
                 set net [$iterm getNet]
             }
+        }
+        if {$net eq ""} {
+            return "no output net"
         }
         if {[llength [$net getBTerms]] > 0} {
             return "output port"
