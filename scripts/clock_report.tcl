@@ -55,6 +55,10 @@ proc judge {text pass} {
     puts "clock_report: $line"
 }
 
+proc max_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 # Report insertion and skew
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
 set core_mean 0.0
@@ -95,6 +99,40 @@ foreach clock {clk_core clk_echo clk_cal clk_ring} {
     if {$clock eq "clk_core"} {
         set core_mean $mean
     }
+
+    # Report the worst slew in the tree and at the sinks
+    set tree_worst 0.0
+    set tree_pin ""
+    set nets [list $port_net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            if {[dict exists $seen [get_full_name $pin]]} continue
+            dict set seen [get_full_name $pin] 1
+            if {[get_property $pin is_register_clock] || $pin in $macro_clock_pins} continue
+            set slew [max_slew $pin]
+            if {$slew > $tree_worst} {
+                set tree_worst $slew
+                set tree_pin $pin
+            }
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+                lappend nets [get_nets -of_objects $output]
+            }
+        }
+    }
+    set sink_worst -1.0
+    foreach pin $pins {
+        set slew [max_slew $pin]
+        if {$slew > $sink_worst} {
+            set sink_worst $slew
+            set sink_pin $pin
+        }
+    }
+    set tree_name [expr {$tree_pin eq "" ? "none" : [get_full_name $tree_pin]}]
+    show [format "%-8s slew %.3f ns at most in the tree (%s), %.3f ns at the sinks (%s)" \
+        $clock $tree_worst $tree_name $sink_worst [get_full_name $sink_pin]]
 }
 
 # Report the DAC registers' clock against the mean
