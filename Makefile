@@ -269,6 +269,9 @@ four-state:
 	@SIM="$(RUN_SIM)" bash tests/four_state/run_four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RUNS)
 
 # Whole sign-off
+# A release run passes SIGNOFF_OPTIONS=--release, which fails on any open item.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff
 signoff: finish
-	bash scripts/signoff_all.sh
+	bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 failed=()
 
 # Run the sign-off command on the finished layout
-signoff run signoff/rtg.toml | tee build/signoff_run.log
+signoff run signoff/rtg.toml "$@" | tee build/signoff_run.log
 grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff_run.log || failed+=("signoff")
 
 # Run the checks of targets that the command does not measure
