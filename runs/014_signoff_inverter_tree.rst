@@ -39,11 +39,4 @@ Project checks on the same layout gave these results:
 
 Equivalence, scan shift and four-state runs were not rerun on this layout.
 
-Run 015, after this run: clock-gate copies of at most four sinks in place
-of eight (commit ``53d00b1``), the flow rerun from the clock-tree stage and
-sign-off run with ``--only clocks``: ``PASS clocks 19 of 19 items passed``
-(``runs/signoff/015_clocks.txt``). Its clock report
-(``runs/signoff/015_clock_report.txt``) gives clk_core skew 0.918 / 0.564 /
-0.387 ns at ss / tt / ff and the DAC registers 0.23 ns before the mean at
-ss. The other sign-off checks, the hold table and the hold-buffer share
-were not run on the run-015 layout.
+Run 015 (its own record) then gave the clock-gate copies at most four sinks.
