@@ -40,7 +40,28 @@ clock, and took resets off pure datapath registers, keeping the interface's
 cycle timing (commits ``a78d18d`` and ``68b5a37``). Placed setup then came to
 -0.350 ns with a total of -2.8 ns on 25 endpoints, all inside
 ``target_synth``'s own 16x12 multipliers, which the repair after the tree
-closes. The cost was 4,600 cells (86,884 synthesized) and 1,705 registers.
+closes. The cost was 1,705 registers, and synthesis gave 86,884 cells
+against run 001's 83,595.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed setup at ss, ideal clocks
+     - First placement
+     - Operands registered in their units
+   * - WNS
+     - -0.875 ns
+     - -0.350 ns
+   * - TNS
+     - -159.7 ns
+     - -2.8 ns
+   * - Failing endpoints
+     - 603
+     - 25
+   * - Synthesized cells
+     - 83,595 (run 001)
+     - 86,884
+
 Near-identical netlists placed with a spread of about 0.3 ns of WNS.
 The congestion map of this placement is in run 004, since it needs a global
 route.

@@ -19,6 +19,22 @@ BUILD_DIR=build/trial``) then overflowed by 704 tracks instead of 4,511:
    x 900 to 950 um  y 1950 to 2000 um  overflow 69
    x 900 to 950 um  y 2000 to 2050 um  overflow 62
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 004
+     - Run 005
+   * - North channel height
+     - 65 um
+     - 145 um
+   * - Write channel between store rows 1 and 2
+     - 250 um
+     - 170 um
+   * - Global-route overflow
+     - 4,511 tracks
+     - 704 tracks
+
 The north channel is clear. What is left is the 74 um column gap of the top
 store row and the read channel below it: vertical traffic from the north band
 down through the store array has no other way. Run 006 widens the gap and

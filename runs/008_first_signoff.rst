@@ -16,8 +16,8 @@ the synthesized and the final netlist from three random starts and all
 ones), constrained, exceptions, sdc, power (193 mW, of which 77 mW is the
 SRAMs' stated 4 and 3 mW), equiv, ir (0.60% of the supply on each rail, fed
 at the block's met5 pins), routing (no router violation, no open or short),
-lvs, rtl, drc (no marker) and goals (100% of core cycles carried a
-model-checked sample on all three channels).
+lvs, rtl, drc (no marker) and goals (100% of core cycles carried a sample
+on all three channels, each checked against the reference model).
 
 Failed:
 
@@ -34,6 +34,25 @@ Failed:
   come from clk_core's long tree (runs 003 and 006).
 - record: no row yet in ``runs/signoff.csv``. The next whole run records
   one.
+
+The flow's own checks after routing (run 007) had read the same layout
+more kindly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flow's report (run 007)
+     - Sign-off (run 008)
+   * - Antenna violations
+     - 0
+     - 9 nets
+   * - Setup at ss, worst
+     - -0.117 ns
+     - -0.078 ns
+   * - Hold, worst
+     - +0.068 ns
+     - +0.048 ns
 
 The first three are layout faults, which a scripted ECO stage on the routed
 database fixes (run 009). The fourth is the open clock-tree item.

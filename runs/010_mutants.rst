@@ -15,6 +15,19 @@ near boresight in ``loop_toggle`` (commit ``333c3a8``). The check then caught
 27 of 30 and 20 of 20 (``signoff run signoff/rtg.toml --only mutants``, 178 s),
 and run 009's whole sign-off passed it again.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - Bench of ``a78d18d``
+     - Bench of ``333c3a8``
+   * - Over all modules (bar 26 of 30)
+     - 25 of 30
+     - 27 of 30
+   * - In control logic (bar 14 of 20)
+     - 16 of 20
+     - 20 of 20
+
 Three mutants survive, and no test can reach them:
 
 - the negative limit of ``sat16`` in target 0's azimuth channel: with 12-bit

@@ -39,4 +39,26 @@ Project checks on the same layout gave these results:
 
 Equivalence, scan shift and four-state runs were not rerun on this layout.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 009
+     - Run 014
+   * - Worst setup slack (sign-off)
+     - +0.062 ns
+     - +0.154 ns
+   * - Worst hold slack (sign-off)
+     - +0.046 ns
+     - +0.133 ns
+   * - clk_core skew at ss
+     - 1.76 ns
+     - 0.916 ns
+   * - Hold-buffer share
+     - 1.71%
+     - 0.89%
+   * - Power
+     - 193.37 mW
+     - 185.96 mW
+
 Run 015 (its own record) then gave the clock-gate copies at most four sinks.
