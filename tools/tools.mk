@@ -13,12 +13,15 @@ RUN_STAGE = $(ROUTER_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 # OpenROAD lacks this option.
 export CTS_ARGS ?= -max_skew 0.5
 
-# Simulation
+# Simulation, with the top, an include folder, sources and plusargs as arguments
 SIM_TOOL ?= poppy
-RUN_SIM = $(SIM_TOOL) sim --threads $(THREADS)
+RUN_SIM = env SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) SIM_OPTIONS= bash tools/simulate.sh
 
 # Netlist simulation without specify paths
-SIM_NETLIST_OPTIONS = -nospecify
+RUN_SIM_NETLIST = env SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) SIM_OPTIONS=-nospecify bash tools/simulate.sh
+
+# Synthesis summary line
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # Equivalence check
 RUN_EQUIV = bash tools/equiv.sh
