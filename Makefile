@@ -57,7 +57,7 @@ $(STAMPS)/synth.md5: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILE) $(S
 $(NETLIST): $(STAMPS)/synth.md5 | $(MACRO_VIEWS)/done
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(RUN_SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@grep -h "FLOW-040" $(LOGS)/1_synth.log
+	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
 
 # Layout stages
 # Arguments are name, script, previous stage and previous output.
@@ -262,7 +262,7 @@ equiv: layout-netlist
 	@$(RUN_EQUIV) $(CHECK_DIR)/equiv $$(cat $(CHECK_DIR)/equiv_inputs/chain)
 
 scan-sim: layout-netlist
-	@SIM="$(RUN_SIM) $(SIM_NETLIST_OPTIONS)" bash tests/scan/run_scan_sim.sh $(CHECK_DIR)/scan $(SCAN_NETLIST) \
+	@SIM="$(RUN_SIM_NETLIST)" bash tests/scan/run_scan_sim.sh $(CHECK_DIR)/scan $(SCAN_NETLIST) \
 		$(BUILD_DIR)/reports/scan_chains.txt
 
 four-state:

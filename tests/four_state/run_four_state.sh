@@ -23,10 +23,10 @@ for run in $runs; do
     echo "four_state: running $run"
     log=$work/$run.log
     start=$SECONDS
-    $SIM -DFUNCTIONAL -DUNIT_DELAY= -I . \
+    $SIM four_state_tb . \
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
         "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-        $RTL_FILES tb/rtg_tb.sv tests/four_state/four_state_tb.sv --top four_state_tb \
+        $RTL_FILES tb/rtg_tb.sv tests/four_state/four_state_tb.sv \
         "+test=$run" +period_ns=10 > "$log" 2>&1
     status=$?
 

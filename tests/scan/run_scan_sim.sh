@@ -27,10 +27,10 @@ python3 tests/scan/chain_params.py "$report" "$work/scan_chains.svh" || exit 1
 log=$work/scan_sim.log
 echo "scan_sim: shifting through $netlist, log in $log"
 start=$SECONDS
-$SIM -DFUNCTIONAL -DUNIT_DELAY= -I "$work" \
+$SIM scan_shift_tb "$work" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-    "$netlist" tests/scan/scan_shift_tb.sv --top scan_shift_tb > "$log" 2>&1
+    "$netlist" tests/scan/scan_shift_tb.sv > "$log" 2>&1
 status=$?
 grep -E '^scan: (chain|FAIL|  |[0-9]+ of)' "$log"
 echo "scan_sim: simulator exit $status after $((SECONDS - start)) s"
