@@ -76,8 +76,9 @@ set_output_delay {*}$ring_mean -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_mean -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
-# Each reset is released through its reset_sync. A bound of one period of its clock
-# replaces the setup check, and hold is not checked.
+# Each reset pin is asynchronous to its clock and reaches only the two flip-flops of its
+# reset_sync, whose second stage absorbs a release that misses removal. A bound of one
+# period of its clock replaces the setup check, and the removal check is dropped.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_echo 0.0 [get_ports rst_echo_n]
 set_input_delay -clock clk_cal 0.0 [get_ports rst_cal_n]

@@ -58,8 +58,9 @@ set_output_delay {*}$shift_mean -max 16.0 [get_ports {ring_out_data[*] ring_out_
 set_output_delay {*}$shift_mean -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Resets
-# In test mode each reset runs from its pin straight to its registers. A bound of half the
-# shift period replaces the setup check, and hold is not checked.
+# In test mode each reset runs from its pin straight to its registers. The tester holds
+# every reset released while it shifts, so no reset edge meets a shift edge. A bound of
+# half the shift period replaces the setup check, and the removal check is dropped.
 set_input_delay {*}$shift_mean 0.0 [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_echo_n rst_cal_n rst_ring_n}]
