@@ -7,7 +7,7 @@ failed=()
 
 # Run the sign-off command on the finished layout
 signoff run signoff/rtg.toml "$@" | tee build/signoff_run.log
-grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff_run.log || failed+=("signoff")
+grep -q '^SIGNOFF PASS' build/signoff_run.log || failed+=("signoff")
 
 # Run the checks of targets that the command does not measure
 for target in check-floorplan "clock-report CLOCK_STAGE=6_1_finish" hold-table hold-share equiv scan-sim four-state; do
