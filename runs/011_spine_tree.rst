@@ -12,9 +12,8 @@ their clock by about 2.05 ns at ss, so the latest sink must arrive by about
 
 Each variant was built by the clock-tree stage on the placement of run 009
 and judged there at ss with the flow's placement estimate. None met the
-window, so none was routed. The last variant's script is kept on the branch
-``attempt/spine-tree`` (commit ``ff14650``), and the flow keeps the tree of
-run 009.
+window, so none was routed. The variants' scripts were not kept in the
+repository, and the flow kept the tree of run 009.
 
 Line cost
 ---------

@@ -37,6 +37,17 @@ clock-tree and repair stages, judged with ``make clock-report`` at
      - same as B
      - 0.556 / 0.374 / 0.281 ns
 
+The clock reports of trials A and B at ss read:
+
+.. code-block:: text
+
+   A  ss_100C_1v60   clk_core insertion 1.975 min 2.202 mean 2.560 max ns over 11093 sinks, limit 4.50 PASS
+   A  ss_100C_1v60   clk_core skew 0.585 ns, limit 0.60                                             PASS
+   A  ss_100C_1v60   DAC registers 97 at 1.975 to 1.985 ns, -0.228 to -0.217 ns from the mean
+   B  ss_100C_1v60   clk_core insertion 2.003 min 2.225 mean 2.560 max ns over 11093 sinks, limit 4.50 PASS
+   B  ss_100C_1v60   clk_core skew 0.556 ns, limit 0.60                                             PASS
+   B  ss_100C_1v60   DAC registers 97 at 2.010 to 2.017 ns, -0.214 to -0.207 ns from the mean
+
 Trial B was kept (commit ``003f085``). It spends 0.08 ns of the DAC
 outputs' setup slack at ss, which stays positive with the 5% derate and
 0.3 ns of uncertainty, on 0.095 ns of skew.
@@ -60,8 +71,21 @@ Routed, the trial did not hold. A clean clone of commit ``003f085`` ran
      - 0.634 / 0.398 / 0.275 ns
      - 0.657 / 0.358 / 0.251 ns
 
-A dump of the routed arrivals at ss named the new latest sinks. They lie in
-the east, not the far west, behind two hubs that drive 19 and 24 taps
+A dump of the routed arrivals at ss named the new latest sinks. For each
+sink it gives the drivers back to the pin, with each driver's place in um,
+its fan-out (fo), and the arrival (a) and slew (s) at its output in ns. The
+latest two, with their first two drivers:
+
+.. code-block:: text
+
+   late 2.643 u_target[1].u_synth.elevation_factor_qq[3]$_DFFE_PP_/CLK
+       ck_tap_free_585(sky130_fd_sc_hd__clkbuf_4) @2057,1955 fo2 a=2.642 s=0.176
+       ck_hub_1190(sky130_fd_sc_hd__clkinv_8) @2073,2146 fo19 a=2.140 s=0.338
+   late 2.651 u_target[1].u_synth.azimuth_sample_i[6]$_DFF_P_/CLK
+       u_target[1].u_replay.u_read_gate.u_cell_tap977(sky130_fd_sc_hd__sdlclkp_2) @1937,1895 fo3 a=2.650 s=0.176
+       ck_hub_1181(sky130_fd_sc_hd__clkinv_8) @1919,2083 fo24 a=2.124 s=0.311
+
+They lie in the east, not the far west, behind two hubs that drive 19 and 24 taps
 (``ck_hub_1190``, ``ck_hub_1181``). Balancing to within 0.01 ns of the DAC
 registers had hung 89 early taps on nearby hubs (8 in run 018), and the
 estimate had judged those hubs' loaded nets in time, but their routed nets

@@ -42,6 +42,9 @@ In A the latest sinks were back in the far west, behind ``ck_hub_716``
 (eight taps, 2.600 ns), and the east hubs kept at most eleven loads. Trial
 C meets the specification's 0.6 ns at every corner, with 0.019 ns to spare
 at ss, and was kept (commit ``933cb41``). D also meets it but adds a step,
-and was not kept. The margin is small against the spread between the
+and was not kept. Trial C's layout is that of release 1.1, whose clock
+report is kept in ``runs/signoff/022_clock_report.txt``. The other trials'
+build folders were not kept, and their figures above are copied from their
+clock reports. The margin is small against the spread between the
 placement estimate and the routed result seen in run 020 (0.07 ns at one
 hub), so a change to the tree's placement can lose it again.

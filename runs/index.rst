@@ -110,7 +110,7 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
    * - 011 spine-and-rib tree
-     - ff14650
+     - trial scripts on run 009's placement (not kept)
      - clock tree, not routed
      - -
      - -
