@@ -450,17 +450,22 @@ pin and include the tree's insertion delay.
 
 A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for the DAC registers' clock
 latency L and their launch X, the register's clock-to-output, the port
-buffer and the wire between them. With the 5% late derate on both,
-(L + X) x 1.05 must stay within 3.2 ns, so L + X <= 3.05 ns at ss.
+buffer and the wire between them. L and X are taken here at ss with the 5%
+late derate, as sign-off and the clock report give them, so L + X must stay
+within 3.2 ns.
 
 X is smallest with the kit's fastest scan flip-flop at light load beside a
-small buffer that drives the pin. From the ss Liberty tables that is about
-0.93 ns rising and 1.04 ns falling for ``sdfrtp_1`` and ``buf_2``, and about
-0.91 ns for ``sdfxtp_1``, which has no reset. So L can be at most about
-2.05 ns at ss. Because the 0.6 ns skew target counts the DAC registers, the
-latest sink of clk_core must then arrive by about 2.65 ns and the tree's mean
-by about 2.55 ns, since sign-off also wants port registers within 0.5 ns of
-the mean. The same windows hold at tt and ff.
+small buffer that drives the pin. From the ss Liberty tables with the derate
+that is about 0.98 ns rising and 1.09 ns falling for ``sdfrtp_1`` and
+``buf_2``, so L can be at most about 2.1 ns at ss. Because the 0.6 ns skew
+target counts the DAC registers, the latest sink of clk_core must then
+arrive by about 2.7 ns, and the tree's mean by about 2.6 ns, since sign-off
+also wants port registers within 0.5 ns of the mean.
+
+As built, the DAC registers are ``sdfrtp_1`` and a ``buf_6`` stands beside
+each pin. On the worst output (``dac_data[82]``, run 022) L is 2.004 ns and
+X is 1.096 ns, of which the register's falling clock-to-output takes
+0.819 ns. The output arrives at 3.101 ns, with 0.099 ns of slack.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +477,7 @@ the mean. The same windows hold at tt and ff.
    * - clk_core
      - 4.5 ns
      - 0.6 ns
-     - DAC registers by 2.05 ns, latest sink by 2.65 ns, mean by 2.55 ns
+     - DAC registers by 2.1 ns, latest sink by 2.7 ns, mean by 2.6 ns
    * - clk_echo, clk_cal
      - 3.5 ns
      - 0.5 ns
@@ -489,9 +494,12 @@ may move only to a nearby hub with at most ten loads. The DAC registers
 are placed as late as their outputs allow with 0.05 ns of setup slack kept
 at ss. As built and routed (run 022), the DAC registers sit at 2.008 to
 2.020 ns at ss, the earliest sink at 1.993 ns, the latest at 2.574 ns and
-the mean at 2.265 ns. The DAC registers lie 0.25 ns before the mean, within
-the 0.5 ns window. The skew is 0.581 ns at ss, 0.365 ns at tt and 0.260 ns
-at ff, within the 0.6 ns target at every corner.
+the mean at 2.265 ns. The DAC registers lie 0.245 to 0.257 ns before the
+mean in the clock report, and sign-off's clocks check reads 0.263 ns, within
+the 0.5 ns window. The skew is 0.581 ns at ss. At tt and ff the tree is
+faster throughout. The DAC registers lie 0.144 to 0.152 ns and 0.090 to
+0.095 ns before the mean, and the skew is 0.365 ns and 0.260 ns, within the
+0.6 ns target.
 
 The short trees are delayed at their pins to a mean of 1.8 ns at ss. In
 ``shift`` their port registers then lie within 1.2 ns of the shift clock's
