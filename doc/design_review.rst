@@ -86,12 +86,17 @@ gives the result of the covering run, as the run records keep it.
        0.4) = 3.36 ns of the 3.2 ns that the port leaves. A scan flip-flop's
        clock-to-output at ss is 0.74 ns besides.
      - Serious
-     - clk_core is an H-tree from the pin at the centre of the east band,
-       planned at 2.2 ns mean and 2.5 ns latest sink at ss. The DAC registers
-       sit beside their pins on the earliest leaves and are clocked by 2.0 ns.
-     - Run record of the trial clock tree (insertion, skew and DAC output
-       slack at ss), then sign-off's output budget
-     - Open: the DAC outputs meet setup at ss (+0.062 ns), but only with the DAC registers 1.3 ns before clk_core's mean. Three attempts missed (runs 003, 006, 007).
+     - clk_core runs from the pin at the centre of the east band through
+       lines of ``clkinv_16`` pairs along the channels to hubs and taps, and
+       the DAC registers sit beside their pins on a branch of the same tree,
+       clocked as late as their outputs allow. The first three trees (runs
+       003, 006 and 007) missed, and this fourth one was built after its
+       own review (findings C1 to C7).
+     - Clock report of the finished layout, and sign-off's ``slack`` and
+       ``clocks`` checks
+     - Fixed. The DAC outputs meet setup at ss (+0.099 ns), the DAC
+       registers lie 0.263 ns before clk_core's mean, and the skew is
+       0.581 ns at ss (run 022)
    * - R7
      - Two targets' full datapaths, about 30,000 cells or 0.37 mm2, fill a
        1,440 x 350 um read channel to 73% before any access to its 128 read
@@ -101,7 +106,7 @@ gives the result of the covering run, as the run records keep it.
        target sends one rotated sample east. The read channels hold read
        registers, replay control and rotation in about 250 um.
      - Density and congestion maps of the first placement
-     - Fixed. the read channels hold their share (run 002), and the layout routes with no overflow (run 007)
+     - Fixed. The read channels hold their share (run 002), and the layout routes with no overflow (run 007)
    * - R8
      - A core sized at 56% from the cell area after repair comes to about
        6.7 mm2 and leaves about 20 um a side for margin and growth under the
@@ -110,7 +115,7 @@ gives the result of the covering run, as the run records keep it.
      - The core is sized from the synthesized netlist, (0.9 + 2.66) / 0.56 =
        6.36 mm2.
      - The floorplan check script
-     - Fixed. the floorplan check passes at 56.0% (run 007)
+     - Fixed. The floorplan check passes at 56.0% (run 007)
    * - R9
      - The 512x32 macro blocks met4 over almost all of its area, so met4
        straps cannot cross it.
@@ -118,7 +123,7 @@ gives the result of the covering run, as the run records keep it.
      - met4 straps stop at the macro halos, and met5 straps over the core
        join each macro's met4 ring through a macro grid.
      - Sign-off's grid, routing and IR checks
-     - Fixed. grid, routing and IR (0.60%) pass in sign-off (run 008)
+     - Fixed. Grid, routing and IR (0.60%) pass in sign-off (run 008)
    * - R10
      - The read address does not sit on the read data edge. Bits 8 and 7 are
        on the write data edge and bits 6 to 2 with ``csb1`` on the east edge.
@@ -126,7 +131,7 @@ gives the result of the covering run, as the run records keep it.
      - The specification lists the pin edges, the column gap is at least
        70 um, and the address registers sit by their pins.
      - The floorplan check script and the congestion map
-     - Fixed. the floorplan check passes and the column gaps route (run 007)
+     - Fixed. The floorplan check passes and the column gaps route (run 007)
    * - R11
      - Error, shift, add and saturation of the loop filter in one cycle take
        about 11.5 ns at ss.
@@ -134,7 +139,7 @@ gives the result of the covering run, as the run records keep it.
      - The scaled error is registered, and the 24-bit saturating accumulate
        alone closes in one cycle.
      - Placed timing at ss
-     - Fixed. setup at ss passes in sign-off (run 009)
+     - Fixed. Setup at ss passes in sign-off (run 009)
    * - R12
      - A ring write to a table entry in the cycle that a lookup reads it gives
        undefined data from the 1rw1r macro for that microsecond.
@@ -157,7 +162,7 @@ gives the result of the covering run, as the run records keep it.
      - The RTL accepts 5, and the specification states that the outline holds
        two to four targets.
      - Cell count of the first synthesis and the sizing decision in the README
-     - Fixed. four targets, 86,874 cells, 6.33 mm2 (run 001)
+     - Fixed. Four targets, 86,874 cells, 6.33 mm2 (run 001)
    * - R15
      - In ``shift`` about 1.0 ns of skew at ff between clk_core and the short
        trees needs three ``dlygate4sd3_1`` on each of about 250 crossing
@@ -165,7 +170,7 @@ gives the result of the covering run, as the run records keep it.
      - Minor
      - The hold-buffer budget counts 750 cells for these endpoints.
      - The hold table and the hold-buffer share on the routed netlist
-     - Fixed. every path holds and hold buffers take 1.71% (run 009)
+     - Fixed. Every path holds and hold buffers take 1.71% (run 009)
    * - S1
      - The difference channel's error changed sign with the target's angle, so
        on one side of boresight the trim ran away instead of converging.
@@ -254,9 +259,10 @@ of the run that covers each, as its record keeps it.
      - Moderate
      - The DAC registers are ``sdfrtp_1`` and the port buffers ``buf_6``.
        The tree times the registers against the output slack itself, with
-       a margin of 0.1 ns.
+       a margin of 0.05 ns (0.1 ns up to run 019).
      - Sign-off's ``slack`` check
-     - DAC outputs meet setup, and ``slack`` passes (run 013)
+     - Fixed. The launch is 1.096 ns on the worst output, the DAC outputs
+       meet setup with +0.099 ns, and ``slack`` passes (run 022)
    * - C3
      - The short trees' set latency leaves only 0.02 to 0.03 ns of margin
        to the shift window at ss.
@@ -286,11 +292,11 @@ of the run that covers each, as its record keeps it.
      - The hold-buffer share counts hold repair's cells and every delay
        cell on a data path.
      - Hold-buffer share of the routed netlist
-     - 0.64% of standard-cell area with those cells counted (run 018)
+     - Fixed. 0.66% of standard-cell area with those cells counted (run 022)
    * - C7
      - The budget cites runs by number and gives two figures for one mean.
      - Minor
-     - The specification's budget section is to give one figure from the
-       routed tree.
+     - The specification's budget section gives each figure of the routed
+       tree once, with the run that measured it.
      - Reading of the specification
-     - Open
+     - Fixed. The section gives the figures of run 022

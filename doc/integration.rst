@@ -471,8 +471,10 @@ each crossing sees the reset whatever its width (Interface, section Resets).
      - ``u_ring_reset``
      - 40 ns
 
-In ``func`` each reset pin is given its clock with 0 ns of input delay, the
-bound in the table replaces its setup check, and no hold is checked from it.
+In ``func`` each reset pin is given its clock with 0 ns of input delay, and
+the bound in the table replaces its setup check. No removal is checked from
+the pin, because it reaches only the two flip-flops of its ``reset_sync``,
+whose second stage absorbs a release that misses removal.
 The views carry a setup arc from each reset pin to its clock. While
 ``test_mode`` is 1 each reset comes straight from its pin to the registers,
 within 20 ns.
@@ -492,8 +494,10 @@ Test
 Scan shift is the only test mode that the constraints time. Set ``scan_en``
 and ``test_mode`` to 1 and drive one 40 ns shift clock (clk_shift) on all four
 clock pins. With ``test_mode`` at 1 all clock gates are open and each reset
-comes straight from its pin. In functional operation hold ``scan_en``,
-``test_mode`` and ``scan_in`` at 0, as the functional constraints assume.
+comes straight from its pin. Keep every reset released while you shift,
+because the shift constraints drop the removal check on the reset pins. In
+functional operation hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0,
+as the functional constraints assume.
 
 All flip-flops are scan flip-flops, and chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``:
@@ -601,12 +605,43 @@ mode, ports included.
      - +0.137
      - +0.100
 
-All paths hold. The worst is +0.100 ns at ff in ``shift``, at the output
-``ring_out_data[6]``. In ``func`` it is +0.137 ns at ff, at the scan input of
-``u_target[3].u_replay.sine_qs[3]``.
+All paths hold. The report names the endpoint of every figure. At ff, the
+corner that binds, they are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Slack (ns)
+     - Endpoint
+   * - Crossing
+     - ``func``
+     - +0.166
+     - ``u_cal_fifo.u_link.u_alive_to_b.q$_DFF_PP0_/D``
+   * - Crossing
+     - ``shift``
+     - +0.164
+     - ``u_cal_fifo.returned[10]$_DFFE_PP0P_/D``
+   * - Macro
+     - both
+     - +0.209
+     - ``u_target[3].u_replay.u_store_high.u_macro/addr1[0]``
+   * - Scan
+     - both
+     - +0.137
+     - ``u_target[3].u_replay.sine_qs[3]$_DFF_P_/SCD``
+   * - Overall
+     - ``shift``
+     - +0.100
+     - ``ring_out_data[6]``
 
 ``hold_buffer_share.txt`` counts the cells that hold repair added, and delay
 cells on data paths under other names, against the standard-cell area of
 ``rtg.v`` without fill, decap and tap cells. Hold buffers take 817 cells and
 7,277.0 um2, which is 0.66% of the 1,107,295.7 um2 of standard cells, against
-the specification's 2% (22,145.9 um2).
+the specification's 2% (22,145.9 um2). Two kinds of cell are left out. Delay
+cells in the clock trees set the clocks' arrival, and the report counts them
+apart (none on this layout). Plain buffers under other names are left out,
+because a buffer that hold repair resized cannot be told from one that
+another repair placed.
