@@ -275,9 +275,12 @@ of the run that covers each, as its record keeps it.
      - clk_ring's delay cell (``clkbuf_2``) drives the tree's root net with
        0.61 ns of slew.
      - Minor
-     - Not changed.
-     - Sign-off's ``electrical`` and ``clocks`` checks
-     - ``electrical`` passes (run 013). Open as a weakness.
+     - The delay cells stay. The clock report gives each tree's worst slew
+       on every layout.
+     - Clock report of the finished layout, and sign-off's ``electrical``
+       and ``clocks`` checks
+     - Fixed. 0.249 ns at ss at the root buffer's input, 0.129 ns at the
+       ring registers, and both checks pass (run 023)
    * - C5
      - The crossing gap in shift, with derates, is 2.05 ns at ss and
        0.92 ns at ff between clk_core and the short trees.

@@ -9,10 +9,10 @@ straps across the block. This page tells you what the chip top must provide
 around it. The ports and registers are specified in Interface, and the sizes
 and budgets in the specification.
 
-Figures on this page come from run 022 (release 1.1, the layout built in a
-clean clone of commit ``933cb41`` with a changed clk_core tree), unless a
-figure names another source. Sign-off run 022 on this layout passed all 29
-of its applicable checks.
+Figures on this page come from run 023 (release 1.2, built in a clean clone
+of commit ``1652a12``), unless a figure names another source. Its layout is
+identical to that of run 022 (release 1.1). Sign-off run 023 on this layout
+passed all 30 of its applicable checks under the release bars.
 
 Hand-off views
 --------------
@@ -59,8 +59,8 @@ netlists, the parasitics and the views, and then ``make hold-table`` and
      - Each file with the script that wrote it, its layout stage, the commit
        of the tree that built it and its SHA-256
 
-In release 1.1 the manifest gives all 18 files, the two hold reports
-included, each with commit ``933cb41`` and a matching SHA-256.
+In release 1.2 the manifest gives all 18 files, the two hold reports
+included, each with commit ``1652a12`` and a matching SHA-256.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ south-west corner. Signal pins are 0.3 um wide and 0.8 um deep on met3 at a
 4.08 um pitch on the west and east edges, and 0.14 x 0.49 um on met2 at a
 2.76 um pitch on the north and south edges. The table gives pin centres, as
 y from the south edge on the west and east edges and as x from the west edge
-on the north and south edges. They match the run-022 abstract pin by pin.
+on the north and south edges. They match the run-023 abstract pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ Join each strap to the chip grid on met5 at both of its ends, which stop
 outline the straps cannot be reached from another layer, because met5 is the
 top routing layer of the kit and the abstract obstructs met4 over the block.
 
-Sign-off run 022 computed the static IR drop at 1.80 V and 196.7 mW, with
+Sign-off run 023 computed the static IR drop at 1.80 V and 196.7 mW, with
 ideal supplies on the met5 pin shapes:
 
 .. list-table::
@@ -225,7 +225,7 @@ ideal supplies on the met5 pin shapes:
 
 Each rail is well within the specification's 3%, and the two together come
 to 0.78%. These figures are estimates, because sign-off's power report for run
-022 gives the SRAMs 76.8 mW, of which 38.8 mW comes from their typical
+023 gives the SRAMs 76.8 mW, of which 38.8 mW comes from their typical
 Liberty view and 38 mW from the power stated for each macro in the
 specification's limits.
 
@@ -234,7 +234,7 @@ figures leave out the drop along the straps themselves and in the chip grid.
 A hand estimate, which was not simulated, puts the drop at the middle of the
 block at about 12 mV (0.7%) when each strap is fed at both ends. It assumes
 0.0285 ohm per square of met5 (the value used in sign-off), which gives about
-19 ohm along one strap, and the 109 mA per rail of run 022 spread evenly
+19 ohm along one strap, and the 109 mA per rail of run 023 spread evenly
 across the width. Fed at one end only, a strap drops about four times as
 much. In a hierarchy the drops of the levels add, and the drop of the chip
 grid must fit the share left for the chip.
@@ -292,6 +292,27 @@ and clk_echo and clk_cal to 3.5 ns and 0.5 ns. It sets no limit for
 clk_ring. The skew of clk_core meets the specification's 0.6 ns target at
 all three corners, with 0.019 ns to spare at ss. The DAC registers lie 0.245
 to 0.257 ns before the mean of clk_core at ss.
+
+The clock report also gives the worst slew in each tree and at its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - In the tree, ss / tt / ff (ns)
+     - At the sinks, ss / tt / ff (ns)
+   * - clk_core
+     - 0.500 / 0.313 / 0.224, at the input of a line inverter
+     - 0.240 / 0.136 / 0.095, at an SRAM clock pin
+   * - clk_echo
+     - 0.279 / 0.174 / 0.130
+     - 0.157 / 0.099 / 0.073
+   * - clk_cal
+     - 0.304 / 0.177 / 0.128
+     - 0.158 / 0.098 / 0.072
+   * - clk_ring
+     - 0.249 / 0.149 / 0.110
+     - 0.129 / 0.081 / 0.060
 
 The delivered SDCs write the mean arrivals below into the port delays that
 count from the mean (see `Constraints`_). Each mean is taken midway between
@@ -552,7 +573,7 @@ stopped or with a margin that your top-level timing covers.
 
 In the layout ``scan_out`` carries the last flip-flop of its chain in all
 modes, so it toggles in functional operation, although the RTL ties it to 0.
-In run 022 a simulation that shifts through the chains of the hand-off
+In run 023 a simulation that shifts through the chains of the hand-off
 netlist passed on all 16 chains. Sign-off compared the netlist with the RTL
 with ``scan_en`` and ``test_mode`` at 0 only, and left ``scan_out`` out.
 
@@ -568,7 +589,7 @@ are the SRAM power and the IR figures above.
 Hold table and hold-buffer share
 --------------------------------
 
-Both reports are in the hand-off folder and were run on the run-022 layout.
+Both reports are in the hand-off folder and were run on the run-023 layout.
 ``hold_table.txt`` gives the worst hold slack of the routed layout, timed with
 the block constraints and the SPEF of each corner. Crossing paths run into
 or out of a synchronizer's first stage, and in ``shift`` also between the

@@ -451,8 +451,8 @@ pin and include the tree's insertion delay.
 A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for the DAC registers' clock
 latency L and their launch X, the register's clock-to-output, the port
 buffer and the wire between them. L and X are taken here at ss with the 5%
-late derate, as sign-off and the clock report give them, so L + X must stay
-within 3.2 ns.
+late derate, as sign-off's setup report and the clock report give them, so
+L + X must stay within 3.2 ns.
 
 X is smallest with the kit's fastest scan flip-flop at light load beside a
 small buffer that drives the pin. From the ss Liberty tables with the derate

@@ -66,7 +66,7 @@ Project checks:
   no answer: 1,550 clock-gate copies found no partner (the CI failure of the
   previous landing). Commit ``39c771b`` makes the later netlist's copies in
   the placed one before the proof; it then passed in 2 s. A copy whose
-  enable was tied to another net gave NOT-EQUIVALENT.
+  enable was tied to another net made the proof fail.
 - ``make scan-sim``: all 16 chains shift.
 - ``make four-state``: no control output unknown after reset in either run.
 

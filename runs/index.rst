@@ -217,3 +217,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,107,296
+   * - 023 release 1.2, make signoff with the release bars
+     - 1652a12
+     - sign-off
+     - +0.099
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
