@@ -224,6 +224,19 @@ $(HANDOFF_DIR)/hold_table.txt: $(STAMPS)/hold_table.md5 | $(BUILD_DIR)/6_1_finis
 	@cp $(BUILD_DIR)/reports/hold_table.txt $@
 	@$(MANIFEST) > $(LOGS)/hold_table_manifest.log 2>&1 || { tail -5 $(LOGS)/hold_table_manifest.log; exit 1; }
 
+# Removal from the reset pins without their hold exception
+REMOVAL_SYNCHRONIZERS ?= u_*_reset.first_stage* u_*_reset.second_stage*
+export REMOVAL_SYNCHRONIZERS
+
+.PHONY: reset-removal
+reset-removal: | $(BUILD_DIR)/6_1_finish.odb $(HANDOFF_DIR)/manifest.txt
+	@rm -f $(BUILD_DIR)/reports/reset_removal.txt
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		REMOVAL_FILE=$(BUILD_DIR)/reports/reset_removal.txt REMOVAL_CORNER=$$corner $(RUN_STAGE) scripts/reset_removal.tcl \
+			> $(LOGS)/reset_removal_$$corner.log 2>&1 || status=1; \
+		grep '^reset_removal:' $(LOGS)/reset_removal_$$corner.log || { tail -5 $(LOGS)/reset_removal_$$corner.log; status=1; }; \
+	done; exit $$status
+
 $(STAMPS)/hold_share.md5: scripts/hold_buffer_share.py $(STAMPS)/6_1_finish.md5 FORCE
 	$(call write_stamp,scripts/hold_buffer_share.py $(STAMPS)/6_1_finish.md5,$(CLOCK_PORTS))
 
