@@ -495,7 +495,10 @@ each crossing sees the reset whatever its width (Interface, section Resets).
 In ``func`` each reset pin is given its clock with 0 ns of input delay, and
 the bound in the table replaces its setup check. No removal is checked from
 the pin, because it reaches only the two flip-flops of its ``reset_sync``,
-whose second stage absorbs a release that misses removal.
+whose second stage absorbs a release that misses removal. In ``shift`` the
+constraints drop the same check. Timed without it, removal holds at every
+register that a reset reaches through the bypass, by at least 0.375 ns at ff
+(run 024).
 The views carry a setup arc from each reset pin to its clock. While
 ``test_mode`` is 1 each reset comes straight from its pin to the registers,
 within 20 ns.

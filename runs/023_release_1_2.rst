@@ -73,4 +73,4 @@ Not run or not met:
   figures that touch them are estimates.
 - In ``shift`` the removal check on the reset pins rests on the tester
   keeping every reset released while it shifts. No testbench assertion or
-  proof covers it.
+  proof covered it in this run. Run 024 then timed it.

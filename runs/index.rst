@@ -226,3 +226,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,107,296
+   * - 024 reset removal without the exception
+     - e8f4cae on run 023's layout
+     - removal check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
