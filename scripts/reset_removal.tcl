@@ -21,7 +21,7 @@ foreach file [list $database $spef {*}[dict values $modes]] {
     }
 }
 
-# Copy each mode's constraints without the hold exception on the reset pins
+# Copy constraints without the exception
 set copy_dir $build_dir/checks/reset_removal
 file mkdir $copy_dir
 dict for {mode sdc} $modes {
@@ -56,7 +56,7 @@ dict for {mode sdc} $modes {
     read_sdc -mode $mode $sdc
 }
 
-# Time removal from each reset pin, apart at the synchronizers and elsewhere
+# Time removal from each pin
 set resets [get_ports rst_*]
 if {[llength $resets] == 0} {
     fail "no reset pin found"
@@ -86,7 +86,7 @@ foreach mode [dict keys $modes] {
             }
         }
 
-        # Judge every end but the synchronizers, whose first stage absorbs a late release
+        # Judge every end but the synchronizers, whose second stage absorbs a late release
         dict for {group figure} $worst {
             if {$figure eq ""} {
                 lappend rows [list $mode $corner $name $group none ""]
@@ -102,7 +102,7 @@ foreach mode [dict keys $modes] {
     }
 }
 
-# Write the rows, with a header when the table is new
+# Write the rows
 set new [expr {![file exists $report]}]
 set file [open $report a]
 set format "%-6s %-14s %-11s %-13s %8s  %s"
