@@ -89,9 +89,9 @@ gives the result of the covering run, as the run records keep it.
      - clk_core runs from the pin at the centre of the east band through
        lines of ``clkinv_16`` pairs along the channels to hubs and taps, and
        the DAC registers sit beside their pins on a branch of the same tree,
-       clocked as late as their outputs allow. The first three trees (runs
-       003, 006 and 007) missed, and this fourth one was built after its
-       own review (findings C1 to C7).
+       clocked as late as their outputs allow. The trees of runs 003, 006,
+       007 and 011 missed, and the inverter tree of run 013 was built after
+       its own review (findings C1 to C7).
      - Clock report of the finished layout, and sign-off's ``slack`` and
        ``clocks`` checks
      - Fixed. The DAC outputs meet setup at ss (+0.099 ns), the DAC
@@ -162,7 +162,7 @@ gives the result of the covering run, as the run records keep it.
      - The RTL accepts 5, and the specification states that the outline holds
        two to four targets.
      - Cell count of the first synthesis and the sizing decision in the README
-     - Fixed. Four targets, 86,874 cells, 6.33 mm2 (run 001)
+     - Fixed. Four targets, 83,595 cells (run 001), die 6.33 mm2 (run 007)
    * - R15
      - In ``shift`` about 1.0 ns of skew at ff between clk_core and the short
        trees needs three ``dlygate4sd3_1`` on each of about 250 crossing

@@ -463,9 +463,12 @@ arrive by about 2.7 ns, and the tree's mean by about 2.6 ns, since sign-off
 also wants port registers within 0.5 ns of the mean.
 
 As built, the DAC registers are ``sdfrtp_1`` and a ``buf_6`` stands beside
-each pin. On the worst output (``dac_data[82]``, run 022) L is 2.004 ns and
-X is 1.096 ns, of which the register's falling clock-to-output takes
-0.819 ns. The output arrives at 3.101 ns, with 0.099 ns of slack.
+each pin. On the worst output (``dac_data[82]``, run 022) sign-off's setup
+report gives L as 2.0043 ns and X as 1.0963 ns, of which the register's
+falling clock-to-output takes 0.8189 ns. The output arrives at 3.1006 ns,
+with 0.0994 ns of slack. The clock report reads the flow's own extraction
+rather than sign-off's, and it puts the DAC registers at 2.008 to
+2.020 ns.
 
 .. list-table::
    :header-rows: 1

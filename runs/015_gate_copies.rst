@@ -16,7 +16,7 @@ The clock report of this layout is ``runs/signoff/015_clock_report.txt``.
    :header-rows: 1
 
    * - Figure
-     - Runs 013 and 014
+     - Run 013's layout (sign-off in run 014)
      - Run 015
    * - Sign-off clocks check
      - fails on 12 of 12,374 clock pins

@@ -17,7 +17,7 @@ clock-tree and repair stages, judged with ``make clock-report`` at
    :header-rows: 1
 
    * - Trial
-     - DAC registers at ss, output slack
+     - Latest DAC register at ss, output slack (tree stage's log)
      - Logic sinks at ss
      - clk_core skew ss / tt / ff
    * - Run 018's flow (trial F of run 018)
@@ -37,13 +37,17 @@ clock-tree and repair stages, judged with ``make clock-report`` at
      - same as B
      - 0.556 / 0.374 / 0.281 ns
 
-The clock reports of trials A and B at ss read:
+The tree stage's log and the clock report of trials A and B at ss read
+as below. The clock report reads the placed database after repair, so its
+DAC figures differ from the log's by a few picoseconds.
 
 .. code-block:: text
 
+   A  cts: DAC registers 97, clock 1.974 to 1.986 ns, output slack 0.084 ns
    A  ss_100C_1v60   clk_core insertion 1.975 min 2.202 mean 2.560 max ns over 11093 sinks, limit 4.50 PASS
    A  ss_100C_1v60   clk_core skew 0.585 ns, limit 0.60                                             PASS
    A  ss_100C_1v60   DAC registers 97 at 1.975 to 1.985 ns, -0.228 to -0.217 ns from the mean
+   B  cts: DAC registers 97, clock 2.007 to 2.018 ns, output slack 0.051 ns
    B  ss_100C_1v60   clk_core insertion 2.003 min 2.225 mean 2.560 max ns over 11093 sinks, limit 4.50 PASS
    B  ss_100C_1v60   clk_core skew 0.556 ns, limit 0.60                                             PASS
    B  ss_100C_1v60   DAC registers 97 at 2.010 to 2.017 ns, -0.214 to -0.207 ns from the mean

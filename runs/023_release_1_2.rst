@@ -23,8 +23,8 @@ project check passed (``signoff_all: failed: none``).
 What changed since release 1.1 (commit ``933cb41``):
 
 - ``make signoff`` takes ``SIGNOFF_OPTIONS`` and fails unless the sign-off
-  command prints SIGNOFF PASS. Release 1.1 had run the same steps by hand
-  with ``--record`` instead.
+  command prints SIGNOFF PASS. Release 1.1 had run the same steps one by
+  one with ``--record`` instead.
 - The clock report gives each tree's worst slew. The ring tree's root, which
   design review finding C4 put at 0.61 ns on run 013's layout, now reads
   0.249 ns at ss at the input of ``clkbuf_0_clk_ring``, and the ring
@@ -65,7 +65,7 @@ arrivals that the hand-off constraints assume, the comparison of each
 Liberty view with the routed timing (426 port checks a corner, none beyond
 the 0.020 ns tolerance, at most 0.0043 ns apart) and the manifest.
 
-Not run or not met:
+Weak points:
 
 - The skew at ss meets 0.6 ns with 0.019 ns to spare, less than the 0.07 ns
   by which one hub's routed arrival differed from its estimate in run 020.

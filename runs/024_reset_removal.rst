@@ -36,19 +36,30 @@ rebuilt). The report is ``runs/signoff/024_reset_removal.txt``.
 In ``func`` no end but the synchronizers is reached, and their flip-flops
 miss removal by 0.47 to 2.18 ns, as a pin with no timing relation to its
 clock must. In ``shift`` every domain register holds without the exception.
-The synchronizers' flip-flops miss there too, but while ``test_mode`` is 1
-the bypass takes each domain's reset from the pin, so their output is not
-used.
+The echo synchronizer's first stage misses there too, by up to 0.165 ns at
+ss, and the other three synchronizers hold. While ``test_mode`` is 1 the
+bypass takes each domain's reset from the pin, so the synchronizers' output
+is not used.
 
 To see the check fail, it ran once more with no ends set apart
 (``REMOVAL_SYNCHRONIZERS=none``). It then failed at each corner, exit 2:
 
 .. code-block:: text
 
+   reset_removal: func rst_cal_n misses removal by 1.292 ns at u_cal_reset.first_stage$_DFF_PN0_/RESET_B
+   reset_removal: func rst_core_n misses removal by 1.881 ns at u_core_reset.first_stage$_DFF_PN0_/RESET_B
    reset_removal: func rst_echo_n misses removal by 2.179 ns at u_echo_reset.first_stage$_DFF_PN0_/RESET_B
+   reset_removal: func rst_ring_n misses removal by 1.788 ns at u_ring_reset.first_stage$_DFF_PN0_/RESET_B
    reset_removal: shift rst_echo_n misses removal by 0.165 ns at u_echo_reset.first_stage$_DFF_PN0_/RESET_B
    reset_removal: 5 misses at ss_100C_1v60
 
 The exception in ``shift`` therefore hides no miss at a register that the
 reset controls in test mode, on this layout. A later layout is checked by
 ``make signoff``, which now runs the check.
+
+CI (``.ci/run`` with an empty home folder, which runs ``make ci``) then
+passed in a clean clone of commit ``c201126``, which holds the check, in
+9.8 minutes. Its step lines are in ``runs/signoff/024_ci.txt``::
+
+   ci: failed steps: none
+   10 passed, 0 failed
