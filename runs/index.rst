@@ -235,3 +235,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 025 make signoff with the reset removal check
+     - 7c11ccf
+     - sign-off
+     - +0.099
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
