@@ -288,3 +288,79 @@ SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff: finish
 	bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
+
+# Engineering change: frame lead
+# The ECO edits the finished layout of release 1.2 in a folder of its own. That folder
+# holds the result under the finished stage's name, so that the hand-off rules and checks
+# above run on it with BUILD_DIR pointing there, and with -o keeping them from the flow.
+ECO := frame_lead
+ECO_DIR := build/$(DESIGN)_$(ECO)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := design.json doc model rtl tb tests tools
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+	-o $(ECO_DIR)/stamps/6_1_finish.md5 -o $(ECO_DIR)/6_1_finish.odb
+ECO_CHECKS := eco-check-floorplan eco-clock-report eco-hold-table eco-hold-share eco-reset-removal eco-equiv \
+	eco-scan-sim eco-four-state
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+.PHONY: eco-source eco-synth eco-layout eco-frame-lead signoff-frame-lead $(ECO_CHECKS)
+
+eco-source: $(ECO_DIR)/design.json
+eco-synth: eco-source
+	@$(ECO_MAKE) synth
+eco-layout: eco-synth $(ECO_DIR)/6_1_finish.odb
+eco-frame-lead: eco-layout
+	@$(ECO_MAKE) handoff
+
+# Patched copy of the sources, with its design description
+$(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') FORCE
+	$(call write_stamp,$(ECO_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),$(ECO_COPIED))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/source.md5
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/prefix_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+# The ECO on the finished layout, and the same edit on the placed one for the equivalence
+# proof
+$(ECO_DIR)/stamps/6_1_finish.md5: $(ROUTE_COMMON) flow/eco_frame_lead.tcl $(STAMPS)/6_1_finish.md5 \
+		$(STAMPS)/3_4_detail_place.md5 FORCE
+	$(call write_stamp,$(ROUTE_COMMON) flow/eco_frame_lead.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
+
+$(ECO_DIR)/6_1_finish.odb: $(ECO_DIR)/stamps/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb $(BUILD_DIR)/3_4_detail_place.odb
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@for stage in 3_4_detail_place 6_1_finish; do \
+		log=$(ECO_DIR)/logs/eco_$$stage.log; \
+		BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff ECO_START_DIR=$(BUILD_DIR) ECO_STAGE=$$stage \
+			$(RUN_STAGE) flow/eco_frame_lead.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^eco_frame_lead:' $$log; \
+	done
+	cp $(BUILD_DIR)/reports/floorplan.txt $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/
+
+# Checks of the ECO layout
+eco-check-floorplan: eco-frame-lead
+	python3 scripts/check_floorplan.py $(ECO_DIR)
+eco-clock-report: eco-frame-lead
+	@$(ECO_MAKE) clock-report CLOCK_STAGE=6_1_finish
+eco-hold-table eco-hold-share eco-reset-removal: eco-frame-lead
+	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
+eco-equiv eco-scan-sim: eco-layout
+	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
+eco-four-state: eco-source
+	@cd $(ECO_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
+		bash tests/four_state/run_four_state.sh $(abspath $(ECO_DIR))/checks/four_state $(FOUR_STATE_RUNS)
+
+# Whole sign-off of the ECO
+signoff-frame-lead: eco-frame-lead
+	SIGNOFF_CONFIG=signoff/rtg_frame_lead.toml SIGNOFF_CHECKS="$(ECO_CHECKS)" bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
+
+endif
