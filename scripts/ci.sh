@@ -27,9 +27,10 @@ run_step() {
 
 # Judge a sign-off run by its verdict line, since OPEN and PARTIAL also exit 0
 signoff_verdict() {
-    local out=$1
-    shift
-    signoff run signoff/rtg.toml --out "$out" "$@" | tee "$out.log"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@" | tee "$out.log"
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
 }
 
@@ -40,7 +41,7 @@ run_step model python3 -m pytest -q tests/test_model.py tests/test_split_gate_co
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # Sign-off's function checks on the RTL, and four-state runs of the testbench
-run_step signoff-function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
+run_step signoff-function signoff_verdict signoff/rtg.toml build/ci/function --only lock,design,bench,coverage,mutants
 run_step four-state make four-state
 
 # Flow through the ECO, and checks of the layout
@@ -49,7 +50,13 @@ run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
 run_step floorplan-check make check-floorplan
 run_step equiv make equiv
 run_step scan-sim make scan-sim
-run_step signoff-early signoff_verdict build/ci/early --early build/rtg/3_4_detail_place.def
+run_step signoff-early signoff_verdict signoff/rtg.toml build/ci/early --early build/rtg/3_4_detail_place.def
+
+# Frame lead ECO on the finished layout, its proof against the patched RTL, and sign-off's
+# function checks of its configuration
+run_step eco-flow make eco-layout
+run_step eco-equiv make eco-equiv
+run_step eco-function signoff_verdict signoff/rtg_frame_lead.toml build/ci/eco_function --only lock,design,bench
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

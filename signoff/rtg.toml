@@ -2,7 +2,11 @@
 include = "signoff/rtg.common.toml"
 design = "design.json"
 
+# Layout folder, which a run can point at another layout with -D layout=FOLDER
+[vars]
+layout = "build/rtg"
+
 [files]
 synth = "build/rtg/synth/rtg.v"
-def = "build/rtg/6_1_finish.def"
-gds = "build/rtg/handoff/rtg.gds"
+def = "$layout/6_1_finish.def"
+gds = "$layout/handoff/rtg.gds"

@@ -2,10 +2,14 @@
 include = "signoff/rtg.common.toml"
 design = "build/rtg_frame_lead/design.json"
 
+# Layout folder, which a run can point at another layout with -D layout=FOLDER
+[vars]
+layout = "build/rtg_frame_lead"
+
 [files]
 synth = "build/rtg_frame_lead/synth/rtg.v"
-def = "build/rtg_frame_lead/6_1_finish.def"
-gds = "build/rtg_frame_lead/handoff/rtg.gds"
+def = "$layout/6_1_finish.def"
+gds = "$layout/handoff/rtg.gds"
 
 # Released layout
 [frozen]
