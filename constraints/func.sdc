@@ -76,9 +76,11 @@ set_output_delay {*}$ring_mean -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_mean -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
-# Each reset pin is asynchronous to its clock and reaches only the two flip-flops of its
-# reset_sync, whose second stage absorbs a release that misses removal. A bound of one
-# period of its clock replaces the setup check, and the removal check is dropped.
+# Each reset pin is asynchronous to its clock. With test_mode at 0 it reaches only the two
+# flip-flops of its reset_sync, whose second stage absorbs a release that misses removal. A
+# bound of one period of its clock replaces the setup check, and the removal check is
+# dropped. The layout stages free test_mode to repair the shift paths, so there the bound
+# also holds the pin's path through the test-mode reset mux to every register it resets.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_echo 0.0 [get_ports rst_echo_n]
 set_input_delay -clock clk_cal 0.0 [get_ports rst_cal_n]

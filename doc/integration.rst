@@ -499,6 +499,14 @@ whose second stage absorbs a release that misses removal. In ``shift`` the
 constraints drop the same check. Timed without it, removal holds at every
 register that a reset reaches through the bypass, by at least 0.375 ns at ff
 (run 024).
+
+The layout stages time with ``test_mode`` free, so that hold repair also
+covers the shift paths. There each reset pin also reaches every register that
+it resets, through the test-mode reset mux, and the ``func`` bound of the table
+holds those paths too. After the setup repair of the clock-tree stage,
+``rst_core_n`` reached ``u_target[1].u_replay.hit[4]`` at 9.31 ns, 0.97 ns
+inside its 10 ns. Sign-off times ``func`` with ``test_mode`` at 0, where the
+pin reaches its synchronizer alone, and ``shift`` with the 20 ns bound below.
 The views carry a setup arc from each reset pin to its clock. While
 ``test_mode`` is 1 each reset comes straight from its pin to the registers,
 within 20 ns.
