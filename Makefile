@@ -334,7 +334,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/stamps/source.md5
 # proof
 $(ECO_DIR)/stamps/6_1_finish.md5: $(ROUTE_COMMON) flow/eco_frame_lead.tcl $(STAMPS)/6_1_finish.md5 \
 		$(STAMPS)/3_4_detail_place.md5 FORCE
-	$(call write_stamp,$(ROUTE_COMMON) flow/eco_frame_lead.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
+	$(call write_stamp,$(ROUTE_COMMON) flow/eco_frame_lead.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5,threads $(THREADS) route threads $(ROUTE_THREADS) $(ECO_ROUTE_ARGS))
 
 $(ECO_DIR)/6_1_finish.odb: $(ECO_DIR)/stamps/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb $(BUILD_DIR)/3_4_detail_place.odb
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports

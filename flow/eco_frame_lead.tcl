@@ -154,11 +154,13 @@ if {[file exists $congestion_report] && [regexp {congestion:[1-9]} [exec cat $co
     error "eco_frame_lead: the global route left overflow, see $congestion_report"
 }
 
-# Cure antennas with metal alone, because the layout takes no new cell
+# Route in detail. ECO_ROUTE_ARGS keeps a router that cures antennas with repeaters to
+# metal alone, because the layout takes no new cell.
 set stage_threads [ord::thread_count]
 set_thread_count $::env(ROUTE_THREADS)
 set drc_report $report_dir/frame_lead_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    {*}$::env(ECO_ROUTE_ARGS)
 set_thread_count $stage_threads
 
 # Check the route
