@@ -12,7 +12,8 @@ and budgets in the specification.
 Figures on this page come from run 023 (release 1.2, built in a clean clone
 of commit ``1652a12``), unless a figure names another source. Its layout is
 identical to that of run 022 (release 1.1). Sign-off run 023 on this layout
-passed all 30 of its applicable checks under the release bars.
+passed all 30 of its applicable checks under the release bars. Section Frame
+lead ECO describes release 1.3, with figures from run 027.
 
 Hand-off views
 --------------
@@ -677,3 +678,53 @@ cells in the clock trees set the clocks' arrival, and the report counts them
 apart (none on this layout). Plain buffers under other names are left out,
 because a buffer that hold repair resized cannot be told from one that
 another repair placed.
+
+Frame lead ECO
+--------------
+
+Release 1.3 is release 1.2 with one metal-only ECO, which moves ``dac_frame``
+one cycle earlier (specification, section Engineering change: frame lead).
+``make eco-frame-lead`` builds release 1.2, applies the patches in
+``eco/frame_lead`` to a copy of the sources in ``build/rtg_frame_lead/source``,
+synthesizes the patched RTL for the equivalence proofs, edits the finished
+layout of release 1.2 and writes the hand-off views of the result into
+``build/rtg_frame_lead/handoff/``. The files are those of `Hand-off views`_.
+``make signoff-frame-lead`` adds the ECO's sign-off and the project's checks
+on its layout.
+
+The ECO moves two pins and routes three nets again. No cell is added,
+removed, resized or moved, and the base layers, the fill and the clock trees
+are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.2
+     - Release 1.3
+   * - ``load_slew21184/A`` (``clkbuf_16`` that drives ``dac_frame``'s
+       register)
+     - ``u_dac_tx.frame_delay[12]``
+     - ``u_dac_tx.frame_delay[11]``
+   * - ``u_target[0].u_synth.product_azimuth_ii[23]/SCD`` (scan link)
+     - ``net21168``, the buffer's output
+     - ``u_dac_tx.frame_delay[12]``
+
+The register of ``dac_frame`` keeps its data net, which the buffer now drives
+from ``frame_delay[11]``. ``frame_delay[12]`` keeps its place and its
+position in its scan chain and drives only the next flop's scan input, so
+nothing reads it in functional mode.
+
+Of the hand-off views, the LEF, the three ``shift`` constraint files, the hold
+table and the hold-buffer share are identical to release 1.2's (run 027). The
+GDS, both netlists, the SPEF and Liberty files of each corner, the three
+``func`` constraint files and the manifest differ. The ``func`` files differ
+only in a comment that names one of two registers with equal clock arrival.
+The routed port slacks behind the Liberty views moved by at most 6.7 ps (at
+ss, on ``dac_data[54]``), through the coupling of the rerouted wires. Setup,
+hold, clock skew, power and IR drop read as in release 1.2, to the figures'
+last digit, apart from setup at +0.100 ns against +0.099 ns.
+
+The layout has no spare cells. A metal-only change can therefore only rewire
+the cells that are already there, as this one does. A change that needs a
+new gate, or a delay cell to mend a hold miss, needs new base layers.

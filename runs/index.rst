@@ -244,3 +244,30 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,107,296
+   * - 026 reading of release 1.2: tree-stage figure, reset bound
+     - probes on 1fa4723's layout
+     - clock-tree stage
+     - -28.567 (tree stage)
+     - -26,783.3 (tree stage)
+     - -
+     - -
+     - -
+     - -
+   * - 027 frame lead ECO, make signoff-frame-lead
+     - ea7e865
+     - sign-off
+     - +0.100
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
+   * - 028 release 1.2, make signoff with the release bars
+     - fa52bdb
+     - sign-off
+     - +0.099
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
