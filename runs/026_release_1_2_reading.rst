@@ -1,5 +1,5 @@
 Run 026: the clock-tree stage's figure and the reset bound, read on release 1.2
-==============================================================================
+===============================================================================
 
 A reading of release 1.2 raised two questions about its layout reports. Both
 were probed on copies of the released databases (commit ``1652a12``'s

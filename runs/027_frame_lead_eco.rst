@@ -146,13 +146,14 @@ Equivalence and tests
 ---------------------
 
 The same two pin moves were made on the placed database of release 1.2 for
-the proof. ``make eco-equiv`` proved the patched RTL equal to that netlist,
-and that netlist equal to the ECO's, register by register:
+the proof. ``make eco-equiv`` proved the patched RTL equal to that netlist, with
+registers free, and that netlist equal to the ECO's, register by register.
+The checker's own log stays in the build folder, under
+``rtg_frame_lead/checks/equiv``:
 
 .. code-block:: text
 
-   equiv: rtl: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one) ...
-   equiv: later: EQUIVALENT (exit 0): ... mode strict, register by register ...
+   equiv_inputs: 6_1_finish is proved through 3_4_detail_place
    equiv: PASS
 
 Synthesis of the patched RTL keeps 12,373 registers against 12,374, because

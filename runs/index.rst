@@ -271,3 +271,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,107,296
+   * - 029 release 1.3, make signoff-frame-lead with the release bars, and CI
+     - cfdd12f
+     - sign-off
+     - +0.100
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,107,296
