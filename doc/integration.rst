@@ -710,6 +710,11 @@ are those of release 1.2.
      - ``net21168``, the buffer's output
      - ``u_dac_tx.frame_delay[12]``
 
+Interface describes release 1.2. For release 1.3 its ``dac_frame``
+paragraph is replaced by that of ``eco/frame_lead/interface.patch``, and
+``make eco-source`` writes the patched copy to
+``build/rtg_frame_lead/source/doc/interface.rst``.
+
 The register of ``dac_frame`` keeps its data net, which the buffer now drives
 from ``frame_delay[11]``. ``frame_delay[12]`` keeps its place and its
 position in its scan chain and drives only the next flop's scan input, so
