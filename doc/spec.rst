@@ -561,24 +561,19 @@ Decisions
   by the loop delay. It follows the targets' own angles and needs no delay
   line.
 
-Engineering change: frame lead
-------------------------------
+Frame marker
+------------
 
-Release 1.3 moves ``dac_frame`` one cycle earlier. The DAC interface loads its
-sample counter on ``dac_frame`` and counts from the following cycle, so it
-needs the marker in the cycle before the first output sample of each
-microsecond.
+``dac_tx`` delays the microsecond step through a 12-stage shift register
+``frame_delay`` and drives ``dac_frame`` from its last stage, so that
+``dac_frame`` is 1 in every cycle ``n`` in which ``u(n - 13)`` was 0 and 0 in
+cycles 0 to 12 after a core reset (Interface, section Core timing). The DAC
+interface loads its sample counter on ``dac_frame`` and counts from the
+following cycle, so the marker stands in the cycle before the first output
+sample of each microsecond.
 
-After the change ``dac_frame`` is 1 in every cycle ``n`` in which
-``u(n - 13)`` was 0, and it is 0 in cycles 0 to 12 after a core reset.
-``dac_data``, ``dac_sync`` and every other port and register behave as in
-release 1.2. In ``dac_tx`` the output register takes ``frame_delay[11]`` in
-place of ``frame_delay[12]``.
-
-The change is a metal-only ECO on the routed layout of release 1.2. The
-output register's data pin moves to the net of ``frame_delay[11]``, and no
-cell is added, removed, resized or moved. ``frame_delay[12]`` keeps its place
-and its position in its scan chain, but nothing reads it in functional mode.
-The RTL, the reference model, the testbench and the interface description of
-release 1.2 are left as they are. The change to each stands as a patch in
-``eco/frame_lead``, and make applies the patches to a copy of the sources.
+History: releases 1.0 to 1.2 marked the first output sample itself, 14 cycles
+after ``u`` was 0. Release 1.3 moved the marker one cycle earlier by a
+metal-only ECO on the routed layout of release 1.2, which left the thirteenth
+stage in place with no load. Release 2.0 carries the frame lead in its
+sources, and the shift register has 12 stages.

@@ -560,9 +560,9 @@ class Run:
 
             # output registers
             model.u_history.append(model.u)
-            if len(model.u_history) > 15:
+            if len(model.u_history) > 14:
                 model.u_history.pop(0)
-            if model.cycle >= 14 and model.u_history[0] == 0:
+            if model.cycle >= 13 and model.u_history[0] == 0:
                 self.frame[cycle] = 1
             self.dac[cycle] = pack_dac(model.outputs.pop(model.cycle, (0,) * 6))
 

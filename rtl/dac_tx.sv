@@ -11,7 +11,7 @@ module dac_tx (
   output logic        dac_frame
 );
 
-  logic [12:0] frame_delay;
+  logic [11:0] frame_delay;
   logic        sync_sample;
   logic        sync_previous;
 
@@ -23,8 +23,8 @@ module dac_tx (
       dac_frame <= 1'b0;
     end else begin
       dac_data <= trimmed;
-      frame_delay <= {frame_delay[11:0], step};
-      dac_frame <= frame_delay[12];
+      frame_delay <= {frame_delay[10:0], step};
+      dac_frame <= frame_delay[11];
     end
   end
 

@@ -13,7 +13,7 @@ FIELDS = re.compile(r"wns\s+(-?[\d.]+) ns\s+tns\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stages_file", type=Path)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     arguments = parser.parse_args()
 
     # Find the last line of the latest routed stage
@@ -40,9 +40,9 @@ def main():
     listed = re.search(r"^rtg:slack\b", pending, re.M) is not None
     misses = [name for name, value in (("setup", setup), ("hold", hold)) if value < 0]
     if misses and not listed:
-        print(f"slack_gate: FAIL: negative {' and '.join(misses)} slack that signoff/pending does not list")
+        print(f"slack_gate: FAIL: negative {' and '.join(misses)} slack that tb/pending does not list")
         return 1
-    print("slack_gate: PASS" if not misses else "slack_gate: misses listed in signoff/pending")
+    print("slack_gate: PASS" if not misses else "slack_gate: misses listed in tb/pending")
     return 0
 
 

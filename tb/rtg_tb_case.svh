@@ -77,6 +77,15 @@
     return 1'b1;
   endfunction
 
+  // Find the cases beside the bench's own sources, so that a patched copy reads its own
+  function automatic string case_root();
+    string file = `__FILE__;
+    string tail = "tb/rtg_tb_case.svh";
+    if (file.len() >= tail.len() && file.substr(file.len() - tail.len(), file.len() - 1) == tail)
+      return {file.substr(0, file.len() - tail.len() - 1), "tests/cases"};
+    return "tests/cases";
+  endfunction
+
   function automatic void case_load();
     bit [127:0] words [$];
     bit ok = 1'b1;
@@ -89,7 +98,7 @@
     bit [15:0] reads_address [$];
     bit [31:0] reads_data [$];
 
-    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = case_root();
     case_dir = {case_dir, "/", test_name};
     if (!case_read("header.hex", -1, words)) return;
     if (words.size() < 16 || words[0][31:0] != CASE_FORMAT) begin

@@ -112,12 +112,12 @@
           check_quiet(1'b0, $sformatf("unknown bits on dac_data or dac_frame (frame %b)", dac_frame));
       end
 
-      // Frame marker, 14 cycles after u was 0
-      if (dac_frame !== (core_cycle >= 14 && micro_history[(core_cycle - 14) % 128] == 0)) begin
+      // Frame marker, 13 cycles after u was 0
+      if (dac_frame !== (core_cycle >= 13 && micro_history[(core_cycle - 13) % 128] == 0)) begin
         dac_frame_errors++;
         if (dac_frame_errors <= 5)
-          check_quiet(1'b0, $sformatf("dac_frame is %b in core cycle %0d, u 14 cycles earlier was %0d", dac_frame,
-                                      core_cycle, core_cycle >= 14 ? micro_history[(core_cycle - 14) % 128] : -1));
+          check_quiet(1'b0, $sformatf("dac_frame is %b in core cycle %0d, u 13 cycles earlier was %0d", dac_frame,
+                                      core_cycle, core_cycle >= 13 ? micro_history[(core_cycle - 13) % 128] : -1));
       end
     end else if (rst_core_n === 1'b0 && (dac_data !== '0 || dac_frame !== 1'b0)) begin
       dac_reset_errors++;
@@ -139,7 +139,7 @@
     check(total_matched == total_compared,
           $sformatf("dac_data matched the model in %0d of %0d window cycles", total_matched, total_compared));
     check(dac_frame_errors == 0,
-          $sformatf("dac_frame marked u = 0 with a 14-cycle delay in every core cycle (%0d errors)", dac_frame_errors));
+          $sformatf("dac_frame marked u = 0 with a 13-cycle delay in every core cycle (%0d errors)", dac_frame_errors));
     check(dac_reset_errors == 0,
           $sformatf("dac_data and dac_frame were 0 throughout every core reset (%0d errors)", dac_reset_errors));
     check(dac_unknown_errors == 0,

@@ -113,7 +113,7 @@ def test_frame_and_sync():
     print("checking dac_frame with a dac_sync edge")
     run = run_scenario(500, [], [], syncs=[250])
     frames = [cycle for cycle in range(500) if run.frame[cycle]]
-    assert frames == [14, 114, 214, 266, 366, 466]
+    assert frames == [13, 113, 213, 265, 365, 465]
     assert rtg.microsecond_starts(500, [250], []) == [0, 100, 200, 252, 352, 452]
 
 
