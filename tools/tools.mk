@@ -13,10 +13,6 @@ RUN_STAGE = $(ROUTER_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 # OpenROAD lacks this option.
 export CTS_ARGS ?= -max_skew 0.5
 
-# Keep the frame lead ECO's detailed route from curing antennas with repeaters, which
-# would add cells to a metal-only change. Stock OpenROAD adds none and lacks this option.
-export ECO_ROUTE_ARGS ?= -bridge_antennas
-
 # Simulation, with the top, an include folder, sources and plusargs as arguments
 SIM_TOOL ?= poppy
 RUN_SIM = env SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) SIM_OPTIONS= bash tools/simulate.sh
