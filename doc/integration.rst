@@ -683,14 +683,15 @@ Frame lead ECO
 --------------
 
 Release 1.3 is release 1.2 with one metal-only ECO, which moves ``dac_frame``
-one cycle earlier (specification, section Engineering change: frame lead).
-``make eco-frame-lead`` builds release 1.2, applies the patches in
+one cycle earlier (specification, section Frame marker). In release 1.3's
+commit, ``make eco-frame-lead`` builds release 1.2, applies the patches in
 ``eco/frame_lead`` to a copy of the sources in ``build/rtg_frame_lead/source``,
 synthesizes the patched RTL for the equivalence proofs, edits the finished
 layout of release 1.2 and writes the hand-off views of the result into
 ``build/rtg_frame_lead/handoff/``. The files are those of `Hand-off views`_.
 ``make signoff-frame-lead`` adds the ECO's sign-off and the project's checks
-on its layout.
+on its layout. Main carries the frame lead in its sources and no longer has
+these targets; this section describes release 1.3's layout.
 
 The ECO moves two pins and routes three nets again. No cell is added,
 removed, resized or moved, and the base layers, the fill and the clock trees
@@ -710,10 +711,8 @@ are those of release 1.2.
      - ``net21168``, the buffer's output
      - ``u_dac_tx.frame_delay[12]``
 
-Interface describes release 1.2. For release 1.3 its ``dac_frame``
-paragraph is replaced by that of ``eco/frame_lead/interface.patch``, and
-``make eco-source`` writes the patched copy to
-``build/rtg_frame_lead/source/doc/interface.rst``.
+Interface on main describes ``dac_frame`` as release 1.3 and later have it. In
+release 1.3's commit that paragraph stood as ``eco/frame_lead/interface.patch``.
 
 The register of ``dac_frame`` keeps its data net, which the buffer now drives
 from ``frame_delay[11]``. ``frame_delay[12]`` keeps its place and its

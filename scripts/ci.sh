@@ -52,12 +52,6 @@ run_step equiv make equiv
 run_step scan-sim make scan-sim
 run_step signoff-early signoff_verdict signoff/rtg.toml build/ci/early --early build/rtg/3_4_detail_place.def
 
-# Frame lead ECO on the finished layout, its proof against the patched RTL, and sign-off's
-# function checks of its configuration
-run_step eco-flow make eco-layout
-run_step eco-equiv make eco-equiv
-run_step eco-function signoff_verdict signoff/rtg_frame_lead.toml build/ci/eco_function --only lock,design,bench
-
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-# Sign-off settings shared by release 1.2 and the frame lead ECO
+# Sign-off settings of rtg, included by signoff/rtg.toml
 include = "signoff/rtg.limits.toml"
 patience = 4
 

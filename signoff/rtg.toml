@@ -1,4 +1,4 @@
-# Release 1.2
+# rtg, the layout that make builds
 include = "signoff/rtg.common.toml"
 design = "design.json"
 
