@@ -125,8 +125,9 @@ which multiplies it by the sum gain and the two complex ratios that
 A valid bit travels with each sample. The read-side clock gate opens one cycle
 before the first read and closes only when the last valid sample has left
 ``target_synth``. A target with no valid sample sends zero to
-``channel_sum``. The write port, the due-time queue, the phase accumulator and
-the coefficient registers stay on the ungated clock.
+``channel_sum``. The phase accumulator and the coefficient registers stay on
+the ungated clock. The store macros' ports and the due-time queue have clock
+gates of their own (section Clock gating for power).
 
 ``correlator`` takes the summed channels ahead of ``align_trim`` and the
 returned channels after ``cal_fifo``. Over each window it accumulates the
@@ -209,13 +210,15 @@ Memories
      - Ring writes and reads
      - Lookups
 
-The macros cover 8 x 0.2845 + 2 x 0.1907 = 2.66 mm2. Both ports of each
-macro are clocked by clk_core. The read data of port 0 of the store macros is
-unused.
+The macros cover 8 x 0.2845 + 2 x 0.1907 = 2.66 mm2. Each port of each
+macro is clocked by clk_core through a clock gate of its own, which passes
+an edge only in a cycle in which the port is selected (section Clock gating
+for power). The read data of port 0 of the store macros is unused.
 
 The macros return read data after the falling edge of their clock. Read data
-is therefore registered at the macro with no logic in front. Each macro's
-clock pin hangs on the same leaf net as the registers that drive its inputs.
+is therefore registered at the macro with no logic in front. Each port's
+clock gate stands at the tap level of the clk_core tree beside its macro
+pin, so that the pin's clock arrives with the registers around it.
 
 The macros have a typical-only Liberty view. They are timed at every corner
 from that view with a 10% derate. A figure that rests on SRAM pin timing is
@@ -317,6 +320,91 @@ A chain never leaves its domain. Chains are stitched by location after global
 placement and balanced within their domain. A chain never ends on a
 synchronizer's first stage, to avoid driving a port from a flip-flop that can
 go metastable.
+
+Clock gating for power
+----------------------
+
+The block must draw at most 170 mW on the sustained workload (the testbench's
+workload run, func mode, typical corner, as sign-off's power check counts
+it). Release 1.3 drew 196.7 mW there. Of it, the SRAMs' Liberty views gave
+38.8 mW: they charge each clock edge of a port the same energy whether or not
+the port is selected (13.8 pJ for a 512x32 port, 9.6 pJ for a 256x32 port at
+tt), and the eight store write ports and the four table ports were clocked
+in every cycle. A flip-flop's clock pin costs about 40 fJ (``sdfxtp_1``) to
+48 fJ (``sdfrtp_1``) in every clocked cycle with its data steady, about 4 to
+5 uW at 100 MHz.
+
+Release 2.0 therefore gates these clocks. Each gate is a ``clock_gate``
+(``sdlclkp``) on clk_core, with its test enable on ``test_mode``, so that
+every gate is open in ``shift`` and in any cycle with ``test_mode`` at 1.
+The gate's latch takes the enable while the clock is low, so an enable
+that is valid by the rising edge opens that edge and that cycle's falling
+edge. Each enable is the same signal that selects the port or loads the
+registers in that cycle, so the registers and macros see the same edges as
+before wherever they act, and no edge where they would have held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable, in the cycle of the edge
+     - Gated loads
+   * - Store write port
+     - 8, in ``sram_512x32``
+     - The port's write enable (capture write to that bank)
+     - Port 0 of one store macro
+   * - Store read port
+     - 8, in ``sram_512x32``
+     - The port's read enable (replay read from that bank)
+     - Port 1 of one store macro
+   * - Table ring port
+     - 2, in ``sram_256x32``
+     - A ring access to that table
+     - Port 0 of one table macro
+   * - Table lookup port
+     - 2, in ``sram_256x32``
+     - ``lookup_enable``
+     - Port 1 of one table macro
+   * - Due-time queue
+     - 4, one in each ``target_replay``
+     - A push to the queue
+     - The queue's 8 entries of 20 bits
+   * - Trajectory state
+     - 4, one for each target in ``trajectory``
+     - The microsecond step, or a ring write to one of the target's
+       registers
+     - Range, Doppler, azimuth and elevation values and rates of that
+       target
+
+The store read gates take their enable from the replay's read control,
+which runs on the target's read-side gated clock. A read enable is 1 only
+while that gate is open, so the bank gate needs no other condition. The
+read-side gate itself, the correlator's gate and the registers that load
+in every cycle are unchanged.
+
+Expected saving, from release 1.3's workload (estimates, since the SRAMs'
+power rests on a typical-only view): the store ports from about 31 mW to
+about 8 mW, since the workload writes and reads only the low banks and
+those in about 40% of cycles; the table ports from 7.7 mW to under 1 mW;
+the due-time queues and trajectory state about 1,100 flip-flops, about
+4 mW less their gates' copies. The gates add about 30 clock-gate cells and
+their tap copies.
+
+Gates not taken in release 2.0, with their reason: the calibration FIFO's
+storage (584 flip-flops on clk_cal, about 2 mW) and the echo FIFO's store
+(208 on clk_echo, about 0.8 mW), because those short trees are built and
+delayed to a set latency by another step and a gate there changes their
+shift-mode balance; and asynchronous resets on datapath registers (about 1
+uW each on 2,600 ``sdfrtp``), because each removal changes what a reset
+does inside the block and needs its own proof.
+
+Timing of the gates. Each enable is a full-cycle path from a clk_core
+register to the gate's latch, timed at ss like any setup path, and its hold
+at ff like any other. Each gate drives its loads directly, so the tree's
+taps copy it as for the existing gates. The SRAM pins keep the hold and
+setup checks of their Liberty view at every corner with the 10% derate.
+The hold-buffer budget is unchanged (section Hold-buffer budget).
 
 Floorplan
 ---------
@@ -434,7 +522,9 @@ supply pins are on met5.
 
 Static IR drop must stay within 3% of the supply on each rail. The macros draw
 8 x 4 mW + 2 x 3 mW = 38 mW (about 21 mA at 1.80 V), most of it in the store
-array. The cells' power comes from the activity of the sustained workload run
+array, as the specification's limits state it, in addition to what their
+Liberty views give for each clock edge (section Clock gating for power).
+The cells' power comes from the activity of the sustained workload run
 of the testbench. Because ``rtg`` is one flat level, the whole 3% belongs to
 its own grid. In a hierarchy the drops of the levels add, so the limit would
 be shared out between them.
