@@ -113,7 +113,13 @@ and 512 to 1,023 in the second, one sample in each word. In the capture's
 first cycle each enabled target queues a replay due after its range delay.
 
 Each ``target_replay`` compares all entries of its queue with the cycle number
-in each cycle. A due entry starts a replay, which reads the newest pulse
+in each cycle. It counts the cycle number in a counter of its own, and keeps a
+copy of its target's range beside the queue. The trajectory hands over the
+value that its range register loads in each cycle, and the copy has that
+register's reset, so the copy always equals the range. The trajectory and
+the capture control lie up to 1.9 mm from the queues, and a due time summed
+from their registers missed setup by 3.8 ns on the layout of the folded
+release 1.3 RTL (run 031). A due entry starts a replay, which reads the newest pulse
 from the store's read port and rotates it by the target's Doppler phase. The
 phase accumulator runs on the ungated clock, so the Doppler phase is
 continuous from pulse to pulse. Because sine and cosine are looked up a
@@ -337,11 +343,25 @@ in every cycle. A flip-flop's clock pin costs about 40 fJ (``sdfxtp_1``) to
 Release 2.0 therefore gates these clocks. Each gate is a ``clock_gate``
 (``sdlclkp``) on clk_core, with its test enable on ``test_mode``, so that
 every gate is open in ``shift`` and in any cycle with ``test_mode`` at 1.
-The gate's latch takes the enable while the clock is low, so an enable
-that is valid by the rising edge opens that edge and that cycle's falling
-edge. Each enable is the same signal that selects the port or loads the
-registers in that cycle, so the registers and macros see the same edges as
-before wherever they act, and no edge where they would have held.
+The cell ORs the test enable into the enable ahead of its latch. The latch
+takes the enable while the clock is low, so an enable that is valid by the
+rising edge opens that edge and that cycle's falling edge. Each register
+gate's enable is the signal that loads the registers in that cycle, and the
+registers keep their own load enables, so they see an edge wherever they
+load and hold through any other edge.
+
+A gated macro port must not be left with its clock parked low after a
+selected edge. The macro registers its select on the rising edge and
+drives the word line, and for a write the write drivers, while the clock is
+low, so a port parked low after an access would keep its last row open for
+as long as the gate stays closed, which the macro is not characterized for.
+Each SRAM port gate therefore opens for the port's select in this cycle or
+in the last one, from a flip-flop beside the gate that holds the last
+cycle's select. Every burst of accesses thus ends with one deselected edge,
+and the port parks low with its select registered off, as a port that is
+not selected does. The flip-flop is set by the core reset, so the gate is
+open while the core is in reset and the macro registers a deselect there
+too, as it did with a free clock.
 
 .. list-table::
    :header-rows: 1
@@ -352,19 +372,21 @@ before wherever they act, and no edge where they would have held.
      - Gated loads
    * - Store write port
      - 8, in ``sram_512x32``
-     - The port's write enable (capture write to that bank)
+     - The port's write enable (capture write to that bank), in this cycle
+       or the last
      - Port 0 of one store macro
    * - Store read port
      - 8, in ``sram_512x32``
-     - The port's read enable (replay read from that bank)
+     - The port's read enable (replay read from that bank), in this cycle or
+       the last
      - Port 1 of one store macro
    * - Table ring port
      - 2, in ``sram_256x32``
-     - A ring access to that table
+     - A ring access to that table, in this cycle or the last
      - Port 0 of one table macro
    * - Table lookup port
      - 2, in ``sram_256x32``
-     - ``lookup_enable``
+     - ``lookup_enable``, in this cycle or the last
      - Port 1 of one table macro
    * - Due-time queue
      - 4, one in each ``target_replay``

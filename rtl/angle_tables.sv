@@ -3,6 +3,7 @@
 module angle_tables (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        bus_valid,
   input  logic        bus_write,
   input  logic [15:0] bus_address,
@@ -34,6 +35,8 @@ module angle_tables (
 
   sram_256x32 u_azimuth (
     .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .port0_enable     (azimuth_access),
     .port0_write      (bus_write),
     .port0_address    (bus_address[7:0]),
@@ -46,6 +49,8 @@ module angle_tables (
 
   sram_256x32 u_elevation (
     .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .port0_enable     (elevation_access),
     .port0_write      (bus_write),
     .port0_address    (bus_address[7:0]),

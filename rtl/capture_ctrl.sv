@@ -14,7 +14,6 @@ module capture_ctrl #(
   output logic               fifo_read,
   input  logic [24:0]        fifo_word,
   input  logic [TARGETS-1:0] target_enable,
-  output logic [19:0]        cycle_count,
   output logic [TARGETS-1:0] store_write_enable,
   output logic [9:0]         store_write_address,
   output logic [24:0]        store_write_data,
@@ -49,15 +48,6 @@ module capture_ctrl #(
   logic [TARGETS-1:0] write_targets;
   logic [15:0]        captures;
   logic [15:0]        discards;
-
-  // Count core cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycle_count <= '0;
-    end else begin
-      cycle_count <= cycle_count + 20'd1;
-    end
-  end
 
   // Decide what to take from the FIFO
   assign start = ~capturing & link_up & words_two & head_first & ~head_end & ~overflow;

@@ -59,7 +59,6 @@ module rtg #(
   logic                     loop_enable;
 
   // Timing
-  logic [19:0] cycle_count;
   logic        step;
   logic        access_window;
   logic        coefficient_load;
@@ -213,7 +212,6 @@ module rtg #(
     .fifo_read           (fifo_read),
     .fifo_word           (fifo_word),
     .target_enable       (target_enable),
-    .cycle_count         (cycle_count),
     .store_write_enable  (store_write_enable),
     .store_write_address (store_write_address),
     .store_write_data    (store_write_data),
@@ -233,6 +231,7 @@ module rtg #(
   ) u_trajectory (
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
+    .test_mode                (test_mode),
     .sync_rise                (sync_rise),
     .microsecond              (),
     .step                     (step),
@@ -260,6 +259,7 @@ module rtg #(
   angle_tables u_angle_tables (
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
+    .test_mode                (test_mode),
     .bus_valid                (bus_valid),
     .bus_write                (bus_write),
     .bus_address              (bus_address),
@@ -286,8 +286,7 @@ module rtg #(
       .clk                 (clk_core),
       .rst_n               (core_rst_n),
       .test_mode           (test_mode),
-      .cycle_count         (cycle_count),
-      .range_integer       (target_range[t]),
+      .range_next          (target_range[t]),
       .doppler             (target_doppler[t]),
       .store_write_enable  (store_write_enable[t]),
       .store_write_address (store_write_address),

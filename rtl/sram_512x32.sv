@@ -1,15 +1,48 @@
 // Pulse store macro, 512 words of 32 bits
 
 module sram_512x32 (
-  input  logic        write_clk,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
-  input  logic        read_clk,
   input  logic        read_enable,
   input  logic [8:0]  read_address,
   output logic [31:0] read_data
 );
+
+  logic write_last;
+  logic read_last;
+  logic write_clk;
+  logic read_clk;
+
+  // Keep each port's gate open one cycle past its last select, and open in reset, so
+  // that the macro registers a deselect before its clock parks low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= 1'b1;
+      read_last <= 1'b1;
+    end else begin
+      write_last <= write_enable;
+      read_last <= read_enable;
+    end
+  end
+
+  // Clock each port only around its accesses
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable | write_last),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable | read_last),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
 
   // Leave port 0 read data open because port 0 only writes
   /* verilator lint_off PINCONNECTEMPTY */

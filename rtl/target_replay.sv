@@ -6,8 +6,7 @@ module target_replay #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic [19:0] cycle_count,
-  input  logic [16:0] range_integer,
+  input  logic [16:0] range_next,
   input  logic [23:0] doppler,
   input  logic        store_write_enable,
   input  logic [9:0]  store_write_address,
@@ -34,6 +33,9 @@ module target_replay #(
   // Due-time queue. A start is known a cycle ahead, so that the read address
   // can leave a register. Each entry holds its due cycle minus two, and its
   // compare with the cycle count is registered in hit.
+  logic [19:0]         cycle_copy;
+  logic [16:0]         range_copy;
+  logic                due_clk;
   logic [19:0]         due [ENTRIES];
   logic [ENTRIES-1:0]  hit;
   logic [ENTRIES-1:0]  waiting;
@@ -130,11 +132,33 @@ module target_replay #(
     end
   end
 
+  // Count core cycles beside the queue. The counter has the reset and the
+  // increment of capture_ctrl's cycle count, so it holds the same number in
+  // every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_copy <= '0;
+    end else begin
+      cycle_copy <= cycle_copy + 20'd1;
+    end
+  end
+
+  // Copy the range's integer part beside the queue. The trajectory hands over
+  // the value that its range register loads in this cycle, and the copy has
+  // that register's reset, so the copy holds the range of this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_copy <= '0;
+    end else begin
+      range_copy <= range_next;
+    end
+  end
+
   // Queue the capture's replay
   assign full = &waiting;
   assign push = queue_push & ~full;
-  assign delay = (range_integer < 17'd2) ? 17'd2 : range_integer;
-  assign due_entry = cycle_count + {3'd0, delay} - 20'd2;
+  assign delay = (range_copy < 17'd2) ? 17'd2 : range_copy;
+  assign due_entry = cycle_copy + {3'd0, delay} - 20'd2;
   assign remove = capture_discard & capture_queued & waiting[capture_slot];
 
   // Compare every entry with the cycle count a cycle ahead. An entry queued
@@ -147,7 +171,7 @@ module target_replay #(
         if (push && free_slot == 3'(slot)) begin
           hit[slot] <= (delay == 17'd2);
         end else begin
-          hit[slot] <= (due[slot] == cycle_count);
+          hit[slot] <= (due[slot] == cycle_copy);
         end
       end
     end
@@ -217,7 +241,15 @@ module target_replay #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the queue's entries only in a cycle with a push
+  clock_gate u_due_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gated_clk   (due_clk)
+  );
+
+  always_ff @(posedge due_clk) begin
     if (push) begin
       due[free_slot] <= due_entry;
     end
@@ -272,24 +304,27 @@ module target_replay #(
     end
   end
 
-  // Store the pulse in two macros
+  // Store the pulse in two macros. Each port has a clock gate of its own on the ungated
+  // clock, and a read enable is 1 only while the read-side gate is open.
   sram_512x32 u_store_low (
-    .write_clk     (clk),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .write_enable  (store_write_enable & ~store_write_address[9]),
     .write_address (store_write_address[8:0]),
     .write_data    ({7'd0, store_write_data}),
-    .read_clk      (gated_clk),
     .read_enable   (reading & ~read_address[9]),
     .read_address  (read_address[8:0]),
     .read_data     (low_data)
   );
 
   sram_512x32 u_store_high (
-    .write_clk     (clk),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .write_enable  (store_write_enable & store_write_address[9]),
     .write_address (store_write_address[8:0]),
     .write_data    ({7'd0, store_write_data}),
-    .read_clk      (gated_clk),
     .read_enable   (reading & read_address[9]),
     .read_address  (read_address[8:0]),
     .read_data     (high_data)

@@ -5,6 +5,7 @@ module trajectory #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     sync_rise,
   output logic [6:0]               microsecond,
   output logic                     step,
@@ -116,6 +117,7 @@ module trajectory #(
   // Per-target trajectory registers
   for (genvar t = 0; t < TARGETS; t++) begin : u_target
     logic [31:0] range_value;
+    logic [31:0] range_next;
     logic [31:0] range_rate;
     logic [23:0] doppler_value;
     logic [23:0] doppler_next;
@@ -130,6 +132,7 @@ module trajectory #(
     logic [23:0] shadow_elevation;
     logic [15:0] gain;
     logic [7:0]  write_select;
+    logic        state_clk;
 
     always_comb begin
       for (int offset = 0; offset < 8; offset++) begin
@@ -149,8 +152,29 @@ module trajectory #(
       end
     end
 
+    // Find the next range, whose integer part the target's replay copies so
+    // that its due-time arithmetic starts from a local register
+    always_comb begin
+      if (write_select[0]) begin
+        range_next = bus_write_data;
+      end else if (step) begin
+        range_next = range_value + range_rate;
+      end else begin
+        range_next = range_value;
+      end
+    end
+
+    // Clock the trajectory state only in a cycle with a step or a write to
+    // one of this target's registers, the only cycles in which it changes
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (step | (|write_select)),
+      .test_enable (test_mode),
+      .gated_clk   (state_clk)
+    );
+
     // Step once per microsecond; a bus write wins
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         range_value <= '0;
         range_rate <= '0;
@@ -161,11 +185,7 @@ module trajectory #(
         elevation <= '0;
         elevation_rate <= '0;
       end else begin
-        if (write_select[0]) begin
-          range_value <= bus_write_data;
-        end else if (step) begin
-          range_value <= range_value + range_rate;
-        end
+        range_value <= range_next;
         if (write_select[1]) begin
           range_rate <= bus_write_data;
         end
@@ -236,7 +256,7 @@ module trajectory #(
 
     assign azimuth_value[t] = azimuth;
     assign elevation_value[t] = elevation;
-    assign target_range[t] = range_value[31:15];
+    assign target_range[t] = range_next[31:15];
     assign target_doppler[t] = doppler_next;
 
     // Hand over the lookup results early. Each target copies them on coefficient_load
