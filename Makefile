@@ -262,7 +262,7 @@ EQUIV_WALL_SECONDS ?= 1800
 FOUR_STATE_RUNS ?= workload reset_ring
 export NETLIST_STAGES EQUIV_CLOCKS EQUIV_HOLD EQUIV_REMOVED_PORTS EQUIV_WALL_SECONDS
 
-.PHONY: layout-netlist equiv scan-sim four-state
+.PHONY: layout-netlist equiv scan-sim four-state gating-test gating-self-check
 
 layout-netlist:
 	@RUN_STAGE="$(RUN_STAGE)" bash scripts/layout_netlist.sh $(LAYOUT_NETLIST) $(NETLIST_STAGES)
@@ -280,6 +280,13 @@ scan-sim: layout-netlist
 
 four-state:
 	@SIM="$(RUN_SIM)" bash tests/four_state/run_four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RUNS)
+
+# Clock gates against the accesses that open them, and the check's own test on a faulty copy
+gating-test:
+	@SIM="$(RUN_SIM)" bash tests/gating/run_gating.sh $(CHECK_DIR)/gating
+
+gating-self-check:
+	@SIM="$(RUN_SIM)" bash tests/gating/run_gating.sh $(CHECK_DIR)/gating --self-check
 
 # Whole sign-off
 # A release run passes SIGNOFF_OPTIONS=--release, which fails on any open item.

@@ -218,8 +218,8 @@ Memories
 
 The macros cover 8 x 0.2845 + 2 x 0.1907 = 2.66 mm2. Each port of each
 macro is clocked by clk_core through a clock gate of its own, which passes
-an edge only in a cycle in which the port is selected (section Clock gating
-for power). The read data of port 0 of the store macros is unused.
+edges only around the port's accesses and while the core is in reset
+(section Clock gating for power). The read data of port 0 of the store macros is unused.
 
 The macros return read data after the falling edge of their clock. Read data
 is therefore registered at the macro with no logic in front. Each port's
@@ -409,8 +409,10 @@ Expected saving, from release 1.3's workload (estimates, since the SRAMs'
 power rests on a typical-only view): the store ports from about 31 mW to
 about 8 mW, since the workload writes and reads only the low banks and
 those in about 40% of cycles; the table ports from 7.7 mW to under 1 mW;
-the due-time queues and trajectory state about 1,100 flip-flops, about
-4 mW less their gates' copies. The gates add about 30 clock-gate cells and
+the due-time queues and trajectory state 1,344 flip-flops, about
+4 mW less their gates' copies. Each port's closing edge adds a cycle to every
+burst, which doubles the lookup ports' clocked cycles, since lookups come
+every other cycle (8% of cycles against 4% selected). The gates add about 30 clock-gate cells and
 their tap copies.
 
 Gates not taken in release 2.0, with their reason: the calibration FIFO's

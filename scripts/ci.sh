@@ -40,9 +40,11 @@ mkdir -p build/ci
 run_step model python3 -m pytest -q tests/test_model.py tests/test_split_gate_copies.py
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# Sign-off's function checks on the RTL, and four-state runs of the testbench
+# Sign-off's function checks on the RTL, four-state runs of the testbench and its clock gates
 run_step signoff-function signoff_verdict signoff/rtg.toml build/ci/function --only lock,design,bench,coverage,mutants
 run_step four-state make four-state
+run_step gating make gating-test
+run_step gating-self-check make gating-self-check
 
 # Flow through the ECO, and checks of the layout
 run_step flow make eco
