@@ -392,12 +392,6 @@ too, as it did with a free clock.
      - 4, one in each ``target_replay``
      - A push to the queue
      - The queue's 8 entries of 20 bits
-   * - Trajectory state
-     - 4, one for each target in ``trajectory``
-     - The microsecond step, or a ring write to one of the target's
-       registers
-     - Range, Doppler, azimuth and elevation values and rates of that
-       target
 
 The store read gates take their enable from the replay's read control,
 which runs on the target's read-side gated clock. A read enable is 1 only
@@ -407,21 +401,28 @@ in every cycle are unchanged.
 
 Expected saving, from release 1.3's workload (estimates, since the SRAMs'
 power rests on a typical-only view): the store ports from about 31 mW to
-about 8 mW, since the workload writes and reads only the low banks and
-those in about 40% of cycles; the table ports from 7.7 mW to under 1 mW;
-the due-time queues and trajectory state 1,344 flip-flops, about
-4 mW less their gates' copies. Each port's closing edge adds a cycle to every
-burst, which doubles the lookup ports' clocked cycles, since lookups come
-every other cycle (8% of cycles against 4% selected). The gates add about 30 clock-gate cells and
-their tap copies.
+about 7 mW, since the workload writes and reads only the low banks, in 31
+to 33% of cycles; the table ports from 7.7 mW to under 1 mW; the due-time
+queues' 640 flip-flops about 2.5 mW, less about 0.7 mW for their gates'
+copies. Each port's closing edge adds a cycle to every burst, which doubles
+the lookup ports' clocked cycles, since lookups come every other cycle (8%
+of cycles against 4% selected). The RTL adds 24 clock-gate cells, and the
+tree copies the due-time queues' gates at its taps.
 
-Gates not taken in release 2.0, with their reason: the calibration FIFO's
-storage (584 flip-flops on clk_cal, about 2 mW) and the echo FIFO's store
-(208 on clk_echo, about 0.8 mW), because those short trees are built and
-delayed to a set latency by another step and a gate there changes their
-shift-mode balance; and asynchronous resets on datapath registers (about 1
-uW each on 2,600 ``sdfrtp``), because each removal changes what a reset
-does inside the block and needs its own proof.
+These gates were not taken:
+
+- The trajectory state (704 flip-flops, about 2.6 mW less its copies).
+  Its registers lie in the north-west corner, the farthest from the clock
+  pin, and a gate copy there arrives about 0.06 ns later than a free tap.
+  Those copies became the tree's latest sinks, and the skew rose to
+  0.62 ns in the tree's estimate (run 031).
+- The calibration FIFO's storage (584 flip-flops on clk_cal, about 2 mW)
+  and the echo FIFO's store (208 on clk_echo, about 0.8 mW). Those short
+  trees are built by another step, which does not balance a gated branch
+  against the free ones, and a gate there changes their shift-mode balance.
+- Removing asynchronous resets from datapath registers (about 1 uW each on
+  2,600 ``sdfrtp``), because each removal changes what a reset does inside
+  the block and needs its own proof.
 
 Timing of the gates. Each enable is a full-cycle path from a clk_core
 register to the gate's latch, timed at ss like any setup path, and its hold

@@ -231,7 +231,6 @@ module rtg #(
   ) u_trajectory (
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
-    .test_mode                (test_mode),
     .sync_rise                (sync_rise),
     .microsecond              (),
     .step                     (step),

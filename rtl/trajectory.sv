@@ -5,7 +5,6 @@ module trajectory #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_mode,
   input  logic                     sync_rise,
   output logic [6:0]               microsecond,
   output logic                     step,
@@ -132,7 +131,6 @@ module trajectory #(
     logic [23:0] shadow_elevation;
     logic [15:0] gain;
     logic [7:0]  write_select;
-    logic        state_clk;
 
     always_comb begin
       for (int offset = 0; offset < 8; offset++) begin
@@ -164,17 +162,8 @@ module trajectory #(
       end
     end
 
-    // Clock the trajectory state only in a cycle with a step or a write to
-    // one of this target's registers, the only cycles in which it changes
-    clock_gate u_state_gate (
-      .clk         (clk),
-      .enable      (step | (|write_select)),
-      .test_enable (test_mode),
-      .gated_clk   (state_clk)
-    );
-
     // Step once per microsecond; a bus write wins
-    always_ff @(posedge state_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         range_value <= '0;
         range_rate <= '0;

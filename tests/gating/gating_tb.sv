@@ -120,7 +120,7 @@ module gating_tb;
 
   localparam int TARGETS = 4;
   localparam int STORE_GATES = 4 * TARGETS;
-  localparam int GATES = STORE_GATES + 2 * TARGETS + 4;
+  localparam int GATES = STORE_GATES + TARGETS + 4;
 
   rtg_tb bench ();
 
@@ -196,15 +196,8 @@ module gating_tb;
     );
   end
 
-  // Due-time queues and trajectory state, judged at the gate's output
+  // Due-time queues, judged at the gate's output
   for (genvar t = 0; t < TARGETS; t++) begin : u_registers
-    logic state_write;
-
-    // Decode a ring write to one of the target's eight trajectory registers (0x0100 + 16t to 0x0107 + 16t)
-    assign state_write = bench.dut.u_trajectory.bus_valid && bench.dut.u_trajectory.bus_write &&
-                         bench.dut.u_trajectory.bus_address[15:4] == 12'(16 + t) &&
-                         !bench.dut.u_trajectory.bus_address[3];
-
     gating_watch #(.NAME($sformatf("u_target[%0d].u_replay.u_due_gate", t))) u_due (
       .clk          (bench.clk_core),
       .core_reset_n (bench.dut.u_core_reset.rst_out_n),
@@ -220,29 +213,13 @@ module gating_tb;
       .faults       (faults[STORE_GATES + t])
     );
 
-    gating_watch #(.NAME($sformatf("u_trajectory.u_target[%0d].u_state_gate", t))) u_state (
-      .clk          (bench.clk_core),
-      .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-      .test_mode    (bench.dut.test_mode),
-      .cycle        (bench.core_cycle),
-      .access       (bench.dut.u_trajectory.step || state_write),
-      .gated_clk    (bench.dut.u_trajectory.u_target[t].u_state_gate.gated_clk),
-      .pin          (bench.dut.u_trajectory.u_target[t].u_state_gate.gated_clk),
-      .cycles       (cycles[STORE_GATES + TARGETS + t]),
-      .open_cycles  (open_cycles[STORE_GATES + TARGETS + t]),
-      .accesses     (accesses[STORE_GATES + TARGETS + t]),
-      .test_cycles  (test_cycles[STORE_GATES + TARGETS + t]),
-      .faults       (faults[STORE_GATES + TARGETS + t])
-    );
-
     initial begin
       names[STORE_GATES + t] = $sformatf("u_target[%0d].u_replay.u_due_gate", t);
-      names[STORE_GATES + TARGETS + t] = $sformatf("u_trajectory.u_target[%0d].u_state_gate", t);
     end
   end
 
   // Table ports, judged at the macro's selects
-  localparam int TABLE_BASE = STORE_GATES + 2 * TARGETS;
+  localparam int TABLE_BASE = STORE_GATES + TARGETS;
 
   gating_watch #(.NAME("u_angle_tables.u_azimuth.u_port0_gate"), .TRAILING(1'b1)) u_azimuth_port0 (
     .clk          (bench.clk_core),

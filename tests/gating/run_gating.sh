@@ -133,8 +133,8 @@ mutant target_replay u_due_gate enable "1'b1" \
 mutant sram_512x32 u_read_gate enable "1'b1" \
     'u_target\[[0-9]\]\.u_replay\.u_store_(low|high)\.u_read_gate: clock edge without an access' \
     +test=table_write +period_ns=10 || failed=$((failed + 1))
-mutant trajectory u_state_gate enable "1'b0" \
-    'u_trajectory\.u_target\[[0-9]\]\.u_state_gate: access without a clock edge' \
+mutant target_replay u_due_gate enable "1'b0" \
+    'u_target\[[0-9]\]\.u_replay\.u_due_gate: access without a clock edge' \
     +test=table_write +period_ns=10 || failed=$((failed + 1))
 mutant sram_256x32 u_port1_gate test_enable "1'b0" \
     'u_angle_tables\.u_(azimuth|elevation)\.u_port1_gate: closed with test_mode at 1' \
