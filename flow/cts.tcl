@@ -339,9 +339,20 @@ for {set first 0} {$first < [llength $line_starts]} {incr first $root_lines} {
     lappend root_inputs [input_of $root]
 }
 
-# Drive the roots from one inverter at the pin
+# Drive the roots through two trunk levels and one inverter at the pin, so that no stage
+# ahead of the lines drives more than a few inverters
+set trunk_inputs $root_inputs
+for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    for {set first 0} {$first < [llength $trunk_inputs]} {incr first $trunk_fanout} {
+        set trunk [add_driver $root_cell [lrange $trunk_inputs $first [expr {$first + $trunk_fanout - 1}]] \
+            $root_location ck_trunk]
+        lappend next [input_of $trunk]
+    }
+    set trunk_inputs $next
+}
 set clock_net [$block findNet clk_core]
-set pin_driver [add_driver $pin_cell $root_inputs $root_location ck_pin]
+set pin_driver [add_driver $pin_cell $trunk_inputs $root_location ck_pin]
 [input_of $pin_driver] connect $clock_net
 puts [format "cts: %d leaves, %d lines from %.0f to %.0f um long" [llength $leaves] [llength $lines] \
     [tcl::mathfunc::min {*}[lmap line $lines {lindex $line 1}]] [tcl::mathfunc::max {*}[lmap line $lines {lindex $line 1}]]]
@@ -528,6 +539,87 @@ proc balance {cells pins candidates floor ceiling} {
     }
     return [expr {[lindex $best 0] ne ""}]
 }
+# Move the late taps to earlier hubs nearby. A copy of a clock gate is slower than a free
+# tap, so the latest sinks are mostly behind gates, and they set the skew.
+set hub_nets [lmap hub $hubs {
+    list [[output_of [[lindex $hub 0] getInst]] getNet] [lindex $hub 1] [lindex $hub 2] [lindex $hub 0]
+}]
+set late_target [expr {$dac_clock + $tree_skew_target}]
+
+# Move the late hubs to earlier leaves nearby first, then the late taps to earlier hubs
+set leaf_nets [lmap leaf $leaves {
+    list [[output_of [[lindex $leaf 0] getInst]] getNet] [lindex $leaf 1] [lindex $leaf 2] [lindex $leaf 0]
+}]
+set pulled_hubs 0
+foreach hub $hubs {
+    set input [lindex $hub 0]
+    set pins [sinks_below $input 2]
+    if {[llength $pins] == 0} continue
+    lassign [span_of $pins] - latest
+    if {$latest <= $late_target} continue
+    lassign [iterm_location $input] x y
+    set home [$input getNet]
+    if {[llength [$home getITerms]] <= 2} continue
+    set best [list $home $latest]
+    foreach candidate $leaf_nets {
+        lassign $candidate net leaf_x leaf_y leaf_input
+        if {$net eq $home || abs($leaf_x - $x) + abs($leaf_y - $y) > $late_reach} continue
+        if {[llength [$net getITerms]] > $leaf_hubs + 1} continue
+        $input disconnect
+        $input connect $net
+        lassign [span_of $pins] - latest
+        lassign [span_of [sinks_below $leaf_input 3]] - leaf_latest slew
+        set leaf_slew [output_slew [list [sta::db_inst_to_sta [$leaf_input getInst]]]]
+        if {$latest < [lindex $best 1] && $leaf_latest <= max($late_target, $latest) && $slew <= $sink_slew_limit
+                && $leaf_slew <= $tree_slew_limit} {
+            set best [list $net $latest]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    if {[lindex $best 0] ne $home} {
+        incr pulled_hubs
+    }
+}
+puts "cts: $pulled_hubs late hubs moved to earlier leaves"
+set pulled_taps 0
+foreach tap $taps {
+    if {[lindex $tap 3] eq "dac"} continue
+    set input [lindex $tap 0]
+    set pins [sinks_below $input 1]
+    lassign [span_of $pins] - latest
+    if {$latest <= $late_target} continue
+    lassign [iterm_location $input] x y
+    set home [$input getNet]
+
+    # Leave a hub its last tap
+    if {[llength [$home getITerms]] <= 2} continue
+    set best [list $home $latest]
+    foreach candidate $hub_nets {
+        lassign $candidate net hub_x hub_y hub_input
+        if {$net eq $home || abs($hub_x - $x) + abs($hub_y - $y) > $late_reach} continue
+        if {[llength [$net getITerms]] > $rehang_hub_taps} continue
+        $input disconnect
+        $input connect $net
+        lassign [span_of $pins] - latest
+        lassign [span_of [sinks_below $hub_input 2]] - hub_latest slew
+        set hub_slew [output_slew [list [sta::db_inst_to_sta [$hub_input getInst]]]]
+        if {$latest < [lindex $best 1] && $hub_latest <= max($late_target, $latest) && $slew <= $sink_slew_limit
+                && $hub_slew <= $tree_slew_limit} {
+            set best [list $net $latest]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    if {[lindex $best 0] ne $home} {
+        incr pulled_taps
+    }
+}
+relegalize
+set logic_arrivals [arrivals $logic_sinks]
+puts [format "cts: %d late taps moved to earlier hubs, logic sinks %.3f to %.3f ns" $pulled_taps \
+    [tcl::mathfunc::min {*}$logic_arrivals] [tcl::mathfunc::max {*}$logic_arrivals]]
+
 set floor [tcl::mathfunc::min {*}[arrivals $dac_sinks]]
 set ceiling [tcl::mathfunc::max {*}[arrivals $logic_sinks]]
 set slowed_lines 0

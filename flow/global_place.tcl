@@ -141,6 +141,24 @@ foreach name [array names region_of] {
     [dict get $groups $region_of($name)] addInst [$block findInst $name]
 }
 
+# Keep cells out of a thin strip between a macro and the core's top edge. The macro blocks
+# the layers below the strip, so its cells can route only along it, and the placer filled
+# the strip over the azimuth table until global routing overflowed there.
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$core_y1 - [microns [$box yMax]] > $edge_strip_height} continue
+    set halo [expr {round($macro_halo * $unit)}]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] \
+        [expr {[$box xMax] + $halo}] [$core yMax]]
+
+    # Keep it soft, since the fixed tap cells lie in the strip
+    $blockage setSoft
+    incr strips
+}
+puts "global_place: $strips strips above macros kept free of cells"
+
 # Place with the layer adjustments at their defaults. The placer reads them too, and then
 # swells cells until the rest overflow.
 global_placement -timing_driven -density $place_density

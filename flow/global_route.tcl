@@ -11,8 +11,9 @@ dict for {layer adjustment} $layer_adjustments {
 
 set map_script [file normalize [file join [file dirname [info script]] .. scripts congestion_map.py]]
 
-# Stop on overflow, with a congestion map
-proc stop_on_overflow {step} {
+# Stop on overflow, with a congestion map. The first routes only feed the repair's
+# estimates, and every net is routed again after it, so overflow there is only reported.
+proc stop_on_overflow {step {stop 1}} {
     set report $::congestion_report
     if {![file exists $report]} {
         puts "global_route: $step left no overflow"
@@ -32,6 +33,11 @@ proc stop_on_overflow {step} {
     write_def $def_file
     exec python3 $::map_script $def_file $report \
         $::env(MACRO_VIEWS) $::report_dir/congestion.png >@ stdout 2>@ stderr
+    if {!$stop} {
+        puts "global_route: $step left an overflow of $overflow tracks, see $::report_dir/congestion.png;\
+            every net is routed again after the repair"
+        return
+    }
     error "global_route: $step left an overflow of $overflow tracks, see $::report_dir/congestion.png"
 }
 
@@ -39,7 +45,7 @@ proc stop_on_overflow {step} {
 set congestion_report $report_dir/congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
-stop_on_overflow "global_route"
+stop_on_overflow "global_route" 0
 
 # Repair on the global routes
 estimate_parasitics -global_routing

@@ -72,6 +72,7 @@ set clock_layers met3-met4
 
 # Placement
 set place_density 0.7
+set edge_strip_height 40.0
 set region_gap 10.0
 set east_band_reach 1000.0
 set west_band_reach 400.0
@@ -96,15 +97,18 @@ set route_cap_margin 8
 set pin_cell sky130_fd_sc_hd__clkinv_16
 set root_cell sky130_fd_sc_hd__clkinv_16
 set line_cell sky130_fd_sc_hd__clkinv_16
-set line_leaves 6
+set line_leaves 3
 set line_inverters 2
 set line_bias 1.0
-set root_lines 7
+set root_lines 3
+set trunk_fanout 3
 set line_span 500.0
 set balance_margin 0.0
 set balance_passes 3
 set rehang_reach 250.0
 set rehang_hub_taps 10
+set tree_skew_target 0.50
+set late_reach 350.0
 set sink_slew_limit 0.18
 set tree_slew_limit 0.4
 set line_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}

@@ -12,7 +12,7 @@ if [ -n "${SIGNOFF_CHECKS:-}" ]; then
     read -r -a targets <<< "$SIGNOFF_CHECKS"
 else
     targets=(check-floorplan "clock-report CLOCK_STAGE=6_1_finish" hold-table hold-share reset-removal equiv scan-sim
-        four-state)
+        four-state gating-test)
 fi
 
 # Run the sign-off command on the finished layout
