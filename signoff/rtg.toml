@@ -10,3 +10,8 @@ layout = "build/rtg"
 synth = "build/rtg/synth/rtg.v"
 def = "$layout/6_1_finish.def"
 gds = "$layout/handoff/rtg.gds"
+
+# Power on the sustained workload (specification, section Clock gating for power)
+[[goal]]
+figure = "power_mw"
+max = 170.0
