@@ -288,6 +288,14 @@ gating-test:
 gating-self-check:
 	@SIM="$(RUN_SIM)" bash tests/gating/run_gating.sh $(CHECK_DIR)/gating --self-check
 
+# Compare the hand-off LEF's pins, outline and obstructions with another build's, such as
+# a release rebuilt from its own commit
+LEF_REFERENCE ?=
+.PHONY: lef-compare
+lef-compare: $(HANDOFF_DIR)/manifest.txt
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: FAIL: name the reference LEF in LEF_REFERENCE"; exit 1; }
+	python3 scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
+
 # Whole sign-off
 # A release run passes SIGNOFF_OPTIONS=--release, which fails on any open item.
 SIGNOFF_OPTIONS ?=
