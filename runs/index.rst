@@ -280,3 +280,21 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,107,296
+   * - 030 power analysis of release 1.3, before any change
+     - run 029's outputs, script at 6ae0870
+     - sign-off power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 031 layouts of the folded and gated RTL, clock tree around the gates
+     - ddfde4b to 5c86e42
+     - finished layout (flow's timing)
+     - +0.017 (flow)
+     - 0
+     - +0.129 (flow)
+     - 0
+     - -
+     - 1,182,118 (flow)
