@@ -288,6 +288,14 @@ gating-test:
 gating-self-check:
 	@SIM="$(RUN_SIM)" bash tests/gating/run_gating.sh $(CHECK_DIR)/gating --self-check
 
+# Due-time queues filled past slot 4, and the run's own test on a faulty copy
+.PHONY: queue-test queue-self-check
+queue-test:
+	@SIM="$(RUN_SIM)" bash tests/queue/run_queue.sh $(CHECK_DIR)/queue
+
+queue-self-check:
+	@SIM="$(RUN_SIM)" bash tests/queue/run_queue.sh $(CHECK_DIR)/queue --self-check
+
 # Compare the hand-off LEF's pins, outline and obstructions with another build's, such as
 # a release rebuilt from its own commit
 LEF_REFERENCE ?=

@@ -46,6 +46,12 @@ run_step four-state make four-state
 run_step gating make gating-test
 run_step gating-self-check make gating-self-check
 
+# Due-time queues filled past slot 4, the run's test on a faulty copy, and its committed case
+run_step queue make queue-test
+run_step queue-self-check make queue-self-check
+run_step queue-case bash -c 'python3 tests/queue/gen_queue_case.py && git diff --exit-code --stat -- tests/queue/cases &&
+    test -z "$(git status --porcelain -- tests/queue/cases)"'
+
 # Flow through the ECO, and checks of the layout
 run_step flow make eco
 run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
