@@ -143,12 +143,18 @@ def check_utilization(design, settings, report, sizes):
           f"rows span {x1 - x0:.2f} x {y1 - y0:.2f} um, floorplan {width:.2f} x {height:.2f} um")
 
     # Snapping the core to whole sites and rows moves each side by at most half a step,
-    # which bounds the utilization's error at the floorplan
+    # which bounds the utilization's error at the floorplan. Once the outline is frozen,
+    # later RTL changes move the starting utilization too, and it is held to the target
+    # as the requirements give it, to the whole percent.
     target = float(settings["core_utilization"])
     tolerance = target * (site_width / 2 / width + row_height / 2 / height) + 1e-4
+    basis = "sized from the netlist"
+    if "frozen_core_size" in settings:
+        tolerance = 0.005
+        basis = "outline frozen, target to the whole percent"
     utilization = (report["cell_area_um2"] + report["macro_area_um2"]) / (width * height)
-    check("floorplan utilization", abs(utilization - target) <= tolerance,
-          f"{100 * utilization:.2f}% against {100 * target:.0f}% +- {100 * tolerance:.2f} points")
+    check("floorplan utilization", abs(utilization - target) < tolerance,
+          f"{100 * utilization:.2f}% against {100 * target:.0f}% +- {100 * tolerance:.2f} points, {basis}")
 
     aspect = height / width
     aspect_step = row_height / width + site_width * height / width / width
