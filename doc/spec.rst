@@ -602,22 +602,28 @@ rather than sign-off's, and it puts the DAC registers at 2.008 to
      - Mean 1.8 ns, for the shift window below
 
 The farthest registers lie about 2.3 mm of channel from the clk_core pin,
-since the SRAMs block met3 and met4. The tree therefore runs lines of two
-``clkinv_16`` inverters along the channels, with the fan-out (a leaf
+since the SRAMs block met3 and met4. The pin drives the roots through two
+trunk levels of three inverters, and each root drives up to three lines of
+two ``clkinv_16`` inverters along the channels, with the fan-out (a leaf
 inverter, a hub and a tap or clock-gate copy) at the far end. Each line
-serves leaves within 500 um of one another, each leaf hubs within 250 um
-and each hub taps within 200 um. A hub whose sinks still come before the DAC
-registers after sizing gets an inverter pair ahead of it, and an early tap
-may move only to a nearby hub with at most ten loads. The DAC registers
-are placed as late as their outputs allow with 0.05 ns of setup slack kept
-at ss. As built and routed (run 022), the DAC registers sit at 2.008 to
-2.020 ns at ss, the earliest sink at 1.993 ns, the latest at 2.574 ns and
-the mean at 2.265 ns. The DAC registers lie 0.245 to 0.257 ns before the
-mean in the clock report, and sign-off's clocks check reads 0.263 ns, within
-the 0.5 ns window. The skew is 0.581 ns at ss. At tt and ff the tree is
-faster throughout. The DAC registers lie 0.144 to 0.152 ns and 0.090 to
-0.095 ns before the mean, and the skew is 0.365 ns and 0.260 ns, within the
-0.6 ns target.
+serves at most three leaves within 500 um of one another, because a line's
+last stage is limited by its driver and six leaves made the farthest ones
+late. Each leaf drives hubs within 250 um and each hub taps within 200 um.
+
+A clock-gate copy arrives about 0.05 ns later than a free tap at the same
+hub, so the latest sinks are gated ones. A hub whose sinks come more than
+0.50 ns after the DAC registers moves to an earlier leaf within 350 um, and
+then such a tap moves to an earlier hub. A hub whose sinks still come before
+the DAC registers after sizing gets an inverter pair ahead of it, and an
+early tap may move only to a nearby hub with at most ten loads. The DAC
+registers are placed as late as their outputs allow with 0.05 ns of setup
+slack kept at ss.
+
+As built and routed for release 2.0 (run 032), the DAC registers sit at
+1.968 to 1.995 ns at ss, the earliest sink at 1.956 ns, the latest at
+2.527 ns and the mean at 2.204 ns, so the skew is 0.571 ns. At tt and ff
+the skew is 0.371 ns and 0.256 ns, within the 0.6 ns target. Release 1.3's
+tree had 0.581, 0.365 and 0.260 ns.
 
 The short trees are delayed at their pins to a mean of 1.8 ns at ss. In
 ``shift`` their port registers then lie within 1.2 ns of the shift clock's

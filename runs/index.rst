@@ -298,3 +298,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - -
      - 1,182,118 (flow)
+   * - 032 whole sign-off of the gated layout, figures recorded
+     - 0233585
+     - sign-off
+     - +0.040
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 1,127,146
