@@ -303,3 +303,155 @@ of the run that covers each, as its record keeps it.
        tree once, with the run that measured it.
      - Reading of the specification
      - Fixed. The section gives the figures of run 022
+
+Review of the clock gating for power
+------------------------------------
+
+Before the RTL of release 2.0 was written, the plan in the specification's
+section Clock gating for power was reviewed against the requirements and the
+plan alone, working concrete cases through it. Findings G1 to G14 come from
+that review. Each row names the test or run that covers it, and the status
+gives that run's result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A gate copy at the tap level is slower than the free tap it replaces,
+       and the gated SRAM pins and registers lie among the sinks farthest
+       from the clock pin, where the skew had 0.019 ns to spare.
+     - Serious
+     - The trajectory state stays ungated (specification, section Clock
+       gating for power). The tree stage moves each late tap to an earlier
+       hub nearby, and two trunk levels ahead of the lines shorten every
+       logic sink's insertion.
+     - The clock report and sign-off's ``clocks`` and ``slack`` checks at
+       every corner, with hold at the SRAM pins at ff
+     - Met. Routed skew at ss 0.571 ns (release 1.3 0.581 ns), hold at the SRAM pins at ff +0.263 ns worst (the hold table), and ``clocks`` and ``slack`` pass (run 032)
+   * - G2
+     - A write in the first cycle that a port's gate opens, and the first
+       write to a high bank, which the workload never makes.
+     - Moderate
+     - The enable is the port's select in the same cycle, so the gate opens
+       on the edge that takes the write.
+     - The gating test (an edge for every access in the workload and
+       table_write runs, whose captures fill the high banks of targets 0
+       and 1), and the bench's model comparison
+     - Passes. Every access opened its gate in both runs, and the twelve bench runs match the model (run 032)
+   * - G3
+     - A replay that starts while the previous one drains, with the banks
+       switching between low and high.
+     - Moderate
+     - Each bank's gate follows its own read enable. A deselected bank's
+       read data now holds, where the free clock made the macro model's
+       output unknown, and the bank select picks the valid one.
+     - The bench's ``pulses_in_flight`` and ``table_write`` runs, compared
+       with the model sample by sample, and the gating test
+     - Passes (run 032)
+   * - G4
+     - A ring write into trajectory state behind a closed gate.
+     - Moderate
+     - The trajectory state is not gated in release 2.0 (G1).
+     - Not applicable
+     - Closed by G1
+   * - G5
+     - The first cycle after a reset: a gate's latch and its enable could be
+       unknown, and a port parked behind a closed gate since power-up never
+       registers a deselect.
+     - Moderate
+     - Every enable comes from registers with a reset, or from selects that
+       are 0 in reset. Each SRAM port gate's last-select flip-flop is set by
+       the core reset, so the gate is open in reset.
+     - Four-state runs of the bench (``workload``, ``reset_ring``), the
+       ``reset_core`` run and the gating test's check of the opening in
+       reset
+     - Passes: four-state runs, ``reset_core`` and the gating test (run 032)
+   * - G6
+     - Scan shift, capture and ``test_mode`` through every new gate and its
+       copies.
+     - Moderate
+     - Every gate's test enable is ``test_mode``, which the cell ORs ahead of
+       its latch. The scan-swap stage fails on any gate whose test enable
+       comes from elsewhere, copies included. In capture the macros are
+       clocked with scan-driven selects, so nothing may assume their
+       contents across test.
+     - The gating test's ``test_mode`` window, the scan-swap stage's check and
+       a shift through all 16 chains of the routed netlist
+     - Passes: the ``test_mode`` window, the scan-swap check and the shift through all 16 chains (run 032). The enable cones are not tested in capture, and no ATPG is run in this project
+   * - G7
+     - The gate copies appear at the tree stage, after placement's buffering,
+       so the enables and ``test_mode`` gain loads late and their setup at ss
+       can fail.
+     - Moderate
+     - The tree's repair stage buffers the enable nets, as it does for the
+       read-side and correlator gates (run 026).
+     - Sign-off's ``slack`` and ``electrical`` checks
+     - Passes. ``slack`` and ``electrical`` pass (run 032)
+   * - G8
+     - New hold endpoints (macro pins behind gates, gate enables, scan links
+       into gated registers) may not fit the hold-buffer budget.
+     - Moderate
+     - Hold repair at every corner in both modes, and the budget measured on
+       the routed netlist.
+     - The hold-buffer share and the hold table
+     - Within budget. 0.58% of standard-cell area (724 cells) against 2%, and the hold table holds at every corner (run 032)
+   * - G9
+     - A gated register that changes without its enable would lose a load.
+     - Moderate
+     - The due-time queue loads only on a push, and each entry keeps its
+       own load enable.
+     - The bench's twelve runs, and a side-by-side run of the gated RTL
+       against the ungated one under the bench, which matched in every cycle
+       of all twelve runs before the last-select flip-flops were added. No
+       formal proof was made.
+     - The runs pass (run 032). The claim is not proved formally
+   * - G10
+     - Sign-off's power figure shows the saving only if the gated clock nets
+       carry their simulated activity, and the gates draw power of their
+       own.
+     - Moderate
+     - Sign-off's power check counts the annotated share of pins and fails
+       below 95%.
+     - Sign-off's ``power`` check, with the breakdown of release 2.0
+     - Passes. 100% of 409,231 pins annotated, 167.3 mW against 170 mW, of which the SRAMs' Liberty share is 9.3 mW, an estimate (run 032)
+   * - G11
+     - A macro port whose gate closes after a selected edge keeps its last
+       row open, and a write port its drivers on, for as long as the gate
+       stays closed, which the macro is not characterized for.
+     - Serious
+     - Each SRAM port gate also opens in the cycle after a select, so every
+       burst ends with one deselected edge.
+     - The gating test, which requires that closing edge and no other, and
+       fails on a copy without it
+     - Fixed. The gating test passes and fails on a copy without the closing term (run 032)
+   * - G12
+     - A mutant that holds a gate open changes only power, so no functional
+       test kills it.
+     - Moderate
+     - The gating test counts the edges of every gate against its accesses.
+     - The gating test's self-check on five faulty copies
+     - The self-check catches all five copies. Sign-off's mutant draw holds no gate mutant, and its one new survivor, in the queue's free-slot search, is answered by the queue-depth test
+   * - G13
+     - Equivalence, crossing and timing checks meet the gate copies.
+     - Minor
+     - The later-netlist proof copies the gates in the placed netlist by
+       script, as for the existing gates. The crossings check treats a gated
+       clock as its source clock.
+     - ``make equiv`` and sign-off's ``equiv``, ``rtl`` and ``crossings``
+       checks
+     - Passes: ``make equiv``, ``equiv``, ``rtl`` and ``crossings`` (run 032)
+   * - G14
+     - If the test enable acted after the latch, a change of ``test_mode``
+       while the clock is high would cut a runt pulse.
+     - Minor
+     - None needed. The kit's model of ``sdlclkp`` ORs the test enable into
+       the enable ahead of the latch.
+     - Reading of the cell's functional model
+     - Closed

@@ -13,7 +13,8 @@ Figures on this page come from run 023 (release 1.2, built in a clean clone
 of commit ``1652a12``), unless a figure names another source. Its layout is
 identical to that of run 022 (release 1.1). Sign-off run 023 on this layout
 passed all 30 of its applicable checks under the release bars. Section Frame
-lead ECO describes release 1.3, with figures from run 027.
+lead ECO describes release 1.3, with figures from run 027, and section
+Release 2.0 what changed in release 2.0, with figures from run 032.
 
 Hand-off views
 --------------
@@ -732,3 +733,52 @@ last digit, apart from setup at +0.100 ns against +0.099 ns.
 The layout has no spare cells. A metal-only change can therefore only rewire
 the cells that are already there, as this one does. A change that needs a
 new gate, or a delay cell to mend a hold miss, needs new base layers.
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer respin of release 1.3 for power. Its ports,
+their function in every cycle, its pins and its outline are those of
+release 1.3, and so are the supplies and the power grid. The figures in this
+section come from run 032 on the release 2.0 layout.
+
+Inside the block, each SRAM port and each target's due-time queue has a
+clock gate of its own (specification, section Clock gating for power). Every
+gate is held open while ``test_mode`` is 1. In capture cycles the macros are
+therefore clocked with selects that scan drives, so your test program must
+not expect SRAM contents to survive a scan test.
+
+The LEF view's pins, size and obstructions are identical to release 1.3's.
+``make lef-compare LEF_REFERENCE=PATH`` compared the two, with release 1.3's
+LEF rebuilt from commit ``cfdd12f`` (run 029): all 257 pins match. Its
+antenna figures differ in 1,324 lines, because they describe the routing
+inside the block that reaches each pin, so take them from release 2.0's
+LEF. Every other view (GDS, both netlists, the SPEF and Liberty files and the
+constraint files of each corner) is rebuilt and differs from release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Power on the sustained workload at tt
+     - 196.7 mW
+     - 167.3 mW
+   * - clk_core mean latency at ss, tt, ff
+     - 2.265, 1.294, 0.890 ns
+     - 2.204, 1.254, 0.864 ns
+   * - clk_echo and clk_cal mean latency at ss
+     - 1.905 and 1.955 ns
+     - 1.915 and 1.889 ns
+   * - Static IR drop on VPWR and VGND
+     - 0.57% and 0.21%
+     - 0.55% and 0.21%
+   * - Hold buffers
+     - 0.66% of cell area
+     - 0.58% of cell area
+
+The SRAMs' share of the power rests on their typical-only Liberty view, so
+the power figure is an estimate. Port timing is carried by the Liberty
+views, whose arcs follow the new clock latencies. The DAC outputs keep
++0.040 ns of setup slack at ss (release 1.3 +0.100 ns).

@@ -578,12 +578,13 @@ arrive by about 2.7 ns, and the tree's mean by about 2.6 ns, since sign-off
 also wants port registers within 0.5 ns of the mean.
 
 As built, the DAC registers are ``sdfrtp_1`` and a ``buf_6`` stands beside
-each pin. On the worst output (``dac_data[82]``, run 022) sign-off's setup
-report gives L as 2.0043 ns and X as 1.0963 ns, of which the register's
-falling clock-to-output takes 0.8189 ns. The output arrives at 3.1006 ns,
-with 0.0994 ns of slack. The clock report reads the flow's own extraction
-rather than sign-off's, and it puts the DAC registers at 2.008 to
-2.020 ns.
+each pin. On the worst output of release 2.0 (``dac_data[61]``, run 032)
+sign-off's setup report gives L as 1.9773 ns and X as 1.1832 ns, of which
+the register's falling clock-to-output takes 0.8719 ns into 20.8 fF. The
+output arrives at 3.1605 ns, with 0.0395 ns of slack. The clock report reads
+the flow's own extraction rather than sign-off's, and it puts the DAC
+registers at 1.968 to 1.995 ns. Release 1.2's worst output (``dac_data[82]``,
+run 022) had L 2.0043 ns, X 1.0963 ns and 0.0994 ns of slack.
 
 .. list-table::
    :header-rows: 1

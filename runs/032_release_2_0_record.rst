@@ -47,6 +47,47 @@ scan chains, the four-state runs and the gating test.
      - 86,902, 1,107,296
      - 87,112, 1,127,146
 
+.. list-table:: Sign-off power by component, workload, func, tt (mW)
+   :header-rows: 1
+
+   * - Component
+     - Release 1.3
+     - This run
+   * - Total
+     - 196.67
+     - 167.30
+   * - Internal
+     - 104.82
+     - 73.89
+   * - Switching
+     - 53.69
+     - 55.25
+   * - Leakage
+     - 0.16
+     - 0.16
+   * - Clock
+     - 49.03
+     - 52.11
+   * - Sequential
+     - 41.36
+     - 39.78
+   * - Combinational
+     - 29.47
+     - 28.11
+   * - Macro, of which 38.0 is the stated SRAM power
+     - 76.81
+     - 47.31
+
+``scripts/power_breakdown.py`` on this run's outputs puts the SRAMs'
+Liberty share at 9.3 mW against 38.8 mW, since no high bank is clocked in
+the workload, the low banks run in 31 to 33% of cycles and each table's
+lookup port in 8%. That share rests on the typical-only view and is an
+estimate. The clock network draws 3.1 mW more than release 1.3's: the
+tree's lines rose from 52 to 73 and two trunk levels were added (11.3 mW
+for lines, trunks, roots and pin, against 8.5 mW), and the due-time queues'
+gates add 252 copies (0.7 mW), against the 640 registers that they stop
+(about 2.5 mW, counted under sequential).
+
 Setup is worse by 0.06 ns, on the DAC outputs. The worst path launches from
 ``u_dac_tx.dac_data[61]`` with a clock latency of 1.977 ns (release 1.2's
 worst had 2.004 ns), and its launch takes 1.183 ns against 1.096 ns: the
