@@ -101,3 +101,10 @@ locked runs never reach because no queue holds five replays. The queue-depth
 test (``make queue-test``) fills every queue to seven and fails on a copy of
 the RTL with that mutant. The check's score is 27 of 30 and 20 of 20, as
 before.
+
+Coverage reads 98.79% of lines and 97.77% of branches (97.95% before the
+gates). The new uncovered branch is the hold arm of the due-time queue's
+load (``rtl/target_replay.sv``, ``if (push)``), which the queue's clock
+gate reaches only while ``test_mode`` holds it open, and no bench run sets
+``test_mode``.
+

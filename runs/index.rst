@@ -307,3 +307,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,127,146
+   * - 033 release 2.0, make signoff with the release bars, and CI
+     - b792877
+     - sign-off
+     - +0.040
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 1,127,146
