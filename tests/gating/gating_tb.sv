@@ -131,69 +131,38 @@ module gating_tb;
   int    test_cycles [GATES];
   int    faults [GATES];
 
+  // Watch one macro port's gate and name it in the report. Arguments: the watch's instance,
+  // the gate's name, the memory wrapper, its gate, the macro's select and clock pin, and the
+  // gate's slot in the report.
+  `define GATING_PORT_WATCH(W_INST, W_LABEL, W_WRAPPER, W_GATE, W_SELECT, W_PIN, W_SLOT) \
+  gating_watch #(.NAME(W_LABEL), .TRAILING(1'b1)) W_INST ( \
+    .clk          (bench.clk_core), \
+    .core_reset_n (bench.dut.u_core_reset.rst_out_n), \
+    .test_mode    (bench.dut.test_mode), \
+    .cycle        (bench.core_cycle), \
+    .access       (!W_WRAPPER.u_macro.W_SELECT), \
+    .gated_clk    (W_WRAPPER.W_GATE.gated_clk), \
+    .pin          (W_WRAPPER.u_macro.W_PIN), \
+    .cycles       (cycles[W_SLOT]), \
+    .open_cycles  (open_cycles[W_SLOT]), \
+    .accesses     (accesses[W_SLOT]), \
+    .test_cycles  (test_cycles[W_SLOT]), \
+    .faults       (faults[W_SLOT]) \
+  ); \
+  initial names[W_SLOT] = W_LABEL;
+
   // Store ports, judged at the macro's selects
   for (genvar t = 0; t < TARGETS; t++) begin : u_store
     localparam string PATH = $sformatf("u_target[%0d].u_replay", t);
 
-    gating_watch #(.NAME({PATH, ".u_store_low.u_write_gate"}), .TRAILING(1'b1)) u_low_write (
-      .clk          (bench.clk_core),
-      .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-      .test_mode    (bench.dut.test_mode),
-      .cycle        (bench.core_cycle),
-      .access       (!bench.dut.u_target[t].u_replay.u_store_low.u_macro.csb0),
-      .gated_clk    (bench.dut.u_target[t].u_replay.u_store_low.u_write_gate.gated_clk),
-      .pin          (bench.dut.u_target[t].u_replay.u_store_low.u_macro.clk0),
-      .cycles       (cycles[4 * t]),
-      .open_cycles  (open_cycles[4 * t]),
-      .accesses     (accesses[4 * t]),
-      .test_cycles  (test_cycles[4 * t]),
-      .faults       (faults[4 * t])
-    );
-
-    gating_watch #(.NAME({PATH, ".u_store_low.u_read_gate"}), .TRAILING(1'b1)) u_low_read (
-      .clk          (bench.clk_core),
-      .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-      .test_mode    (bench.dut.test_mode),
-      .cycle        (bench.core_cycle),
-      .access       (!bench.dut.u_target[t].u_replay.u_store_low.u_macro.csb1),
-      .gated_clk    (bench.dut.u_target[t].u_replay.u_store_low.u_read_gate.gated_clk),
-      .pin          (bench.dut.u_target[t].u_replay.u_store_low.u_macro.clk1),
-      .cycles       (cycles[4 * t + 1]),
-      .open_cycles  (open_cycles[4 * t + 1]),
-      .accesses     (accesses[4 * t + 1]),
-      .test_cycles  (test_cycles[4 * t + 1]),
-      .faults       (faults[4 * t + 1])
-    );
-
-    gating_watch #(.NAME({PATH, ".u_store_high.u_write_gate"}), .TRAILING(1'b1)) u_high_write (
-      .clk          (bench.clk_core),
-      .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-      .test_mode    (bench.dut.test_mode),
-      .cycle        (bench.core_cycle),
-      .access       (!bench.dut.u_target[t].u_replay.u_store_high.u_macro.csb0),
-      .gated_clk    (bench.dut.u_target[t].u_replay.u_store_high.u_write_gate.gated_clk),
-      .pin          (bench.dut.u_target[t].u_replay.u_store_high.u_macro.clk0),
-      .cycles       (cycles[4 * t + 2]),
-      .open_cycles  (open_cycles[4 * t + 2]),
-      .accesses     (accesses[4 * t + 2]),
-      .test_cycles  (test_cycles[4 * t + 2]),
-      .faults       (faults[4 * t + 2])
-    );
-
-    gating_watch #(.NAME({PATH, ".u_store_high.u_read_gate"}), .TRAILING(1'b1)) u_high_read (
-      .clk          (bench.clk_core),
-      .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-      .test_mode    (bench.dut.test_mode),
-      .cycle        (bench.core_cycle),
-      .access       (!bench.dut.u_target[t].u_replay.u_store_high.u_macro.csb1),
-      .gated_clk    (bench.dut.u_target[t].u_replay.u_store_high.u_read_gate.gated_clk),
-      .pin          (bench.dut.u_target[t].u_replay.u_store_high.u_macro.clk1),
-      .cycles       (cycles[4 * t + 3]),
-      .open_cycles  (open_cycles[4 * t + 3]),
-      .accesses     (accesses[4 * t + 3]),
-      .test_cycles  (test_cycles[4 * t + 3]),
-      .faults       (faults[4 * t + 3])
-    );
+    `GATING_PORT_WATCH(u_low_write, $sformatf("%s.u_store_low.u_write_gate", PATH),
+                       bench.dut.u_target[t].u_replay.u_store_low, u_write_gate, csb0, clk0, 4 * t)
+    `GATING_PORT_WATCH(u_low_read, $sformatf("%s.u_store_low.u_read_gate", PATH),
+                       bench.dut.u_target[t].u_replay.u_store_low, u_read_gate, csb1, clk1, 4 * t + 1)
+    `GATING_PORT_WATCH(u_high_write, $sformatf("%s.u_store_high.u_write_gate", PATH),
+                       bench.dut.u_target[t].u_replay.u_store_high, u_write_gate, csb0, clk0, 4 * t + 2)
+    `GATING_PORT_WATCH(u_high_read, $sformatf("%s.u_store_high.u_read_gate", PATH),
+                       bench.dut.u_target[t].u_replay.u_store_high, u_read_gate, csb1, clk1, 4 * t + 3)
   end
 
   // Due-time queues, judged at the gate's output
@@ -221,79 +190,15 @@ module gating_tb;
   // Table ports, judged at the macro's selects
   localparam int TABLE_BASE = STORE_GATES + TARGETS;
 
-  gating_watch #(.NAME("u_angle_tables.u_azimuth.u_port0_gate"), .TRAILING(1'b1)) u_azimuth_port0 (
-    .clk          (bench.clk_core),
-    .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-    .test_mode    (bench.dut.test_mode),
-    .cycle        (bench.core_cycle),
-    .access       (!bench.dut.u_angle_tables.u_azimuth.u_macro.csb0),
-    .gated_clk    (bench.dut.u_angle_tables.u_azimuth.u_port0_gate.gated_clk),
-    .pin          (bench.dut.u_angle_tables.u_azimuth.u_macro.clk0),
-    .cycles       (cycles[TABLE_BASE]),
-    .open_cycles  (open_cycles[TABLE_BASE]),
-    .accesses     (accesses[TABLE_BASE]),
-    .test_cycles  (test_cycles[TABLE_BASE]),
-    .faults       (faults[TABLE_BASE])
-  );
-
-  gating_watch #(.NAME("u_angle_tables.u_azimuth.u_port1_gate"), .TRAILING(1'b1)) u_azimuth_port1 (
-    .clk          (bench.clk_core),
-    .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-    .test_mode    (bench.dut.test_mode),
-    .cycle        (bench.core_cycle),
-    .access       (!bench.dut.u_angle_tables.u_azimuth.u_macro.csb1),
-    .gated_clk    (bench.dut.u_angle_tables.u_azimuth.u_port1_gate.gated_clk),
-    .pin          (bench.dut.u_angle_tables.u_azimuth.u_macro.clk1),
-    .cycles       (cycles[TABLE_BASE + 1]),
-    .open_cycles  (open_cycles[TABLE_BASE + 1]),
-    .accesses     (accesses[TABLE_BASE + 1]),
-    .test_cycles  (test_cycles[TABLE_BASE + 1]),
-    .faults       (faults[TABLE_BASE + 1])
-  );
-
-  gating_watch #(.NAME("u_angle_tables.u_elevation.u_port0_gate"), .TRAILING(1'b1)) u_elevation_port0 (
-    .clk          (bench.clk_core),
-    .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-    .test_mode    (bench.dut.test_mode),
-    .cycle        (bench.core_cycle),
-    .access       (!bench.dut.u_angle_tables.u_elevation.u_macro.csb0),
-    .gated_clk    (bench.dut.u_angle_tables.u_elevation.u_port0_gate.gated_clk),
-    .pin          (bench.dut.u_angle_tables.u_elevation.u_macro.clk0),
-    .cycles       (cycles[TABLE_BASE + 2]),
-    .open_cycles  (open_cycles[TABLE_BASE + 2]),
-    .accesses     (accesses[TABLE_BASE + 2]),
-    .test_cycles  (test_cycles[TABLE_BASE + 2]),
-    .faults       (faults[TABLE_BASE + 2])
-  );
-
-  gating_watch #(.NAME("u_angle_tables.u_elevation.u_port1_gate"), .TRAILING(1'b1)) u_elevation_port1 (
-    .clk          (bench.clk_core),
-    .core_reset_n (bench.dut.u_core_reset.rst_out_n),
-    .test_mode    (bench.dut.test_mode),
-    .cycle        (bench.core_cycle),
-    .access       (!bench.dut.u_angle_tables.u_elevation.u_macro.csb1),
-    .gated_clk    (bench.dut.u_angle_tables.u_elevation.u_port1_gate.gated_clk),
-    .pin          (bench.dut.u_angle_tables.u_elevation.u_macro.clk1),
-    .cycles       (cycles[TABLE_BASE + 3]),
-    .open_cycles  (open_cycles[TABLE_BASE + 3]),
-    .accesses     (accesses[TABLE_BASE + 3]),
-    .test_cycles  (test_cycles[TABLE_BASE + 3]),
-    .faults       (faults[TABLE_BASE + 3])
-  );
-
-  // Name the gates in report order
-  initial begin
-    for (int t = 0; t < TARGETS; t++) begin
-      names[4 * t] = $sformatf("u_target[%0d].u_replay.u_store_low.u_write_gate", t);
-      names[4 * t + 1] = $sformatf("u_target[%0d].u_replay.u_store_low.u_read_gate", t);
-      names[4 * t + 2] = $sformatf("u_target[%0d].u_replay.u_store_high.u_write_gate", t);
-      names[4 * t + 3] = $sformatf("u_target[%0d].u_replay.u_store_high.u_read_gate", t);
-    end
-    names[TABLE_BASE] = "u_angle_tables.u_azimuth.u_port0_gate";
-    names[TABLE_BASE + 1] = "u_angle_tables.u_azimuth.u_port1_gate";
-    names[TABLE_BASE + 2] = "u_angle_tables.u_elevation.u_port0_gate";
-    names[TABLE_BASE + 3] = "u_angle_tables.u_elevation.u_port1_gate";
-  end
+  `GATING_PORT_WATCH(u_azimuth_port0, "u_angle_tables.u_azimuth.u_port0_gate",
+                     bench.dut.u_angle_tables.u_azimuth, u_port0_gate, csb0, clk0, TABLE_BASE)
+  `GATING_PORT_WATCH(u_azimuth_port1, "u_angle_tables.u_azimuth.u_port1_gate",
+                     bench.dut.u_angle_tables.u_azimuth, u_port1_gate, csb1, clk1, TABLE_BASE + 1)
+  `GATING_PORT_WATCH(u_elevation_port0, "u_angle_tables.u_elevation.u_port0_gate",
+                     bench.dut.u_angle_tables.u_elevation, u_port0_gate, csb0, clk0, TABLE_BASE + 2)
+  `GATING_PORT_WATCH(u_elevation_port1, "u_angle_tables.u_elevation.u_port1_gate",
+                     bench.dut.u_angle_tables.u_elevation, u_port1_gate, csb1, clk1, TABLE_BASE + 3)
+  `undef GATING_PORT_WATCH
 
   // Hold test_mode at 1 for a window of core cycles, then end the run a little later.
   // The bench's own checks are not meant for test_mode, so such a run has no bench verdict.
