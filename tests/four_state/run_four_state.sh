@@ -6,15 +6,10 @@ cd "$(dirname "$0")/../.."
 work=$1
 shift
 runs="$*"
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+watch_name=four_state
+source tests/watch_common.sh
 
-fail() {
-    echo "four_state: FAIL: $*"
-    exit 1
-}
-
-[ -n "${SIM:-}" ] || fail "no simulator command in SIM"
+require_inputs tests/four_state/four_state_tb.sv
 [ -n "$runs" ] || fail "no run named"
 mkdir -p "$work"
 
@@ -23,10 +18,7 @@ for run in $runs; do
     echo "four_state: running $run"
     log=$work/$run.log
     start=$SECONDS
-    $SIM four_state_tb . \
-        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-        "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-        $RTL_FILES tb/rtg_tb.sv tests/four_state/four_state_tb.sv \
+    $SIM four_state_tb . $models $RTL_FILES tb/rtg_tb.sv tests/four_state/four_state_tb.sv \
         "+test=$run" +period_ns=10 > "$log" 2>&1
     status=$?
 

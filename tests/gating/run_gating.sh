@@ -6,25 +6,15 @@ cd "$(dirname "$0")/../.."
 usage="usage: run_gating.sh WORK_DIR [--self-check]"
 work=${1:?$usage}
 mode=${2:-test}
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+watch_name=gating
+source tests/watch_common.sh
 runs=${GATING_RUNS:-workload table_write}
 run_limit=${GATING_RUN_SECONDS:-3600}
 
 # Hold test_mode at 1 for 64 cycles of a short table_write run
 test_mode_args="+gating_test_from=200 +gating_test_cycles=64 +gating_stop=400"
 
-fail() {
-    echo "gating: FAIL: $*"
-    exit 1
-}
-
-[ -n "${SIM:-}" ] || fail "no simulator command in SIM"
-[ -n "${RTL_FILES:-}" ] || fail "no RTL files in RTL_FILES"
-for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" tb/rtg_tb.sv tests/gating/gating_tb.sv $RTL_FILES; do
-    [ -f "$file" ] || fail "missing $file"
-done
+require_inputs tests/gating/gating_tb.sv
 mkdir -p "$work" || fail "cannot make $work"
 
 # Run the bench under the watch. Arguments are the log, the RTL files and plusargs.
@@ -34,10 +24,8 @@ run_watch() {
     local rtl=$2
     shift 2
     local start=$SECONDS
-    timeout "$run_limit" $SIM gating_tb . \
-        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-        "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-        $rtl tb/rtg_tb.sv tests/gating/gating_tb.sv "$@" > "$log" 2>&1
+    timeout "$run_limit" $SIM gating_tb . $models $rtl tb/rtg_tb.sv tests/gating/gating_tb.sv \
+        "$@" > "$log" 2>&1
     local status=$?
     local bench watch
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
@@ -94,14 +82,9 @@ mutant() {
     local expected=$5
     shift 5
     local copy=$work/self_check/${instance}_$port
-    local rtl="" file original source
+    local original source
     echo "gating: self-check: $module.$instance with $port at $value"
-    rm -rf "$copy"
-    mkdir -p "$copy/rtl"
-    for file in $RTL_FILES; do
-        cp "$file" "$copy/rtl/" || return 1
-        rtl="$rtl $copy/rtl/$(basename "$file")"
-    done
+    copy_rtl "$copy" || return 1
 
     # Tie the port and show the change
     original=$(grep -l -E "^\s*module\s+$module\b" $RTL_FILES | head -1)
@@ -114,7 +97,7 @@ mutant() {
     fi
     diff "$original" "$source" | sed 's/^/    /'
 
-    if run_watch "$copy/run.log" "$rtl" "$@"; then
+    if run_watch "$copy/run.log" "$rtl_copy" "$@"; then
         echo "gating: self-check: the run passed with $instance.$port at $value"
         return 1
     fi

@@ -6,23 +6,13 @@ cd "$(dirname "$0")/../.."
 usage="usage: run_queue.sh WORK_DIR [--self-check]"
 work=${1:?$usage}
 mode=${2:-test}
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+watch_name=queue
+source tests/watch_common.sh
 case_dir=${QUEUE_CASE_DIR:-tests/queue/cases}
 runs=${QUEUE_RUNS:-queue_depth}
 run_limit=${QUEUE_RUN_SECONDS:-600}
 
-fail() {
-    echo "queue: FAIL: $*"
-    exit 1
-}
-
-[ -n "${SIM:-}" ] || fail "no simulator command in SIM"
-[ -n "${RTL_FILES:-}" ] || fail "no RTL files in RTL_FILES"
-for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" tb/rtg_tb.sv tests/queue/queue_tb.sv $RTL_FILES; do
-    [ -f "$file" ] || fail "missing $file"
-done
+require_inputs tests/queue/queue_tb.sv
 for run in $runs; do
     [ -f "$case_dir/$run/header.hex" ] || fail "no case $case_dir/$run"
 done
@@ -36,10 +26,8 @@ run_watch() {
     local rtl=$2
     local run=$3
     local start=$SECONDS
-    timeout "$run_limit" $SIM queue_tb . \
-        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-        "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-        $rtl tb/rtg_tb.sv tests/queue/queue_tb.sv "+cases=$case_dir" "+test=$run" +period_ns=10 > "$log" 2>&1
+    timeout "$run_limit" $SIM queue_tb . $models $rtl tb/rtg_tb.sv tests/queue/queue_tb.sv \
+        "+cases=$case_dir" "+test=$run" +period_ns=10 > "$log" 2>&1
     local status=$?
     local watch
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
@@ -88,14 +76,8 @@ fi
 # Self-check: in a copy of the RTL, let target 1's free-slot search see slot 4 as free
 # even while it waits, and require the bench to fail each run
 copy=$work/self_check
-rtl=""
 echo "queue: self-check: target 1's slot 4 always free to the free-slot search"
-rm -rf "$copy"
-mkdir -p "$copy/rtl" || fail "cannot make $copy/rtl"
-for file in $RTL_FILES; do
-    cp "$file" "$copy/rtl/" || fail "cannot copy $file"
-    rtl="$rtl $copy/rtl/$(basename "$file")"
-done
+copy_rtl "$copy" || fail "cannot copy the RTL into $copy/rtl"
 original=$(grep -l -E '^\s*module\s+target_replay\b' $RTL_FILES | head -1)
 [ -n "$original" ] || fail "self-check: no module target_replay in the RTL"
 source=$copy/rtl/$(basename "$original")
@@ -110,7 +92,7 @@ failed=0
 for run in $runs; do
     echo "queue: self-check: running $run on the faulty copy"
     bench=""
-    run_watch "$copy/$run.log" "$rtl" "$run"
+    run_watch "$copy/$run.log" "$rtl_copy" "$run"
     if [ "$bench" = "BENCH PASS" ]; then
         echo "queue: self-check: the bench passed $run with slot 4 always free"
         failed=$((failed + 1))
