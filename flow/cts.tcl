@@ -539,81 +539,63 @@ proc balance {cells pins candidates floor ceiling} {
     }
     return [expr {[lindex $best 0] ne ""}]
 }
-# Move the late taps to earlier hubs nearby. A copy of a clock gate is slower than a free
-# tap, so the latest sinks are mostly behind gates, and they set the skew.
-set hub_nets [lmap hub $hubs {
-    list [[output_of [[lindex $hub 0] getInst]] getNet] [lindex $hub 1] [lindex $hub 2] [lindex $hub 0]
-}]
-set late_target [expr {$dac_clock + $tree_skew_target}]
-
-# Move the late hubs to earlier leaves nearby first, then the late taps to earlier hubs
-set leaf_nets [lmap leaf $leaves {
-    list [[output_of [[lindex $leaf 0] getInst]] getNet] [lindex $leaf 1] [lindex $leaf 2] [lindex $leaf 0]
-}]
-set pulled_hubs 0
-foreach hub $hubs {
-    set input [lindex $hub 0]
-    set pins [sinks_below $input 2]
-    if {[llength $pins] == 0} continue
+# Move a late load to the earliest driver nearby that keeps the driver's other sinks in
+# time, and return 1 if it moved. The load's sinks lie depth levels below its input.
+proc pull_late {input depth candidates capacity} {
+    set pins [sinks_below $input $depth]
+    if {[llength $pins] == 0} {
+        return 0
+    }
     lassign [span_of $pins] - latest
-    if {$latest <= $late_target} continue
+    if {$latest <= $::late_target} {
+        return 0
+    }
     lassign [iterm_location $input] x y
     set home [$input getNet]
-    if {[llength [$home getITerms]] <= 2} continue
+
+    # Leave a driver its last load
+    if {[llength [$home getITerms]] <= 2} {
+        return 0
+    }
     set best [list $home $latest]
-    foreach candidate $leaf_nets {
-        lassign $candidate net leaf_x leaf_y leaf_input
-        if {$net eq $home || abs($leaf_x - $x) + abs($leaf_y - $y) > $late_reach} continue
-        if {[llength [$net getITerms]] > $leaf_hubs + 1} continue
+    foreach candidate $candidates {
+        lassign $candidate net driver_x driver_y driver_input
+        if {$net eq $home || abs($driver_x - $x) + abs($driver_y - $y) > $::late_reach} continue
+        if {[llength [$net getITerms]] > $capacity} continue
         $input disconnect
         $input connect $net
         lassign [span_of $pins] - latest
-        lassign [span_of [sinks_below $leaf_input 3]] - leaf_latest slew
-        set leaf_slew [output_slew [list [sta::db_inst_to_sta [$leaf_input getInst]]]]
-        if {$latest < [lindex $best 1] && $leaf_latest <= max($late_target, $latest) && $slew <= $sink_slew_limit
-                && $leaf_slew <= $tree_slew_limit} {
+        lassign [span_of [sinks_below $driver_input [expr {$depth + 1}]]] - driver_latest slew
+        set driver_slew [output_slew [list [sta::db_inst_to_sta [$driver_input getInst]]]]
+        if {$latest < [lindex $best 1] && $driver_latest <= max($::late_target, $latest)
+                && $slew <= $::sink_slew_limit && $driver_slew <= $::tree_slew_limit} {
             set best [list $net $latest]
         }
     }
     $input disconnect
     $input connect [lindex $best 0]
-    if {[lindex $best 0] ne $home} {
-        incr pulled_hubs
-    }
+    return [expr {[lindex $best 0] ne $home}]
+}
+
+# Move the late hubs to earlier leaves nearby, then the late taps to earlier hubs. A copy
+# of a clock gate is slower than a free tap, so the latest sinks are mostly behind gates,
+# and they set the skew.
+set late_target [expr {$dac_clock + $tree_skew_target}]
+set leaf_nets [lmap leaf $leaves {
+    list [[output_of [[lindex $leaf 0] getInst]] getNet] [lindex $leaf 1] [lindex $leaf 2] [lindex $leaf 0]
+}]
+set hub_nets [lmap hub $hubs {
+    list [[output_of [[lindex $hub 0] getInst]] getNet] [lindex $hub 1] [lindex $hub 2] [lindex $hub 0]
+}]
+set pulled_hubs 0
+foreach hub $hubs {
+    incr pulled_hubs [pull_late [lindex $hub 0] 2 $leaf_nets [expr {$leaf_hubs + 1}]]
 }
 puts "cts: $pulled_hubs late hubs moved to earlier leaves"
 set pulled_taps 0
 foreach tap $taps {
     if {[lindex $tap 3] eq "dac"} continue
-    set input [lindex $tap 0]
-    set pins [sinks_below $input 1]
-    lassign [span_of $pins] - latest
-    if {$latest <= $late_target} continue
-    lassign [iterm_location $input] x y
-    set home [$input getNet]
-
-    # Leave a hub its last tap
-    if {[llength [$home getITerms]] <= 2} continue
-    set best [list $home $latest]
-    foreach candidate $hub_nets {
-        lassign $candidate net hub_x hub_y hub_input
-        if {$net eq $home || abs($hub_x - $x) + abs($hub_y - $y) > $late_reach} continue
-        if {[llength [$net getITerms]] > $rehang_hub_taps} continue
-        $input disconnect
-        $input connect $net
-        lassign [span_of $pins] - latest
-        lassign [span_of [sinks_below $hub_input 2]] - hub_latest slew
-        set hub_slew [output_slew [list [sta::db_inst_to_sta [$hub_input getInst]]]]
-        if {$latest < [lindex $best 1] && $hub_latest <= max($late_target, $latest) && $slew <= $sink_slew_limit
-                && $hub_slew <= $tree_slew_limit} {
-            set best [list $net $latest]
-        }
-    }
-    $input disconnect
-    $input connect [lindex $best 0]
-    if {[lindex $best 0] ne $home} {
-        incr pulled_taps
-    }
+    incr pulled_taps [pull_late [lindex $tap 0] 1 $hub_nets $rehang_hub_taps]
 }
 relegalize
 set logic_arrivals [arrivals $logic_sinks]
