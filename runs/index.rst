@@ -316,3 +316,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,127,146
+   * - 034 main after release 2.0 on a replaced machine, release bars, and CI
+     - 6cfd65c
+     - sign-off
+     - +0.040
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 1,127,146
