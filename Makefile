@@ -112,6 +112,14 @@ $(BUILD_DIR)/reports/place_timing.txt: $(STAMPS)/report_place.md5 | $(BUILD_DIR)
 	$(RUN_STAGE) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
 	@head -2 $@
 
+# The 110 MHz grade's functional SDC, written from the 100 MHz one
+.PHONY: grade-sdc grade-sdc-check
+grade-sdc:
+	python3 scripts/grade_sdc.py constraints/func.sdc constraints/func_110.sdc
+
+grade-sdc-check:
+	python3 scripts/grade_sdc.py constraints/func.sdc constraints/func_110.sdc --check
+
 # Landing checks
 .PHONY: ci
 ci:

@@ -1,14 +1,6 @@
-# Sign-off settings of rtg, included by signoff/rtg.toml
-include = "signoff/rtg.limits.toml"
+# Sign-off settings of rtg shared by both grades, included by signoff/rtg.toml (100 MHz) and
+# signoff/rtg_110.toml (110 MHz); each of those includes its own limits
 patience = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
