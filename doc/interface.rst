@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - 100 MHz core clock
+     - 100 or 110 MHz core clock, by speed grade
    * - ``rst_core_n``
      - in
      - 1
@@ -47,7 +47,7 @@ Ports
      - in
      - 1
      -
-     - 100 MHz clock forwarded by the echo ADC
+     - 100 or 110 MHz clock forwarded by the echo ADC
    * - ``rst_echo_n``
      - in
      - 1
@@ -67,7 +67,7 @@ Ports
      - in
      - 1
      -
-     - 100 MHz clock forwarded by the calibration receiver
+     - 100 or 110 MHz clock forwarded by the calibration receiver
    * - ``rst_cal_n``
      - in
      - 1
@@ -150,16 +150,20 @@ Core timing
 
 Core cycle 0 is the period after the second rising edge of ``clk_core`` at
 which ``rst_core_n`` is sampled high, and cycle ``n`` follows ``n`` edges
-later. Every figure below counts in these cycles.
+later. Every figure below counts in these cycles. A core cycle is 10 ns at
+the 100 MHz grade and 9.09 ns at the 110 MHz grade, and the two grades
+behave alike cycle for cycle.
 
 Microsecond counter
 ~~~~~~~~~~~~~~~~~~~
 
 The microsecond counter ``u`` is 0 in cycle 0 and counts 0 to 99 and round
-again. A rising edge of ``dac_sync`` (0 on the pin in cycle ``n - 1`` and 1 in
-cycle ``n``) makes ``u`` 0 in cycle ``n + 2``, because the pin is registered
-before the edge is found. Holding ``dac_sync`` high has no further effect.
-Rising edges of ``dac_sync`` must be at least 100 cycles apart.
+again. A microsecond of the design is thus 100 core cycles, which is 1 us at
+100 MHz and 0.909 us at 110 MHz. A rising edge of ``dac_sync`` (0 on the pin
+in cycle ``n - 1`` and 1 in cycle ``n``) makes ``u`` 0 in cycle ``n + 2``,
+because the pin is registered before the edge is found. Holding ``dac_sync``
+high has no further effect. Rising edges of ``dac_sync`` must be at least
+100 cycles apart.
 
 ``dac_frame`` is 1 in every cycle ``n`` in which ``u(n - 13)`` was 0, so it
 marks the cycle before the first output sample of each microsecond. It is 0 in
@@ -213,10 +217,12 @@ shorter than 1,024 writes its end word at address ``n``. The store word is:
 
 In cycle ``T`` each enabled target also queues a replay due at
 ``T + R``, where ``R`` is the integer part of its ``RANGE`` register in cycle
-``T``, raised to 2 if smaller. Cycle numbers for due times are kept modulo
-2\ :sup:`20`. A target's queue has 8 entries. If it is full, the replay is not
-queued and the target's ``QUEUE_OVERFLOWS`` counter counts one. An entry that
-falls due in cycle ``T`` leaves its place free for this capture.
+``T``, raised to 2 if smaller. ``R`` is at most 131,071 cycles (17 integer
+bits), which is 1.31 ms at 100 MHz and 1.19 ms at 110 MHz. Cycle numbers for
+due times are kept modulo 2\ :sup:`20`. A target's queue has 8 entries. If
+it is full, the replay is not queued and the target's ``QUEUE_OVERFLOWS``
+counter counts one. An entry that falls due in cycle ``T`` leaves its place
+free for this capture.
 
 Replay
 ~~~~~~

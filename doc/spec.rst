@@ -10,19 +10,23 @@ with one complex sample per channel in every core cycle.
 
 A trajectory engine steps each target's range, Doppler and angles once per
 microsecond and looks up the target's angle-error ratios and pattern gain in
-the azimuth and elevation tables. A target whose sum-pattern gain falls below
-a programmed threshold is blanked, as it would be in the radar's sidelobes. An
-alignment loop keeps the three analog channels phase-coherent. It compares
-the calibration receiver's return of the three channels with what was
-transmitted and trims each channel's complex gain ahead of the DAC port. The
-host reaches the registers and tables through a byte-wide register ring.
+the azimuth and elevation tables. A microsecond of the design (the
+microsecond counter ``u``) is 100 core cycles, which is 1 us at 100 MHz and
+0.909 us at 110 MHz, and it keeps its name at both speed grades. A target
+whose sum-pattern gain falls below a programmed threshold is blanked, as it
+would be in the radar's sidelobes. An alignment loop keeps the three analog
+channels phase-coherent. It compares the calibration receiver's return of
+the three channels with what was transmitted and trims each channel's
+complex gain ahead of the DAC port. The host reaches the registers and
+tables through a byte-wide register ring.
 
-The block is one flat level, ``rtg``, in sky130hd at 100 MHz with ten SRAM
-macros. The parameter ``TARGETS`` sets the number of targets (2 to 5,
-planned 4), and the per-target units are generated from it. The netlist is
-planned at about 90,000 cells at four targets and 60,000 at two. At five
-targets the RTL works but the block does not fit this outline (see
-`Floorplan`_).
+The block is one flat level, ``rtg``, in sky130hd with ten SRAM macros. It
+has two speed grades, 100 MHz and 110 MHz, built as one layout (see
+`Clocks, resets and modes`_). The parameter ``TARGETS`` sets the number of
+targets (2 to 5, planned 4), and the per-target units are generated from
+it. The netlist is planned at about 90,000 cells at four targets and 60,000
+at two. At five targets the RTL works but the block does not fit this
+outline (see `Floorplan`_).
 
 What you see at the ports and registers, cycle by cycle, is specified in
 Interface. This document describes how the block is built and where its sizes
@@ -109,8 +113,10 @@ through ``echo_fifo``. ``capture_ctrl`` starts a capture once the FIFO holds
 the pulse's first two words and then writes one word in each cycle to the
 store of every enabled target. A capture does not pause within a pulse. Each
 target's store is two ``sram_512x32`` macros, addresses 0 to 511 in the first
-and 512 to 1,023 in the second, one sample in each word. In the capture's
-first cycle each enabled target queues a replay due after its range delay.
+and 512 to 1,023 in the second, one sample in each word. The store thus
+holds a pulse of up to 1,024 samples, which is 10.24 us at 100 MHz and
+9.31 us at 110 MHz. In the capture's first cycle each enabled target queues
+a replay due after its range delay.
 
 Each ``target_replay`` compares all entries of its queue with the cycle number
 in each cycle. It counts the cycle number in a counter of its own, and keeps a
@@ -237,29 +243,43 @@ Clocks, resets and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period at 100 MHz
+     - Period at 110 MHz
      - Source
      - Edge
    * - clk_core
      - 10 ns
+     - 9.09 ns
      - Test-set reference
      - East
    * - clk_echo
      - 10 ns
+     - 9.09 ns
      - Echo ADC, asynchronous
      - West
    * - clk_cal
      - 10 ns
+     - 9.09 ns
      - Calibration receiver, asynchronous
      - West
    * - clk_ring
+     - 40 ns
      - 40 ns
      - Register ring, asynchronous
      - North
    * - clk_shift
      - 40 ns
+     - 40 ns
      - All four clock ports, shift mode only
      -
+
+The block has two speed grades, which differ in the period of clk_core,
+clk_echo and clk_cal and have the same function in cycles. One layout must
+pass sign-off at both grades, under the sign-off configuration
+``signoff/rtg.toml`` at 100 MHz and ``signoff/rtg_110.toml`` at 110 MHz.
+The 110 MHz layout is therefore a drop-in for the 100 MHz product. The
+functional constraints of the 110 MHz grade, ``constraints/func_110.sdc``,
+are written from those of the 100 MHz grade by ``scripts/grade_sdc.py``.
 
 clk_echo and clk_cal may differ from clk_core by up to 200 ppm either way.
 
@@ -308,17 +328,19 @@ A signal that changes domain goes through one of these schemes.
      - Pin to its own domain
      - ``reset_sync``, two edges of the domain's clock
 
-In ``func`` the crossing paths are bounded in delay and are not timed as
-synchronous paths. In ``shift`` they are timed like any other path.
+In ``func`` each crossing path is bounded to one period of clk_core, clk_echo
+and clk_cal (10 ns at 100 MHz, 9.09 ns at 110 MHz) and is not timed as a
+synchronous path. In ``shift`` the crossing paths are timed like any other
+path.
 
 Each domain has its own active-low reset (``rst_core_n``, ``rst_echo_n``,
 ``rst_cal_n``, ``rst_ring_n``), asserted asynchronously and released on its
 own clock. A side in reset sends its state through the link handshake, and
 neither side of a crossing leaves its reset state until it has seen the other
 side's reset and its acknowledgement has returned. A reset pulse of any width
-(10 ns included) therefore reaches both sides. While a link is down, its
-crossing holds nothing on either side and its port accepts no transfer.
-Interface, section Resets, gives what each reset does.
+(one core period of 10 ns or 9.09 ns included) therefore reaches both sides.
+While a link is down, its crossing holds nothing on either side and its port
+accepts no transfer. Interface, section Resets, gives what each reset does.
 
 Every flip-flop is a scan flip-flop. There are 16 chains on ``scan_in`` and
 ``scan_out``, 13 on clk_core and one each on clk_echo, clk_cal and clk_ring.
