@@ -120,6 +120,15 @@ grade-sdc:
 grade-sdc-check:
 	python3 scripts/grade_sdc.py constraints/func.sdc constraints/func_110.sdc --check
 
+# Setup ends of a stage by cause, under ENDS_SLACK (0 ns unless given)
+ENDS_STAGE ?= 4_2_cts_repair
+export ENDS_STAGE
+.PHONY: failing-ends
+failing-ends: $(BUILD_DIR)/$(ENDS_STAGE).odb
+	$(RUN_STAGE) scripts/failing_ends.tcl > $(LOGS)/failing_ends_$(ENDS_STAGE).log 2>&1 \
+		|| { tail -20 $(LOGS)/failing_ends_$(ENDS_STAGE).log; exit 1; }
+	@grep '^failing_ends:' $(LOGS)/failing_ends_$(ENDS_STAGE).log
+
 # Landing checks
 .PHONY: ci
 ci:

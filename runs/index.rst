@@ -325,3 +325,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,127,146
+   * - 035 trial at 9.09 ns
+     - 31adaca
+     - tree stage (estimate)
+     - +0.211
+     - 0
+     - -
+     - -
+     - -
+     - (placed) 1,154,610
