@@ -585,9 +585,11 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in both modes with 0.05 ns of
 hold uncertainty. Port budgets count from the clock edge at the block's clock
 pin and include the tree's insertion delay.
 
-A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns for the DAC registers' clock
-latency L and their launch X, the register's clock-to-output, the port
-buffer and the wire between them. L and X are taken here at ss with the 5%
+A DAC output leaves 10 - 6.5 - 0.3 = 3.2 ns at 100 MHz, and 9.09 - 5.91 -
+0.3 = 2.88 ns at 110 MHz, for the DAC registers' clock latency L and their
+launch X, the register's clock-to-output, the port buffer and the wire
+between them. The figures below are for 100 MHz, and the section `Closing
+the 110 MHz grade`_ gives those of the faster grade. L and X are taken here at ss with the 5%
 late derate, as sign-off's setup report and the clock report give them, so
 L + X must stay within 3.2 ns.
 
@@ -688,6 +690,120 @@ um2, or 2,200 ``dlygate4sd3_1`` at about 10 um2 each.
 Scan links stay short because the chains follow the placement within one
 domain. If the routed cells stay near 0.9 mm2, the budget is 18,000 um2 and
 the scan links keep about 950 cells.
+
+Closing the 110 MHz grade
+-------------------------
+
+The layout is built at 9.09 ns: synthesis, placement, the trees and every
+repair read the 110 MHz constraints, and the 100 MHz grade is then met with
+0.91 ns more on every register path. Echo and calibration inputs keep their
+budgets in nanoseconds, so their paths have 9.09 - 4.5 = 4.59 ns and
+9.09 - 4.0 = 5.09 ns from the pin plus their tree's latency, less 0.3 ns of
+uncertainty. SRAM read data, which leave the macro after the falling edge,
+have half a period, 4.545 ns, to reach their registers.
+
+The trial of release 2.0 at 9.09 ns (run 035) closed every register path
+at the tree stage, with +0.211 ns in the estimate. What it could not close
+is the DAC port. At ss the tree's latest sink came at 2.542 ns and its mean
+at 2.080 ns. The DAC registers must lie within 0.6 ns of the latest sink
+(the skew target, DAC registers counted) and within 0.5 ns of the mean
+(sign-off's clocks check), so L must be at least 1.94 ns. With X at 1.173
+ns that leaves 2.88 - 1.94 - 1.173 = -0.23 ns. Because skew does not depend
+on the period, the window binds at both grades, and the 110 MHz grade must
+find about 0.25 ns in X or in the tree's latest sinks.
+
+The changes below are made for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Measured at the tree stage
+   * - The DAC register drives only its port buffer. Its other loads (the
+       next register's scan input and the logic that reads ``dac_data``)
+       hang on the port net behind a ``buf_1``.
+     - The register's output carried 20 fF, 38 um of wire to a load buffer
+       among them, and took 0.864 ns.
+     - X 1.173 to 1.068 ns, DAC slack +0.212 to +0.330 ns at L = 1.48 ns
+   * - The DAC registers go into the window before they keep slack: the
+       stage may take their slack at 9.09 ns down to -0.27 ns, which is
+       +0.05 ns at 10 ns.
+     - Skew binds at both grades, and the 100 MHz grade must pass on the
+       same layout.
+     - A rule, with no gain of its own
+   * - The late-load moves try the six nearest drivers within reach.
+     - At 9.09 ns nearly every tap was late, and the tree stage took 41.6
+       minutes against 0.7.
+     - Runtime only
+   * - Repair keeps clock buffers off data nets.
+     - Release 2.0 has 1,686 of them, about 1 mW (run 030), and synthesis
+       at 9.09 ns gives 4% more cells against 2.7 mW of power margin.
+     - Not measured at the tree stage
+
+The tree's structure is kept. These alternatives were built at the tree
+stage on the trial's placement and timed before the late-load moves, against
+a latest sink of 2.542 ns and a mean of 2.073 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alternative
+     - Latest sink (ns)
+     - Mean (ns)
+     - DAC registers (ns)
+   * - As built
+     - 2.542
+     - 2.073
+     - 1.495
+   * - Lines over 2.7 mm (six) from the upper trunk level
+     - 2.470
+     - 2.208
+     - 1.484
+   * - Lines over 2.3 mm (17) through an inverter pair of their own from
+       the pin
+     - 2.490
+     - not read
+     - 1.645
+   * - One trunk level, roots of five lines, three trunk inverters at the pin
+     - 2.601
+     - 2.163
+     - 1.753
+   * - No trunk level, roots of eight lines at the pin inverter
+     - 2.678
+     - 2.227
+     - 1.487
+   * - Four inverters on lines over 1.8 mm
+     - 2.692
+     - not read
+     - 1.486
+   * - All hubs ``clkinv_16``
+     - 2.607
+     - 2.126
+     - 1.492
+   * - Tighter hub, leaf or tap slew targets
+     - 2.541 to 2.588
+     - 2.065 to 2.080
+     - 1.492 to 1.495
+
+Every load added to the clk_core pin's net moves the whole tree, the DAC
+registers with it, because the pin is driven through the board's clock
+buffer. A trunk of fan-out three is the fastest way to reach the tree's 71
+lines, and the far lines' gain is lost at the pin or in the trunk's load.
+
+With these changes the DAC registers are expected near 1.9 ns at ss, where
+the launch leaves about -0.15 ns at 9.09 ns before routing, and routing has
+added 0.07 to 0.17 ns to the tree's latest sinks. If the layout misses the
+DAC outputs at 110 MHz, the miss stands as an open item of the 110 MHz
+configuration with its figure, and the 100 MHz configuration must still
+pass on the same layout.
+
+The sign-off command's power check runs the testbench, which sets its own
+10 ns clock, so the ``power`` figure of the 110 MHz configuration is the
+block's power on the sustained workload at 100 MHz, the same figure as the
+100 MHz configuration's. Dynamic power at 110 MHz is about 10% higher
+(estimate, by the ratio of the clocks). The 100 MHz configuration keeps the
+goal of at most 170 mW.
 
 Decisions
 ---------
