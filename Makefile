@@ -7,7 +7,8 @@ SYNTH_THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SDC_FILE ?= constraints/func.sdc
+# The layout is built at the 110 MHz grade
+SDC_FILE ?= constraints/func_110.sdc
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 include tools/tools.mk

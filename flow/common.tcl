@@ -66,6 +66,16 @@ proc cell_area {} {
     return [list $count $area]
 }
 
+# Repair setup without the DAC port paths, and then time them again. Their cells are fixed by
+# the tree stage, and the repair, which works from the worst end, would stop at their miss
+# at 9.09 ns and leave other ends unrepaired.
+proc repair_setup {} {
+    set ports [get_ports {dac_data[*] dac_frame}]
+    set_false_path -setup -to $ports
+    repair_timing -setup
+    unset_path_exceptions -setup -to $ports
+}
+
 # Save the database and stage figures
 proc save_stage {name {placed 1}} {
     write_db $::build_dir/$name.odb

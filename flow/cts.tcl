@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 3_4_detail_place
+unset_dont_use $clock_buffer_cells
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -421,70 +422,7 @@ foreach net $tree_nets {
     assign_ndr -ndr clock_line -net [$net getName]
 }
 
-# Measure the sink arrivals. Read the constraints again first, because port delays taken
-# from the mean arrival follow the tree.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-set logic_sinks [lmap pin [concat [all_registers -rise_clock clk_core -clock_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]] {
-    expr {[get_full_name $pin] in $dac_pins ? [continue] : $pin}
-}]
-proc arrivals {pins} {
-    return [lmap pin $pins {get_property $pin arrival_max_rise}]
-}
-set logic_arrivals [arrivals $logic_sinks]
-set latest [tcl::mathfunc::max {*}$logic_arrivals]
-set earliest [tcl::mathfunc::min {*}$logic_arrivals]
-set dac_sinks [get_pins $dac_pins]
-puts [format "cts: logic sinks %.3f to %.3f ns, DAC registers %.3f ns before the DAC line" $earliest $latest \
-    [tcl::mathfunc::max {*}[arrivals $dac_sinks]]]
-
-# Bring the DAC registers into their window below the latest sink, by inverter pairs and
-# then smaller inverters, while the outputs keep their slack margin
-set dac_ports [get_ports {dac_data[*] dac_frame}]
-proc dac_state {} {
-    return [list [tcl::mathfunc::max {*}[arrivals $::dac_sinks]] \
-        [tcl::mathfunc::min {*}[lmap port $::dac_ports {get_property $port slack_max}]]]
-}
-proc relegalize {} {
-    foreach inst $::tree_insts {
-        $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-    foreach inst $::tree_insts {
-        $inst setPlacementStatus FIRM
-    }
-    estimate_parasitics -placement
-}
-set dac_target [expr {$latest - $dac_window}]
-set pairs 0
-while {1} {
-    lassign [dac_state] dac_clock dac_slack
-    if {$dac_clock >= $dac_target || $dac_slack < $dac_slack_margin + $dac_pair_step || $pairs >= 8} break
-    add_dac_pair
-    relegalize
-    incr pairs
-}
-foreach inst $tree_insts {
-    if {![string match ck_dac_line_* [$inst getName]]} continue
-    set cell [sta::db_inst_to_sta $inst]
-    set best [list [get_property $cell ref_name] {*}[dac_state]]
-    foreach master $dac_slow_cells {
-        replace_cell $cell $master
-        lassign [dac_state] dac_clock dac_slack
-        if {$dac_slack >= $dac_slack_margin && $dac_clock <= $dac_target && $dac_clock > [lindex $best 1]} {
-            set best [list $master $dac_clock $dac_slack]
-        }
-    }
-    replace_cell $cell [lindex $best 0]
-}
-lassign [dac_state] dac_clock dac_slack
-puts [format "cts: %d inverter pairs ahead of the DAC hubs, DAC registers at %.3f ns against %.3f ns, output slack %.3f ns" \
-    $pairs $dac_clock $dac_target $dac_slack]
-
-# Balance the tree by slowing the early lines, hubs and taps toward the DAC registers. This
-# keeps the tree's mean low, near the DAC registers, instead of raising the DAC branch.
+# Walk the tree and time its sinks
 proc loads_below {iterms} {
     set found {}
     foreach iterm $iterms {
@@ -521,6 +459,141 @@ proc output_slew {cells} {
     }
     return $slew
 }
+proc relegalize {} {
+    foreach inst $::tree_insts {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $::tree_insts {
+        $inst setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
+}
+proc register_sinks {iterm} {
+    set found {}
+    set level [list $iterm]
+    while {[llength $level]} {
+        set next {}
+        foreach load [loads_below $level] {
+            if {[lsearch -exact $::tree_insts [$load getInst]] >= 0} {
+                lappend next $load
+            } else {
+                lappend found [sta::db_to_sta_pin $load]
+            }
+        }
+        set level $next
+    }
+    return $found
+}
+
+# Measure the sink arrivals. Read the constraints again first, because port delays taken
+# from the mean arrival follow the tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set logic_sinks [lmap pin [concat [all_registers -rise_clock clk_core -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]] {
+    expr {[get_full_name $pin] in $dac_pins ? [continue] : $pin}
+}]
+proc arrivals {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+set logic_arrivals [arrivals $logic_sinks]
+set latest [tcl::mathfunc::max {*}$logic_arrivals]
+set earliest [tcl::mathfunc::min {*}$logic_arrivals]
+set dac_sinks [get_pins $dac_pins]
+puts [format "cts: logic sinks %.3f to %.3f ns, DAC registers %.3f ns before the DAC line" $earliest $latest \
+    [tcl::mathfunc::max {*}[arrivals $dac_sinks]]]
+
+# Drive the lines that hold the latest sinks through an inverter pair of their own from the
+# clock pin, in place of the four inverters ahead of the roots. One inverter at the pin
+# drives six such pairs, of three lines each.
+set ranked {}
+foreach line $lines {
+    set input [input_of [lindex $line 0 0]]
+    lassign [span_of [register_sinks $input]] - line_latest
+    lappend ranked [list $line_latest $input]
+}
+set express_starts [lmap item [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$express_lines - 1}]] {
+    lindex $item 1
+}]
+if {[llength $express_starts]} {
+    set express_inputs {}
+    for {set first 0} {$first < [llength $express_starts]} {incr first $root_lines} {
+        set express [add_driver $root_cell [lrange $express_starts $first [expr {$first + $root_lines - 1}]] \
+            $root_location ck_express]
+        lappend express_inputs [input_of $express]
+    }
+    set express_driver [add_driver $pin_cell $express_inputs $root_location ck_express]
+    [input_of $express_driver] connect [$block findNet clk_core]
+    foreach net [lrange $tree_nets end-[llength $express_inputs] end] {
+        assign_ndr -ndr clock_line -net [$net getName]
+    }
+}
+
+# Remove the roots and trunk inverters left without loads
+set removed 1
+set emptied 0
+while {$removed} {
+    set removed 0
+    foreach inst $tree_insts {
+        if {![string match ck_root_* [$inst getName]] && ![string match ck_trunk_* [$inst getName]]} continue
+        set net [[output_of $inst] getNet]
+        if {[llength [$net getITerms]] > 1} continue
+        set tree_insts [lsearch -all -inline -not -exact $tree_insts $inst]
+        set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+        incr emptied
+    }
+}
+relegalize
+set logic_arrivals [arrivals $logic_sinks]
+set latest [tcl::mathfunc::max {*}$logic_arrivals]
+puts [format "cts: %d lines through the express pair, %d roots and trunk inverters removed, logic sinks %.3f to %.3f ns" \
+    [llength $express_starts] $emptied [tcl::mathfunc::min {*}$logic_arrivals] $latest]
+
+# Bring the DAC registers into their window below the latest sink, by inverter pairs and
+# then smaller inverters, while the outputs keep their slack margin
+set dac_ports [get_ports {dac_data[*] dac_frame}]
+proc dac_state {} {
+    return [list [tcl::mathfunc::max {*}[arrivals $::dac_sinks]] \
+        [tcl::mathfunc::min {*}[lmap port $::dac_ports {get_property $port slack_max}]]]
+}
+set dac_target [expr {$latest - $dac_window}]
+set pairs 0
+while {1} {
+    lassign [dac_state] dac_clock dac_slack
+    if {$dac_clock >= $dac_target || $dac_slack < $dac_slack_margin + $dac_pair_step || $pairs >= 8} break
+    add_dac_pair
+    relegalize
+    incr pairs
+}
+foreach inst $tree_insts {
+    if {![string match ck_dac_line_* [$inst getName]]} continue
+    set cell [sta::db_inst_to_sta $inst]
+    set best [list [get_property $cell ref_name] {*}[dac_state]]
+
+    # Let a size below the target replace one that a last pair took past it
+    if {[lindex $best 1] > $dac_target} {
+        lset best 1 -1e9
+    }
+    foreach master $dac_slow_cells {
+        replace_cell $cell $master
+        lassign [dac_state] dac_clock dac_slack
+        if {$dac_slack >= $dac_slack_margin && $dac_clock <= $dac_target && $dac_clock > [lindex $best 1]} {
+            set best [list $master $dac_clock $dac_slack]
+        }
+    }
+    replace_cell $cell [lindex $best 0]
+}
+lassign [dac_state] dac_clock dac_slack
+puts [format "cts: %d inverter pairs ahead of the DAC hubs, DAC registers at %.3f ns against %.3f ns, output slack %.3f ns" \
+    $pairs $dac_clock $dac_target $dac_slack]
+
+# Balance the tree by slowing the early lines, hubs and taps toward the DAC registers. This
+# keeps the tree's mean low, near the DAC registers, instead of raising the DAC branch.
 proc balance {cells pins candidates floor ceiling} {
     set original [lmap cell $cells {get_property $cell ref_name}]
     set best [list {} [lindex [span_of $pins] 0]]
@@ -558,10 +631,17 @@ proc pull_late {input depth candidates capacity} {
         return 0
     }
     set best [list $home $latest]
+
+    # Try the nearest drivers only, since each try times the tree again
+    set nearby {}
     foreach candidate $candidates {
-        lassign $candidate net driver_x driver_y driver_input
-        if {$net eq $home || abs($driver_x - $x) + abs($driver_y - $y) > $::late_reach} continue
-        if {[llength [$net getITerms]] > $capacity} continue
+        lassign $candidate net driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$net eq $home || $distance > $::late_reach || [llength [$net getITerms]] > $capacity} continue
+        lappend nearby [list $distance $candidate]
+    }
+    foreach item [lrange [lsort -real -index 0 $nearby] 0 [expr {$::late_candidates - 1}]] {
+        lassign [lindex $item 1] net driver_x driver_y driver_input
         $input disconnect
         $input connect $net
         lassign [span_of $pins] - latest
@@ -811,6 +891,18 @@ foreach key [lsort [dict keys $regions]] {
     puts $file $line
     puts "cts: $line"
 }
+
+# Report each line, with the sinks below it
+foreach line $lines {
+    lassign $line stages length
+    set first [lindex $stages 0]
+    lassign [span_of [register_sinks [input_of $first]]] earliest latest
+    set driver [[[input_of $first] getNet] getName]
+    set text [format "line %-18s %6.0f um, first stage %-28s from %-22s sinks %.3f to %.3f ns" [$first getName] \
+        $length [[$first getMaster] getName] $driver $earliest $latest]
+    puts $file $text
+}
+
 set dac_latencies [arrivals $dac_sinks]
 set line [format "DAC registers %d, clock %.3f to %.3f ns, output slack %.3f ns" [llength $dac_latencies] \
     [tcl::mathfunc::min {*}$dac_latencies] [tcl::mathfunc::max {*}$dac_latencies] \

@@ -22,7 +22,7 @@ puts "cts_repair: $line"
 
 # Repair the design, then setup
 repair_design
-repair_timing -setup
+repair_setup
 
 # Legalize
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1

@@ -82,9 +82,15 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
     set others [lmap pin [get_pins -of_objects [get_nets -of_objects [lindex $drivers 0]] -filter "direction==input"] {
         expr {[get_property $pin instance] eq $port_buffer ? [continue] : $pin}
     }]
+
+    # Feed the register's other loads from the port net through a small buffer, so that the
+    # register drives only the port buffer. This takes about 0.1 ns off the launch at ss.
     if {[llength $others]} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $others \
-            -location [list [expr {[lindex $core_box 2] - 40.0}] $pin_y] -buffer_name dac_load -net_name dac_load
+        set load_buffer [insert_buffer -buffer_cell $dac_load_cell -load_pins $others \
+            -location [list [expr {[lindex $core_box 2] - 14.0 - $width}] $pin_y] -buffer_name dac_load -net_name dac_load]
+        set load_input [get_pins -of_objects $load_buffer -filter "direction == input"]
+        disconnect_pin [get_nets -of_objects $load_input] $load_input
+        connect_pin [get_nets -of_objects $port] $load_input
     }
     incr moved
 }

@@ -53,7 +53,7 @@ foreach line [scene_slacks] {
     puts "global_route: before repair $line"
 }
 repair_design
-repair_timing -setup
+repair_setup
 repair_hold -global_routing
 set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
@@ -73,8 +73,21 @@ foreach line [scene_slacks] {
     puts "global_route: final routes: $line"
 }
 global_route -start_incremental
-repair_timing -setup
+repair_setup
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# Put a buffer back at each input port whose net the repair gave logic, because sign-off wants
+# a buffer between a port and logic. Setup repair at 9.09 ns moved reset synchronizers onto
+# the reset pins' nets.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    if {[string match clk_* [get_name $port]]} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match *__buf_* [get_property [get_property $loads instance] ref_name]]} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads -buffer_name port_buffer -net_name port_buffer
+    incr port_buffers
+}
+puts "global_route: $port_buffers input ports given their buffer back"
 detailed_placement
 check_placement -verbose
 file delete -force $congestion_report

@@ -20,6 +20,10 @@ set dont_use {
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_*
 }
 
+# Keep clock buffers off data nets. The tree stage lifts this for its own cells.
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_*}
+lappend dont_use {*}$clock_buffer_cells
+
 # Floorplan
 set site unithd
 set core_utilization 0.56
@@ -80,6 +84,7 @@ set region_vote_fanout 40
 set region_vote_passes 20
 set region_type INCLUSIVE
 set dac_register_inset 8.0
+set dac_load_cell sky130_fd_sc_hd__buf_1
 set placement_padding_cell sky130_fd_sc_hd__conb_1
 
 # Scan
@@ -101,6 +106,7 @@ set line_leaves 3
 set line_inverters 2
 set line_bias 1.0
 set root_lines 3
+set express_lines 18
 set trunk_fanout 3
 set line_span 500.0
 set balance_margin 0.0
@@ -109,6 +115,7 @@ set rehang_reach 250.0
 set rehang_hub_taps 10
 set tree_skew_target 0.50
 set late_reach 350.0
+set late_candidates 6
 set sink_slew_limit 0.18
 set tree_slew_limit 0.4
 set line_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
@@ -135,7 +142,10 @@ set tap_span 150.0
 set tap_slew 0.12
 set channel_min_width 100.0
 set dac_window 0.52
-set dac_slack_margin 0.05
+# The DAC registers go into the skew window before they keep slack. At 9.09 ns the window
+# can cost them up to 0.27 ns of slack below zero, which is 0.05 ns at 10 ns, whose DAC budget
+# is 0.32 ns wider.
+set dac_slack_margin -0.27
 set dac_first_cell sky130_fd_sc_hd__clkinv_2
 set dac_pair_step 0.2
 set dac_slow_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}

@@ -36,6 +36,9 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
+# The 110 MHz grade's constraints, written from the 100 MHz ones
+run_step grade-sdc make grade-sdc-check
+
 # Reference model and test cases
 run_step model python3 -m pytest -q tests/test_model.py tests/test_split_gate_copies.py
 run_step cases bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
@@ -59,6 +62,7 @@ run_step floorplan-check make check-floorplan
 run_step equiv make equiv
 run_step scan-sim make scan-sim
 run_step signoff-early signoff_verdict signoff/rtg.toml build/ci/early --early build/rtg/3_4_detail_place.def
+run_step signoff-early-110 signoff_verdict signoff/rtg_110.toml build/ci/early_110 --early build/rtg/3_4_detail_place.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -13,7 +13,8 @@ FIELDS = re.compile(r"wns\s+(-?[\d.]+) ns\s+tns\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stages_file", type=Path)
-    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
+    parser.add_argument("--pending", type=Path, nargs="+", default=[Path("tb/pending")])
+    parser.add_argument("--name", default="rtg_110", help="configuration whose constraints the flow times")
     arguments = parser.parse_args()
 
     # Find the last line of the latest routed stage
@@ -36,13 +37,13 @@ def main():
     print(f"slack_gate: {stage}: setup {setup:.3f} ns, total {total:.3f} ns, hold {hold:.3f} ns")
 
     # Accept a miss only where the open items list it
-    pending = arguments.pending.read_text() if arguments.pending.exists() else ""
-    listed = re.search(r"^rtg:slack\b", pending, re.M) is not None
+    pending = "".join(path.read_text() for path in arguments.pending if path.exists())
+    listed = re.search(rf"^{re.escape(arguments.name)}:slack\b", pending, re.M) is not None
     misses = [name for name, value in (("setup", setup), ("hold", hold)) if value < 0]
     if misses and not listed:
-        print(f"slack_gate: FAIL: negative {' and '.join(misses)} slack that tb/pending does not list")
+        print(f"slack_gate: FAIL: negative {' and '.join(misses)} slack that the open items do not list under {arguments.name}:slack")
         return 1
-    print("slack_gate: PASS" if not misses else "slack_gate: misses listed in tb/pending")
+    print("slack_gate: PASS" if not misses else f"slack_gate: misses listed under {arguments.name}:slack")
     return 0
 
 
