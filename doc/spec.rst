@@ -626,8 +626,8 @@ run 022) had L 2.0043 ns, X 1.0963 ns and 0.0994 ns of slack.
      - 0.5 ns
      - Mean 1.8 ns, for the shift window below
 
-The farthest registers lie about 2.3 mm of channel from the clk_core pin,
-since the SRAMs block met3 and met4. The pin drives the roots through two
+The farthest registers lie up to 3.3 mm of line from the tree's roots,
+which stand beside the clk_core pin, since the SRAMs block met3 and met4. The pin drives the roots through two
 trunk levels of three inverters, and each root drives up to three lines of
 two ``clkinv_16`` inverters along the channels, with the fan-out (a leaf
 inverter, a hub and a tap or clock-gate copy) at the far end. Each line
@@ -656,8 +656,8 @@ mean, which clk_core's sinks set at about 2.2 ns. The echo and calibration
 inputs have a minimum input delay of 1.0 ns, so at ss each input path needs
 about (1.05 x 1.8 + 0.05 - 1.0) / 0.95 = 1.0 ns of its own delay, and hold
 repair pads the short ones. At ff the trees are under 0.9 ns and the inputs
-hold without padding. ``dac_sync`` (0.5 ns minimum) and the ring inputs
-(0 ns) are padded by about their tree's insertion delay.
+hold without padding. ``dac_sync`` (0.5 ns minimum at 100 MHz, 0.45 ns at
+110 MHz) and the ring inputs (0 ns) are padded by about their tree's insertion delay.
 
 In ``shift`` the four trees run from one clock, and the difference between
 clk_core's tree and the short trees falls on each path that crosses
@@ -695,8 +695,9 @@ Closing the 110 MHz grade
 -------------------------
 
 The layout is built at 9.09 ns: synthesis, placement, the trees and every
-repair read the 110 MHz constraints, and the 100 MHz grade is then met with
-0.91 ns more on every register path. Echo and calibration inputs keep their
+repair read the 110 MHz constraints. The 100 MHz grade then has 0.91 ns more
+on every full-cycle register path, 0.455 ns more on the SRAM read data,
+which have half a cycle, and 0.32 ns more on the DAC outputs. Echo and calibration inputs keep their
 budgets in nanoseconds, so their paths have 9.09 - 4.5 = 4.59 ns and
 9.09 - 4.0 = 5.09 ns from the pin plus their tree's latency, less 0.3 ns of
 uncertainty. SRAM read data, which leave the macro after the falling edge,
@@ -732,6 +733,21 @@ The changes below are made for the grade.
      - Skew binds at both grades, and the 100 MHz grade must pass on the
        same layout.
      - A rule, with no gain of its own
+   * - The 18 lines whose sinks come latest are driven through an inverter
+       pair of their own from the clk_core pin, in place of the pin
+       inverter, two trunk levels and a root. One pin-side inverter drives
+       six pairs of three lines each. Roots and trunk inverters left without
+       loads are removed.
+     - The window is set by the latest sink alone, so a gain there is a
+       gain in L, however the rest of the tree moves.
+     - Latest sink 2.500 to 2.406 ns, DAC slack at 9.09 ns -0.154 to
+       -0.039 ns (the 12 and 24 latest lines gave 2.481 and 2.471 ns)
+   * - Setup repair leaves the DAC port paths out, and times them again
+       afterwards.
+     - Their cells are fixed by the tree stage. The repair works from the
+       worst end, and at global route it stopped at their miss with 181
+       ends unrepaired.
+     - Not a tree-stage figure
    * - The late-load moves try the six nearest drivers within reach.
      - At 9.09 ns nearly every tap was late, and the tree stage took 41.6
        minutes against 0.7.
@@ -741,9 +757,9 @@ The changes below are made for the grade.
        at 9.09 ns gives 4% more cells against 2.7 mW of power margin.
      - Not measured at the tree stage
 
-The tree's structure is kept. These alternatives were built at the tree
-stage on the trial's placement and timed before the late-load moves, against
-a latest sink of 2.542 ns and a mean of 2.073 ns:
+These alternatives of the tree's structure were built at the tree stage on
+the trial's placement and timed before the late-load moves, against a latest
+sink of 2.542 ns and a mean of 2.073 ns:
 
 .. list-table::
    :header-rows: 1
@@ -789,14 +805,23 @@ a latest sink of 2.542 ns and a mean of 2.073 ns:
 Every load added to the clk_core pin's net moves the whole tree, the DAC
 registers with it, because the pin is driven through the board's clock
 buffer. A trunk of fan-out three is the fastest way to reach the tree's 71
-lines, and the far lines' gain is lost at the pin or in the trunk's load.
+lines. Only the latest sink counts for the DAC window, however, and the mean
+may rise as long as the DAC registers stay within 0.5 ns of it. Lines chosen
+by length moved the latest sink by at most 0.07 ns, because a line's length
+does not tell how late its sinks are. The express pair therefore takes the
+lines whose sinks are measured latest.
 
-With these changes the DAC registers are expected near 1.9 ns at ss, where
-the launch leaves about -0.15 ns at 9.09 ns before routing, and routing has
-added 0.07 to 0.17 ns to the tree's latest sinks. If the layout misses the
-DAC outputs at 110 MHz, the miss stands as an open item of the 110 MHz
-configuration with its figure, and the 100 MHz configuration must still
-pass on the same layout.
+With these changes the DAC registers are placed at 1.86 ns at ss, where the
+launch leaves -0.04 ns at 9.09 ns and +0.28 ns at 10 ns before routing.
+Routing has added 0.07 to 0.17 ns to the tree's latest sinks. On the layout
+of run 036 it added 0.165 ns. The DAC outputs then miss by 0.188 ns at 9.09
+ns and keep +0.132 ns at 10 ns, and the clock report's clk_core skew at ss
+is 0.680 ns, above the 0.6 ns target at both grades. The window below the
+latest sink must therefore keep room for the routing gap, which costs the
+110 MHz grade as much again. If the layout
+misses the DAC outputs at 110 MHz, the miss stands as an open item of the
+110 MHz configuration with its figure, and the 100 MHz configuration must
+still pass on the same layout.
 
 The sign-off command's power check runs the testbench, which sets its own
 10 ns clock, so the ``power`` figure of the 110 MHz configuration is the

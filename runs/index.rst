@@ -334,3 +334,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - (placed) 1,154,610
+   * - 036 layouts at 9.09 ns
+     - 740feab
+     - sign-off (100 MHz full, 110 MHz slack and clocks)
+     - +0.132 (100 MHz), -0.188 (110 MHz)
+     - -5.349 (110 MHz)
+     - +0.125
+     - 0
+     - 0
+     - 1,137,240

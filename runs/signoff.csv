@@ -3,19 +3,19 @@ rtg,bench_cycles,45000
 rtg,bench_measure_end_ns,157225
 rtg,bench_measure_start_ns,97225
 rtg,bench_samples_per_cycle_pct,100
-rtg,cell_area_um2,1.12715e+06
+rtg,cell_area_um2,1.13724e+06
 rtg,core_area_um2,6.18821e+06
 rtg,die_area_um2,6.32611e+06
 rtg,excepted_endpoints,7314
 rtg,exceptions,23
-rtg,hold_slack_ns,0.135602
+rtg,hold_slack_ns,0.124608
 rtg,max_delays_ns,70
 rtg,period_ns,10
-rtg,power_mw,167.301
-rtg,setup_slack_ns,0.039501
-rtg,synth_cells,87112
-rtg,timed_endpoints,61440
-rtg,wire_length_um,5.9475e+06
+rtg,power_mw,169.121
+rtg,setup_slack_ns,0.131622
+rtg,synth_cells,90803
+rtg,timed_endpoints,61460
+rtg,wire_length_um,5.99082e+06
 rtg_frame_lead,bench_cycles,45000
 rtg_frame_lead,bench_measure_end_ns,157225
 rtg_frame_lead,bench_measure_start_ns,97225
