@@ -36,6 +36,7 @@ proc place_at {inst location} {
 
 # Cut each DAC port path down to its register and port buffer
 set moved 0
+set dac_pairs {}
 set removed 0
 foreach port [get_ports {dac_data[*] dac_frame}] {
     set path [find_timing_paths -to $port -path_delay max]
@@ -73,12 +74,20 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
         }
     }
 
-    # Place both at the pin and buffer the other loads
+    # Size both and place them side by side in the pin's row: the buffer against the core's
+    # edge and the register just west of it. On the layout of 740feab, later stages had moved
+    # them up to 56 um apart and 35 um off the pin, and their outputs missed by up to 0.27 ns
+    # more than those of pairs left side by side.
     set pin_y [microns [[[$block findBTerm [get_full_name $port]] getBBox] yMin]]
     set register_inst [sta::sta_to_db_inst $register]
+    set buffer_inst [sta::sta_to_db_inst $port_buffer]
+    replace_cell $register $dac_register_cell
+    replace_cell $port_buffer $dac_buffer_cell
     set width [microns [[$register_inst getMaster] getWidth]]
-    place_at $register_inst [list [expr {[lindex $core_box 2] - 8.0 - $width}] $pin_y]
-    place_at [sta::sta_to_db_inst $port_buffer] [list [expr {[lindex $core_box 2] - 4.0}] $pin_y]
+    set buffer_x [expr {[lindex $core_box 2] - [microns [[$buffer_inst getMaster] getWidth]]}]
+    place_at $buffer_inst [list $buffer_x $pin_y]
+    place_at $register_inst [list [expr {$buffer_x - $width}] $pin_y]
+    lappend dac_pairs [list $port $register_inst $buffer_inst]
     set others [lmap pin [get_pins -of_objects [get_nets -of_objects [lindex $drivers 0]] -filter "direction==input"] {
         expr {[get_property $pin instance] eq $port_buffer ? [continue] : $pin}
     }]
@@ -87,7 +96,7 @@ foreach port [get_ports {dac_data[*] dac_frame}] {
     # register drives only the port buffer. This takes about 0.1 ns off the launch at ss.
     if {[llength $others]} {
         set load_buffer [insert_buffer -buffer_cell $dac_load_cell -load_pins $others \
-            -location [list [expr {[lindex $core_box 2] - 14.0 - $width}] $pin_y] -buffer_name dac_load -net_name dac_load]
+            -location [list [expr {$buffer_x - $width - 4.0}] $pin_y] -buffer_name dac_load -net_name dac_load]
         set load_input [get_pins -of_objects $load_buffer -filter "direction == input"]
         disconnect_pin [get_nets -of_objects $load_input] $load_input
         connect_pin [get_nets -of_objects $port] $load_input
@@ -102,6 +111,24 @@ set_placement_padding -masters $placement_padding_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Keep each DAC register and port buffer where it now stands: later stages legalize around
+# cells that are FIRM and do not move them
+set worst_gap 0.0
+set worst_offset 0.0
+foreach pair $dac_pairs {
+    lassign $pair port register_inst buffer_inst
+    lassign [$register_inst getLocation] register_x register_y
+    lassign [$buffer_inst getLocation] buffer_x buffer_y
+    set pin_y [[[$block findBTerm [get_full_name $port]] getBBox] yMin]
+    set gap [microns [expr {abs($buffer_x - $register_x - [[$register_inst getMaster] getWidth]) + abs($buffer_y - $register_y)}]]
+    set worst_gap [expr {max($worst_gap, $gap)}]
+    set worst_offset [expr {max($worst_offset, [microns [expr {abs($buffer_y - $pin_y)}]])}]
+    $register_inst setPlacementStatus FIRM
+    $buffer_inst setPlacementStatus FIRM
+}
+puts [format "detail_place: %d DAC registers and port buffers fixed, register to buffer %.2f um and buffer to pin row %.2f um at most" \
+    [llength $dac_pairs] $worst_gap $worst_offset]
 
 write_def $build_dir/3_4_detail_place.def
 save_stage 3_4_detail_place

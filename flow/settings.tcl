@@ -141,7 +141,12 @@ set gated_tap_sinks 4
 set tap_span 150.0
 set tap_slew 0.12
 set channel_min_width 100.0
-set dac_window 0.52
+# The tree stage puts the DAC registers at most this far below the latest logic sink, and
+# balances the early part of the tree toward them. On the layout of 740feab the window came
+# out 0.551 ns at the tree stage and 0.680 ns routed at ss, against 0.6: routing delayed the
+# latest sink 0.165 ns past its estimate and the DAC registers about 0.035 ns. 0.40 ns leaves
+# room for that gap and the last inverter pair's shortfall.
+set dac_window 0.40
 # The DAC registers go into the skew window before they keep slack. At 9.09 ns the window
 # can cost them up to 0.27 ns of slack below zero, which is 0.05 ns at 10 ns, whose DAC budget
 # is 0.32 ns wider.
