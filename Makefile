@@ -130,6 +130,21 @@ failing-ends: $(BUILD_DIR)/$(ENDS_STAGE).odb
 		|| { tail -20 $(LOGS)/failing_ends_$(ENDS_STAGE).log; exit 1; }
 	@grep '^failing_ends:' $(LOGS)/failing_ends_$(ENDS_STAGE).log
 
+# DAC launch by register and port buffer cell, from Liberty alone (specification, section
+# Closing the 110 MHz grade)
+.PHONY: dac-launch-cells
+dac-launch-cells:
+	@mkdir -p $(LOGS)
+	$(RUN_STAGE) scripts/dac_launch_cells.tcl > $(LOGS)/dac_launch_cells.log 2>&1 \
+		|| { tail -20 $(LOGS)/dac_launch_cells.log; exit 1; }
+	@grep '^dac_launch_cells:' $(LOGS)/dac_launch_cells.log
+
+# Worst setup slack by group of ends, from a finished sign-off run's timing tables
+SLACK_RUN ?= build/signoff/rtg
+.PHONY: slack-groups
+slack-groups:
+	python3 scripts/slack_groups.py $(SLACK_RUN)
+
 # Landing checks
 .PHONY: ci
 ci:
