@@ -110,7 +110,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/func.sdc",
+   "constraints/func_110.sdc",
    "constraints/shift.sdc"
   ]
  },
