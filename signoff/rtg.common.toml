@@ -72,7 +72,6 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
 [power]
-workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 

@@ -19,6 +19,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power on the sustained workload at this grade's core period (specification, section Clock
+# gating for power)
+[power]
+workload = "test=workload"
+
 # Power on the sustained workload (specification, section Clock gating for power)
 [[goal]]
 figure = "power_mw"

@@ -19,3 +19,8 @@ sdc = ["constraints/func_110.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power on the sustained workload at this grade's core period: the bench runs clk_core at
+# the period that it is given (specification, section Closing the 110 MHz grade)
+[power]
+workload = "test=workload +period_ns=9.09"
