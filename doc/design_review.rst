@@ -466,7 +466,7 @@ requirements, the limits of both grades and the plan alone, working concrete
 cases through it. Findings R110-1 to R110-17 come from that review. Each row
 names the run or check that covers it, and the status gives its result.
 Statuses come from the sign-off command's checks and the project's checks
-on the last layout of run 036.
+on the layout of run 037, which release 3.0 is built from.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +487,8 @@ on the last layout of run 036.
        latest sink to 2.406 ns and the DAC slack to -0.039 ns at the tree
        stage.
      - Sign-off's ``slack`` check under the 110 MHz configuration
-     - Open. The DAC outputs miss by 0.188 ns at ss (run 036), listed in
-       ``tb/pending``
+     - Open. The DAC outputs miss by 0.187 ns at ss (run 037), listed in
+       ``tb/pending``. Run 036's layout missed by 0.188 ns
    * - R110-2
      - The rule that lets the tree stage take the DAC slack to -0.27 ns at
        9.09 ns leaves only +0.05 ns at 10 ns, less than routing adds.
@@ -496,7 +496,7 @@ on the last layout of run 036.
      - The rule stays as a floor, but with the express pair the stage ends
        at -0.039 ns, which is +0.28 ns at 10 ns before routing.
      - Sign-off's ``slack`` check under the 100 MHz configuration
-     - Passes. Setup +0.132 ns at ss, DAC outputs included (run 036)
+     - Passes. Setup +0.133 ns at ss, DAC outputs included (run 037)
    * - R110-3
      - The short trees' port registers could miss sign-off's window of 3%
        of the period (0.273 ns) at 9.09 ns.
@@ -504,14 +504,14 @@ on the last layout of run 036.
      - None beyond the trees' own skew, 0.004 ns or less at ss in the
        tree stage's estimate.
      - Sign-off's ``clocks`` check under both configurations
-     - Passes at both grades (run 036)
+     - Passes at both grades (run 037)
    * - R110-4
      - In ``shift`` the short trees' port registers lie 0.53 to 0.65 ns
        from the shift clock's mean.
      - Moderate
      - None. The check allows 3% of the 40 ns shift period.
      - Sign-off's ``clocks`` check, mode ``shift``
-     - Passes (run 036)
+     - Passes (run 037)
    * - R110-5
      - Crossings in ``shift`` at ff may need more than the three delay cells
        a crossing that the budget planned.
@@ -519,8 +519,8 @@ on the last layout of run 036.
      - Hold repair pads each end as needed, and the hold-buffer share is
        measured.
      - The hold table and sign-off's hold slack in ``shift`` at ff
-     - Passes. Sign-off's hold slack +0.125 ns, the hold table's worst
-       +0.075 ns (shift, ff, ``ring_out_data[7]``) (run 036)
+     - Passes. Sign-off's hold slack +0.118 ns, the hold table's worst
+       +0.071 ns (shift, ff, ``ring_out_data[4]``) (run 037)
    * - R110-6
      - The loop filter's saturating accumulate must close in one cycle at
        9.09 ns.
@@ -528,7 +528,7 @@ on the last layout of run 036.
      - None. The trial's ends within 0.5 ns of failing hold no accumulate
        path.
      - Sign-off's ``slack`` check under the 110 MHz configuration
-     - Passes. Only the DAC outputs miss (run 036)
+     - Passes. Only the DAC outputs miss (run 037)
    * - R110-7
      - SRAM read data have half a period, and the typical-only view can
        hide delay at ss. The constraints carry no duty-cycle term.
@@ -536,43 +536,47 @@ on the last layout of run 036.
      - None. The specification's limits give no duty-cycle uncertainty, and
        none is added.
      - Sign-off's ``slack`` check, paths marked as estimates
-     - Passes (run 036). Estimate, typical-only view
+     - Passes (run 037). Estimate, typical-only view
    * - R110-8
      - Echo and calibration inputs hold at ff only with padding made at ss.
      - Minor
      - None. Hold repair pads at both corners.
      - Sign-off's hold slack at ss and ff
-     - Passes (run 036)
+     - Passes (run 037)
    * - R110-9
      - The 100 MHz power goal (170 mW) had 2.7 mW of margin, and the
        layout at 9.09 ns has 4% more cells and upsized paths.
      - Serious
      - Repair keeps clock buffers off data nets.
      - Sign-off's ``power`` check and goal under the 100 MHz configuration
-     - Passes. 169.12 mW, 0.88 mW under the goal (run 036)
+     - Passes. 168.65 mW, 1.35 mW under the goal (run 037)
    * - R110-10
      - The 110 MHz configuration's power figure is the workload at the
        bench's 10 ns clock, not at 110 MHz, and IR drop at 110 MHz is not
        measured.
      - Moderate
-     - The specification says what the figure measures and gives the 110
-       MHz power as an estimate, about 10% above the 100 MHz figure.
-     - Reading of the specification
-     - Stated. No power or IR figure is measured at 110 MHz
+     - The specification said what the figure measures and gave the 110
+       MHz power as an estimate. Sign-off's power check then showed the
+       premise wrong: it wants the workload at the signed-off period, and
+       the bench takes it as ``+period_ns``. The 110 MHz configuration now
+       runs the workload at 9.09 ns.
+     - Sign-off's ``power`` and ``ir`` checks under the 110 MHz
+       configuration
+     - Fixed. 181.63 mW and 0.53% IR drop at 9.09 ns (run 037)
    * - R110-11
      - The budget's 100 cells for ports and SRAM pins is below the 107
        padded input bits.
      - Minor
      - None to the budget's total, which is what the requirements bound.
      - The hold-buffer share on the routed netlist
-     - Passes. 0.57% of the cell area, 726 cells (run 036)
+     - Passes. 0.61% of the cell area, 789 cells (run 037)
    * - R110-12
      - The crossing and scan-link rows of the budget cannot be judged for
        the new trees.
      - Minor
      - As R110-11.
      - The hold-buffer share
-     - Passes. 0.57% (run 036)
+     - Passes. 0.61% (run 037)
    * - R110-13
      - The plan rejected the far lines on the upper trunk level, although
        its own table showed the latest sink 0.072 ns earlier, which is all

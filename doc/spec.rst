@@ -608,7 +608,11 @@ the register's falling clock-to-output takes 0.8719 ns into 20.8 fF. The
 output arrives at 3.1605 ns, with 0.0395 ns of slack. The clock report reads
 the flow's own extraction rather than sign-off's, and it puts the DAC
 registers at 1.968 to 1.995 ns. Release 1.2's worst output (``dac_data[82]``,
-run 022) had L 2.0043 ns, X 1.0963 ns and 0.0994 ns of slack.
+run 022) had L 2.0043 ns, X 1.0963 ns and 0.0994 ns of slack. On main's
+layout, built at 9.09 ns with each register beside its port buffer (run
+037), the worst output (``dac_data[30]``) has L 2.0447 ns and X 1.0225 ns,
+of which the register's falling clock-to-output takes 0.7446 ns into 6.3 fF
+and the buffer 0.2770 ns, and keeps 0.133 ns of slack at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +760,18 @@ The changes below are made for the grade.
      - Release 2.0 has 1,686 of them, about 1 mW (run 030), and synthesis
        at 9.09 ns gives 4% more cells against 2.7 mW of power margin.
      - Not measured at the tree stage
+   * - Detail placement sizes each DAC register and port buffer, places
+       them side by side in the pin's row, and makes them FIRM, so that
+       later stages legalize around them. Added after run 036.
+     - On run 036's layout later stages had moved them up to 56 um apart
+       and 35 um off the pin. Outputs whose register and buffer stayed side
+       by side kept about 0.25 ns more slack than the worst.
+     - Routed X 1.205 to 1.022 ns on the worst output (runs 036 and 037)
+   * - The tree stage puts the DAC registers at most 0.40 ns below the
+       latest sink, in place of 0.52 ns. Added after run 036.
+     - Routing widened the window by 0.13 ns on run 036's layout (0.551 ns
+       at the tree stage, 0.680 ns routed).
+     - Window 0.431 ns at the tree stage, 0.500 ns routed (run 037)
 
 These alternatives of the tree's structure were built at the tree stage on
 the trial's placement and timed before the late-load moves, against a latest
@@ -811,24 +827,37 @@ by length moved the latest sink by at most 0.07 ns, because a line's length
 does not tell how late its sinks are. The express pair therefore takes the
 lines whose sinks are measured latest.
 
-With these changes the DAC registers are placed at 1.86 ns at ss, where the
-launch leaves -0.04 ns at 9.09 ns and +0.28 ns at 10 ns before routing.
-Routing has added 0.07 to 0.17 ns to the tree's latest sinks. On the layout
-of run 036 it added 0.165 ns. The DAC outputs then miss by 0.188 ns at 9.09
-ns and keep +0.132 ns at 10 ns, and the clock report's clk_core skew at ss
-is 0.680 ns, above the 0.6 ns target at both grades. The window below the
-latest sink must therefore keep room for the routing gap, which costs the
-110 MHz grade as much again. If the layout
-misses the DAC outputs at 110 MHz, the miss stands as an open item of the
-110 MHz configuration with its figure, and the 100 MHz configuration must
-still pass on the same layout.
+With the changes up to run 036 the DAC registers were placed at 1.86 ns at
+ss, where the launch left -0.04 ns at 9.09 ns before routing. Routing added
+0.165 ns to the latest sink, the DAC outputs missed by 0.188 ns at 9.09 ns,
+and the clock report's clk_core skew at ss came to 0.680 ns, above the 0.6
+ns target at both grades (run 036).
 
-The sign-off command's power check runs the testbench, which sets its own
-10 ns clock, so the ``power`` figure of the 110 MHz configuration is the
-block's power on the sustained workload at 100 MHz, the same figure as the
-100 MHz configuration's. Dynamic power at 110 MHz is about 10% higher
-(estimate, by the ratio of the clocks). The 100 MHz configuration keeps the
-goal of at most 170 mW.
+The two changes added after run 036 give the layout of run 037. There the
+latest sink routes at 2.539 ns, the DAC registers at 2.039 to 2.054 ns, and
+skew at ss is 0.500 ns. The worst output's launch takes 1.022 ns, 0.183 ns
+less than on run 036's layout, but the window took that gain: the outputs
+keep 0.133 ns at 10 ns and miss by 0.187 ns at 9.09 ns. For the 110 MHz
+grade, L + X must fit 2.88 ns while L stays within 0.6 ns of the latest
+sink, so the latest sink must come by 3.48 - X, about 2.46 ns with X at
+1.02 ns. That is 0.08 ns earlier than built with no margin for skew, and
+about 0.2 ns earlier with the margin that routing needs. The launch cannot
+give it: of the scan flip-flops with reset, ``sdfrtp_1`` beside a ``buf_6``
+is the fastest pair for this load (``make dac-launch-cells`` times
+``sdfrtp_1``, ``_2`` and ``_4`` with ``buf_2`` to ``buf_12`` from the ss
+Liberty alone, 0.972 to 1.256 ns, run 037), and a port needs its buffer. The 110 MHz grade
+therefore stays open with this miss, and the 100 MHz configuration passes
+on the same layout.
+
+The sign-off command's power check runs the testbench's workload at the
+signed-off period of clk_core, and the bench takes that period as
+``+period_ns``. The 110 MHz configuration therefore runs the workload at
+9.09 ns, and its ``power`` figure is the block's power on the sustained
+workload at 110 MHz, with IR drop at that power (run 037). An earlier
+version of this section said that the bench sets its own 10 ns clock, so
+that the figure would be that of 100 MHz; sign-off's power check failed on
+that workload. The 100 MHz configuration keeps the goal of at most 170 mW,
+and the 110 MHz grade has no power goal.
 
 Decisions
 ---------

@@ -343,3 +343,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,137,240
+   * - 037 DAC pairs at their pins, record runs of release 3.0
+     - 788a3bb
+     - sign-off (110 MHz full, 100 MHz eleven checks)
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,142,042
