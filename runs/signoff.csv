@@ -3,19 +3,36 @@ rtg,bench_cycles,45000
 rtg,bench_measure_end_ns,157225
 rtg,bench_measure_start_ns,97225
 rtg,bench_samples_per_cycle_pct,100
-rtg,cell_area_um2,1.13724e+06
+rtg,cell_area_um2,1.14204e+06
 rtg,core_area_um2,6.18821e+06
 rtg,die_area_um2,6.32611e+06
 rtg,excepted_endpoints,7314
 rtg,exceptions,23
-rtg,hold_slack_ns,0.124608
+rtg,hold_slack_ns,0.117942
 rtg,max_delays_ns,70
 rtg,period_ns,10
-rtg,power_mw,169.121
-rtg,setup_slack_ns,0.131622
+rtg,power_mw,168.649
+rtg,setup_slack_ns,0.132841
 rtg,synth_cells,90803
 rtg,timed_endpoints,61460
-rtg,wire_length_um,5.99082e+06
+rtg,wire_length_um,5.96101e+06
+rtg_110,bench_cycles,45000
+rtg_110,bench_measure_end_ns,157225
+rtg_110,bench_measure_start_ns,97225
+rtg_110,bench_samples_per_cycle_pct,100
+rtg_110,cell_area_um2,1.14204e+06
+rtg_110,core_area_um2,6.18821e+06
+rtg_110,die_area_um2,6.32611e+06
+rtg_110,excepted_endpoints,7314
+rtg_110,exceptions,23
+rtg_110,hold_slack_ns,0.117942
+rtg_110,max_delays_ns,69.09
+rtg_110,period_ns,9.09
+rtg_110,power_mw,181.634
+rtg_110,setup_slack_ns,-0.18716
+rtg_110,synth_cells,90803
+rtg_110,timed_endpoints,61460
+rtg_110,wire_length_um,5.96101e+06
 rtg_frame_lead,bench_cycles,45000
 rtg_frame_lead,bench_measure_end_ns,157225
 rtg_frame_lead,bench_measure_start_ns,97225
