@@ -201,6 +201,9 @@ What failed or was not run
   (release 2.0) to 0.100 ns and the DAC setup margin from +0.040 to +0.133
   ns, but the 110 MHz miss did not move.
 - A layout with the load buffer fixed beside the port buffer.
+- The hold table's worst narrowed from +0.120 ns on release 2.0's layout to
+  +0.071 ns here, on the same end (shift, ff, ``ring_out_data[4]``); its
+  cause was not read.
 - The 100 MHz configuration was run with ``--record`` on the eleven checks
   that give the recorded figures and the ones these changes can move
   (bench, size, placement, routing, power, slack, exceptions, constrained,
