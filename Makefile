@@ -139,6 +139,15 @@ dac-launch-cells:
 		|| { tail -20 $(LOGS)/dac_launch_cells.log; exit 1; }
 	@grep '^dac_launch_cells:' $(LOGS)/dac_launch_cells.log
 
+# Shortest path to one end on the routed layout, both clocks expanded (HOLD_TO, HOLD_MODE,
+# HOLD_CORNER), from the finished database and the hand-off parasitics
+.PHONY: hold-path
+hold-path:
+	@mkdir -p $(LOGS)
+	HOLD_TO='$(HOLD_TO)' HOLD_MODE=$(HOLD_MODE) HOLD_CORNER=$(HOLD_CORNER) $(RUN_STAGE) scripts/hold_path.tcl \
+		> $(LOGS)/hold_path.log 2>&1 || { grep '^hold_path:' $(LOGS)/hold_path.log || tail -20 $(LOGS)/hold_path.log; exit 1; }
+	@sed -n '/^hold_path:/,$$p' $(LOGS)/hold_path.log
+
 # Worst setup slack by group of ends, from a finished sign-off run's timing tables
 SLACK_RUN ?= build/signoff/rtg
 .PHONY: slack-groups
