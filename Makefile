@@ -135,7 +135,7 @@ failing-ends: $(BUILD_DIR)/$(ENDS_STAGE).odb
 .PHONY: dac-launch-cells
 dac-launch-cells:
 	@mkdir -p $(LOGS)
-	$(RUN_STAGE) scripts/dac_launch_cells.tcl > $(LOGS)/dac_launch_cells.log 2>&1 \
+	DAC_PORT_WIRE=$(DAC_PORT_WIRE) $(RUN_STAGE) scripts/dac_launch_cells.tcl > $(LOGS)/dac_launch_cells.log 2>&1 \
 		|| { tail -20 $(LOGS)/dac_launch_cells.log; exit 1; }
 	@grep '^dac_launch_cells:' $(LOGS)/dac_launch_cells.log
 

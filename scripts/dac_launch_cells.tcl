@@ -15,7 +15,14 @@ set buffers {buf_2 buf_4 buf_6 buf_8 buf_12}
 set clock_slew 0.11
 set q_wire 0.002
 set port_load 0.010
+# Wire on the port net in pF; DAC_PORT_WIRE sets another, such as a load buffer beside the port buffer
 set port_wire 0.020
+if {[info exists ::env(DAC_PORT_WIRE)] && $::env(DAC_PORT_WIRE) ne ""} {
+    if {![string is double -strict $::env(DAC_PORT_WIRE)] || $::env(DAC_PORT_WIRE) < 0} {
+        error "dac_launch_cells: DAC_PORT_WIRE is not a load in pF: $::env(DAC_PORT_WIRE)"
+    }
+    set port_wire $::env(DAC_PORT_WIRE)
+}
 set work [file join $::env(BUILD_DIR) dac_launch_cells]
 file mkdir $work
 
