@@ -1,10 +1,68 @@
 Release history
 ===============
 
-``rtg`` has had five releases at 100 MHz, of which 1.2, 1.3 and 2.0 are
-signed off. The repository holds no tags, so each release is named by its
+``rtg`` has had six releases. Releases 1.2, 1.3 and 2.0 are signed off at
+100 MHz; release 3.0 is signed off at 100 MHz and open at 110 MHz. The repository holds no tags, so each release is named by its
 commit, and ``runs/`` has each run's record. The README, section Rebuilding a
 release, gives the command that rebuilds each signed-off release.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit ``f8232b2``. It is one layout built at the 110 MHz
+grade (9.09 ns) and signed off at 100 MHz; at 110 MHz one item is open. A
+clean clone of the commit ran ``make signoff SIGNOFF_OPTIONS=--release``
+(run 039, 77 minutes): ``SIGNOFF PASS rtg: 30 passed`` under the release
+bars, the power goal (168.65 mW against 170) and the ``record`` check
+included; ``SIGNOFF OPEN rtg_110 (not signed off): 29 passed; open:
+slack``; and every project check passed. The open item is the DAC outputs
+at ss at 9.09 ns, which miss by 0.187 ns, and it is listed in
+``tb/pending``. Run 038 had given the same verdicts on a machine that was
+replaced before its log was kept.
+
+What changed from release 2.0:
+
+- Grades: a second configuration, ``signoff/rtg_110.toml``, signs off the
+  same layout against the 110 MHz grade's limits, whose functional
+  constraints ``scripts/grade_sdc.py`` writes from the 100 MHz ones. Each
+  configuration names its own power workload, the 110 MHz one at 9.09 ns.
+  The specification and the interface give both grades.
+- Layout: synthesis, placement, the trees and every repair read the 9.09 ns
+  constraints. The DAC register drives only its port buffer; each pair
+  (``sdfrtp_1`` and ``buf_6``) stands side by side at its pin and is fixed
+  there. The 18 latest lines of clk_core are driven through an express
+  inverter pair from the pin. Setup repair leaves the DAC port paths out,
+  puts no clock buffers on data nets, and port buffers are put back after
+  the last repair (specification, section Closing the 110 MHz grade; runs
+  035 to 037).
+- RTL, testbench and cases: unchanged.
+- Documents: the README keeps what the design is and its state, and the
+  release history moved here.
+
+The ports, the pins and the outline are release 2.0's: ``make lef-compare``
+found the LEF's geometry identical to that of release 2.0's LEF (run 037).
+The README, section Targets and results, gives release 3.0 at both grades
+against release 2.0.
+
+Figures at 100 MHz that narrowed from release 2.0, and why:
+
+- Setup on the inputs and the SRAM input pins: ``dac_sync`` +2.040 to
+  +1.432 ns, echo and calibration data by 0.18 and 0.23 ns, SRAM pins
+  +3.621 to +2.898 ns, each with more than 1.4 ns left. Their causes were
+  not read.
+- Hold: sign-off's worst +0.136 to +0.118 ns, and the hold table's worst
+  +0.120 to +0.071 ns on ``ring_out_data[4]`` in shift at ff. The shift
+  clock's mean, which times the ring outputs, comes 0.027 ns later with
+  clk_core's tree for 9.09 ns, and repair at 9.09 ns made the register's
+  path to the port 0.023 ns faster (run 039).
+- Hold buffers 0.58% to 0.61% of cell area, power 167.30 to 168.65 mW,
+  synthesized cells 87,112 to 90,803 and starting utilization 56.10% to
+  56.33%. These were not split by cause; synthesis and repair work to
+  9.09 ns here, against 10 ns for release 2.0.
+- clk_core's mean insertion at ss rose from 2.204 to 2.272 ns and
+  clk_ring's latest from 1.710 to 1.821 ns, within their limits; beyond
+  the hold path above, their causes were not read. clk_core's skew at ss
+  fell from 0.571 to 0.500 ns, so its margin widened.
 
 Release 2.0
 -----------

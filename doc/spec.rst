@@ -845,7 +845,10 @@ about 0.2 ns earlier with the margin that routing needs. The launch cannot
 give it: of the scan flip-flops with reset, ``sdfrtp_1`` beside a ``buf_6``
 is the fastest pair for this load (``make dac-launch-cells`` times
 ``sdfrtp_1``, ``_2`` and ``_4`` with ``buf_2`` to ``buf_12`` from the ss
-Liberty alone, 0.972 to 1.256 ns, run 037), and a port needs its buffer. The 110 MHz grade
+Liberty alone, 0.972 to 1.256 ns, run 037), and a port needs its buffer.
+Fixing the load buffer beside each port buffer would take about 0.027 ns
+from X by the same timing with 14 fF in place of 30 fF on the port (run
+039). The 110 MHz grade
 therefore stays open with this miss, and the 100 MHz configuration passes
 on the same layout.
 

@@ -352,3 +352,21 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,142,042
+   * - 038 release 3.0, make signoff with the release bars, and CI (sign-off log lost)
+     - f8232b2
+     - sign-off (both configurations), from notes
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,142,042
+   * - 039 release 3.0 again on a replaced machine, release bars, and CI
+     - f8232b2
+     - sign-off (both configurations)
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,142,042
