@@ -1,9 +1,4 @@
-# Hold path to one end on the routed layout
-#
-# Reports the shortest path to HOLD_TO (a port or pin name) in mode HOLD_MODE at corner
-# HOLD_CORNER, with both clock paths expanded, on the finished database and the hand-off
-# parasitics, with the constraints read as the hold table reads them. It gives the parts of a
-# figure of the hold table; it is not a check and passes or fails nothing but its inputs.
+# Hold path to one end
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
@@ -12,6 +7,7 @@ proc fail {message} {
     exit 1
 }
 
+# Check the inputs
 foreach name {HOLD_CORNER HOLD_MODE HOLD_TO} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
@@ -34,6 +30,7 @@ foreach file [list $database $spef {*}[dict values $modes]] {
     }
 }
 
+# Load the routed layout
 read_corner_libraries [list $corner]
 read_db $database
 define_mode_scenes [list $corner] 0
@@ -44,6 +41,7 @@ dict for {name sdc} $modes {
 }
 set_mode $mode
 
+# Report the path, both clocks expanded
 set ends [get_ports -quiet $to]
 if {[llength $ends] == 0} {
     set ends [get_pins -quiet $to]
