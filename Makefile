@@ -338,6 +338,14 @@ queue-test:
 queue-self-check:
 	@SIM="$(RUN_SIM)" bash tests/queue/run_queue.sh $(CHECK_DIR)/queue --self-check
 
+# Unit benches of the target synthesizer and the ring bridge, and their test on faulty copies
+.PHONY: unit-test unit-self-check
+unit-test:
+	@SIM="$(RUN_SIM)" bash tests/units/run_units.sh $(CHECK_DIR)/units
+
+unit-self-check:
+	@SIM="$(RUN_SIM)" bash tests/units/run_units.sh $(CHECK_DIR)/units --self-check
+
 # Compare the hand-off LEF's pins, outline and obstructions with another build's, such as
 # a release rebuilt from its own commit
 LEF_REFERENCE ?=

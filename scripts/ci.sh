@@ -55,6 +55,10 @@ run_step queue-self-check make queue-self-check
 run_step queue-case bash -c 'python3 tests/queue/gen_queue_case.py && git diff --exit-code --stat -- tests/queue/cases &&
     test -z "$(git status --porcelain -- tests/queue/cases)"'
 
+# Unit benches and their test on faulty copies
+run_step units make unit-test
+run_step units-self-check make unit-self-check
+
 # Flow through the ECO, and checks of the layout
 run_step flow make eco
 run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
