@@ -370,3 +370,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,142,042
+   * - 040 unit tests for two surviving mutants, and CI
+     - fe02859
+     - unit benches and CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
