@@ -148,6 +148,17 @@ hold-path:
 		> $(LOGS)/hold_path.log 2>&1 || { grep '^hold_path:' $(LOGS)/hold_path.log || tail -20 $(LOGS)/hold_path.log; exit 1; }
 	@sed -n '/^hold_path:/,$$p' $(LOGS)/hold_path.log
 
+# Longest path from or to the given ports or pins on the routed layout, both clocks expanded
+# (SETUP_FROM, SETUP_TO, SETUP_MODE, SETUP_CORNER), from the finished database and the
+# hand-off parasitics
+.PHONY: setup-path
+setup-path:
+	@mkdir -p $(LOGS)
+	SETUP_FROM='$(SETUP_FROM)' SETUP_TO='$(SETUP_TO)' SETUP_MODE=$(SETUP_MODE) SETUP_CORNER=$(SETUP_CORNER) \
+		$(RUN_STAGE) scripts/setup_path.tcl > $(LOGS)/setup_path.log 2>&1 \
+		|| { grep '^setup_path:' $(LOGS)/setup_path.log || tail -20 $(LOGS)/setup_path.log; exit 1; }
+	@sed -n '/^setup_path:/,$$p' $(LOGS)/setup_path.log
+
 # Worst setup slack by group of ends, from a finished sign-off run's timing tables
 SLACK_RUN ?= build/signoff/rtg
 .PHONY: slack-groups
@@ -241,6 +252,20 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gd
 	done
 	@$(MANIFEST) > $(LOGS)/6_2_manifest.log 2>&1 || { tail -5 $(LOGS)/6_2_manifest.log; exit 1; }
 	@tail -1 $(LOGS)/6_2_manifest.log
+
+# Functional constraints of another grade at each corner, named with the grade
+GRADE_SDC ?=
+GRADE ?=
+.PHONY: grade-handoff-sdc
+grade-handoff-sdc: $(HANDOFF_DIR)/manifest.txt
+	@test -n "$(GRADE_SDC)" -a -n "$(GRADE)" || { echo "grade-handoff-sdc: FAIL: give GRADE_SDC and GRADE"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+		log=$(LOGS)/6_2_sdc_func_$(GRADE)_$$corner.log; \
+		SDC_FILE=$(GRADE_SDC) HANDOFF_GRADE=$(GRADE) HANDOFF_MODE=func HANDOFF_CORNER=$$corner \
+			$(RUN_STAGE) scripts/write_handoff_sdc.tcl > $$log 2>&1 || { grep '^handoff_sdc:' $$log; tail -5 $$log; exit 1; }; \
+		grep '^handoff_sdc: .*\(mean arrival\|port checks\|no port\)' $$log; \
+	done
+	@$(MANIFEST) > $(LOGS)/grade_sdc_manifest.log 2>&1 || { tail -5 $(LOGS)/grade_sdc_manifest.log; exit 1; }
 
 # Layout picture
 $(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb
@@ -354,10 +379,109 @@ lef-compare: $(HANDOFF_DIR)/manifest.txt
 	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: FAIL: name the reference LEF in LEF_REFERENCE"; exit 1; }
 	python3 scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
 
-# Whole sign-off
+# Whole sign-off of release 3.0 and of its ECO
 # A release run passes SIGNOFF_OPTIONS=--release, which fails on any open item.
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
 signoff: finish
+	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+		$(MAKE) --no-print-directory signoff-status || status=1; exit $$status
+
+signoff-base: finish
 	bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
+
+# Engineering change: DAC synchronized status
+# The ECO edits the finished layout of release 3.0 in a folder of its own. That folder
+# holds the result under the finished stage's name, so that the hand-off rules and checks
+# above run on it with BUILD_DIR pointing there, and with -o keeping them from the flow.
+ECO := status
+ECO_DIR := build/$(DESIGN)_$(ECO)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := design.json doc model rtl tb tests tools
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+	-o $(ECO_DIR)/stamps/6_1_finish.md5 -o $(ECO_DIR)/6_1_finish.odb
+ECO_CHECKS := eco-check-floorplan eco-clock-report eco-hold-table eco-hold-share eco-reset-removal eco-equiv \
+	eco-scan-sim eco-four-state eco-gating-test spare-reach
+ECO_CONFIGS := signoff/rtg_status.toml signoff/rtg_110_status.toml
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+.PHONY: eco-source eco-synth eco-layout eco-status eco-plan signoff-status spare-reach spare-reach-test $(ECO_CHECKS)
+
+eco-source: $(ECO_DIR)/design.json
+eco-synth: eco-source
+	@$(ECO_MAKE) synth
+eco-layout: eco-synth $(ECO_DIR)/6_1_finish.odb
+eco-status: eco-layout
+	@$(ECO_MAKE) handoff
+	@$(ECO_MAKE) grade-handoff-sdc GRADE_SDC=constraints/func.sdc GRADE=100
+
+# Patched copy of the sources, with its design description
+$(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') FORCE
+	$(call write_stamp,$(ECO_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),$(ECO_COPIED))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/source.md5
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/prefix_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+# Counts of the change and the spare clusters on the finished layout, without routing
+eco-plan: | $(BUILD_DIR)/6_1_finish.odb
+	@mkdir -p $(ECO_DIR)/plan/reports
+	BUILD_DIR=$(ECO_DIR)/plan HANDOFF_DIR=$(ECO_DIR)/plan/handoff ECO_START_DIR=$(BUILD_DIR) ECO_STAGE=6_1_finish \
+		ECO_PLAN_ONLY=1 $(RUN_STAGE) flow/eco_status.tcl > $(ECO_DIR)/plan/eco_plan.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/plan/eco_plan.log; exit 1; }
+	@grep '^eco_status: \(found\|scan\|change\|spare: [0-9]* clusters\|fill\|plan\)' $(ECO_DIR)/plan/eco_plan.log
+
+# The ECO on the finished layout, and the same edit on the placed one for the equivalence
+# proof and the floorplan check
+$(ECO_DIR)/stamps/6_1_finish.md5: $(ROUTE_COMMON) flow/eco_status.tcl $(STAMPS)/6_1_finish.md5 \
+		$(STAMPS)/3_4_detail_place.md5 FORCE
+	$(call write_stamp,$(ROUTE_COMMON) flow/eco_status.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
+
+$(ECO_DIR)/6_1_finish.odb: $(ECO_DIR)/stamps/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb $(BUILD_DIR)/3_4_detail_place.odb
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp $(BUILD_DIR)/reports/floorplan.txt $(ECO_DIR)/reports/
+	@for stage in 3_4_detail_place 6_1_finish; do \
+		log=$(ECO_DIR)/logs/eco_$$stage.log; \
+		BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff ECO_START_DIR=$(BUILD_DIR) ECO_STAGE=$$stage \
+			$(RUN_STAGE) flow/eco_status.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^eco_status: \(found\|scan\|change\|spare: [0-9]* clusters\|fill\|route\|path\|after\|3_4\)' $$log; \
+	done
+
+# Checks of the ECO layout
+eco-check-floorplan: eco-status
+	python3 scripts/check_floorplan.py $(ECO_DIR)
+eco-clock-report: eco-status
+	@$(ECO_MAKE) clock-report CLOCK_STAGE=6_1_finish
+eco-hold-table eco-hold-share eco-reset-removal: eco-status
+	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
+eco-equiv eco-scan-sim: eco-layout
+	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
+eco-four-state: eco-source
+	@cd $(ECO_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
+		bash tests/four_state/run_four_state.sh $(abspath $(ECO_DIR))/checks/four_state $(FOUR_STATE_RUNS)
+eco-gating-test: eco-source
+	@cd $(ECO_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
+		bash tests/gating/run_gating.sh $(abspath $(ECO_DIR))/checks/gating
+
+# Every register within reach of a spare cluster, and the check's own test on bad inputs
+spare-reach: eco-layout
+	python3 scripts/spare_reach.py $(ECO_DIR)/6_1_finish.def --report $(ECO_DIR)/reports/spare_reach.txt
+spare-reach-test:
+	python3 -m pytest -q tests/test_spare_reach.py
+
+# Whole sign-off of the ECO
+signoff-status: eco-status
+	SIGNOFF_CONFIGS="$(ECO_CONFIGS)" SIGNOFF_CHECKS="$(ECO_CHECKS)" bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
+
+endif

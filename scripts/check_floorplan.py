@@ -343,7 +343,9 @@ def check_scan(design, settings):
                     queue.append(pins_of[inst].get("X"))
         return found, reached
 
-    flops = [name for name, component in components.items() if "__sdf" in component["master"]]
+    # Leave out spare flip-flops, which have no function until an ECO uses them
+    flops = [name for name, component in components.items()
+             if "__sdf" in component["master"] and not name.startswith("spare_")]
     domain = {flop: clock_port(pins_of[flop].get("CLK")) for flop in flops}
     untraced = [flop for flop in flops if domain[flop] is None]
     check("clock domains", not untraced, f"{len(flops)} scan flops, {len(untraced)} without a clock port")

@@ -53,6 +53,9 @@ def steps(design, spef_rules):
         (rf"{design}_{CORNER}\.spef", spef_step),
         (rf"{design}_(?P<mode>[a-z]+)_{CORNER}\.sdc",
          lambda match: f"scripts/write_handoff_sdc.tcl, {match.group('mode')} at {match.group('corner')}"),
+        (rf"{design}_(?P<mode>[a-z]+)_(?P<grade>\d+)_{CORNER}\.sdc",
+         lambda match: f"scripts/write_handoff_sdc.tcl, {match.group('mode')} at {match.group('grade')} MHz at"
+                       f" {match.group('corner')}"),
         (r"hold_table\.txt", lambda match: "scripts/hold_table.tcl, one session a corner"),
         (r"hold_buffer_share\.txt", lambda match: "scripts/hold_buffer_share.py, on the routed netlist"),
     ]

@@ -16,7 +16,9 @@ set sdc [dict get $modes $mode]
 set handoff_dir $::env(HANDOFF_DIR)
 set database $build_dir/6_1_finish.odb
 set spef $handoff_dir/${design}_$corner.spef
-set output $handoff_dir/${design}_${mode}_$corner.sdc
+# A second grade's file carries the grade in its name
+set grade [expr {[info exists ::env(HANDOFF_GRADE)] && $::env(HANDOFF_GRADE) ne "" ? "_$::env(HANDOFF_GRADE)" : ""}]
+set output $handoff_dir/${design}_${mode}${grade}_$corner.sdc
 foreach file [list $sdc $database $spef] {
     if {![file readable $file]} {
         fail "cannot read $file"
