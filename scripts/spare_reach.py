@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+# Spare-cell reach of the registers
+
+import argparse
+import math
+import os
+import re
+import sys
+import time
+
+REGISTER = re.compile(r"sky130_fd_sc_hd__s?e?df")
+SPARE = re.compile(r"spare_(0|[1-9][0-9]*)_([A-Za-z0-9_]+)$")
+PLACEMENTS = ("PLACED", "FIXED", "COVER")
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+ROTATED = {"E", "W", "FE", "FW"}
+WORST_LISTED = 10
+
+
+def say(message):
+    print(f"spare_reach: {message}", flush=True)
+
+
+def fail(*messages):
+    for message in messages:
+        print(f"spare_reach: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def default_lef():
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    return os.path.join(pdk_root, "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            fail(f"cannot read LEF {path} ({error.strerror})")
+        macro = None
+        with handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+                elif words[0] == "SIZE" and macro:
+                    try:
+                        sizes[macro] = (float(words[1]), float(words[3]))
+                    except (IndexError, ValueError):
+                        fail(f"{path}: unreadable SIZE of {macro}: {line.strip()}")
+    if not sizes:
+        fail(f"no MACRO with a SIZE in {', '.join(paths)}")
+    return sizes
+
+
+def parse_component(statement):
+    """Name, master and placement (x, y, orientation or None) of one component, or None."""
+    words = statement.split()
+    if len(words) < 4 or words[0] != "-" or words[-1] != ";" or words[3] not in ("+", ";"):
+        return None
+    for keyword in PLACEMENTS:
+        try:
+            index = words.index(keyword, 3)
+        except ValueError:
+            continue
+        if words[index - 1] != "+" or len(words) < index + 6:
+            return None
+        if words[index + 1] != "(" or words[index + 4] != ")" or words[index + 5] not in ORIENTATIONS:
+            return None
+        try:
+            return words[1], words[2], (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+        except ValueError:
+            return None
+    return words[1], words[2], None
+
+
+def read_components(path, sizes):
+    spares = {}
+    registers = []
+    counted = 0
+    units = None
+    declared = None
+
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read DEF {path} ({error.strerror})")
+    with handle:
+        lines = enumerate(handle, 1)
+
+        # Find the units and the section head
+        for number, line in lines:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                try:
+                    units = int(text.split()[3])
+                except (IndexError, ValueError):
+                    fail(f"{path} line {number}: unreadable UNITS statement: {text}")
+            elif text.startswith("COMPONENTS"):
+                words = text.split()
+                if len(words) != 3 or words[0] != "COMPONENTS" or not words[1].isdigit() or words[2] != ";":
+                    fail(f"{path} line {number}: unreadable COMPONENTS statement: {text}")
+                declared = int(words[1])
+                break
+        if declared is None:
+            fail(f"{path} has no COMPONENTS section")
+        if not units:
+            fail(f"{path} has no UNITS DISTANCE MICRONS statement ahead of COMPONENTS")
+
+        # Read each component statement
+        closed = False
+        pending = []
+        first = None
+        for number, line in lines:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if text.startswith("END COMPONENTS"):
+                closed = True
+                break
+            if not pending:
+                first = number
+            pending.append(text)
+            if not text.endswith(";"):
+                continue
+            statement = " ".join(pending)
+            pending = []
+            counted += 1
+            component = parse_component(statement)
+            if component is None:
+                fail(f"{path} line {first}: unreadable component: {statement[:200]}")
+            name, master, placement = component
+
+            if name.startswith("spare"):
+                match = SPARE.match(name)
+                if not match:
+                    fail(f"{path} line {first}: cannot parse spare name {name} (expected spare_<cluster>_<part>)")
+                kind = "spare"
+            elif REGISTER.match(master):
+                kind = "register"
+            else:
+                continue
+
+            if placement is None:
+                fail(f"{path} line {first}: {kind} {name} is not placed")
+            if master not in sizes:
+                fail(f"{path} line {first}: no LEF size for {master} of {kind} {name}")
+            x, y, orientation = placement
+            width, height = sizes[master]
+            if orientation in ROTATED:
+                width, height = height, width
+            left = x / units
+            bottom = y / units
+            box = (left, bottom, left + width, bottom + height)
+
+            if kind == "register":
+                registers.append((name, master, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            else:
+                if name in spares:
+                    fail(f"{path} line {first}: spare {name} appears twice")
+                spares[name] = (int(match.group(1)), master, box, width * height)
+
+    if pending:
+        fail(f"{path} line {first}: component statement without its closing semicolon: {' '.join(pending)[:200]}")
+    if not closed:
+        fail(f"{path}: COMPONENTS section has no END COMPONENTS (truncated DEF)")
+    if counted != declared:
+        fail(f"{path}: COMPONENTS declares {declared} components, the section holds {counted}")
+    return counted, spares, registers
+
+
+def build_clusters(spares):
+    clusters = {}
+    masters = {}
+    for index, master, box, area in spares.values():
+        cluster = clusters.setdefault(index, {"box": list(box), "cells": 0, "area": 0.0})
+        merged = cluster["box"]
+        merged[0] = min(merged[0], box[0])
+        merged[1] = min(merged[1], box[1])
+        merged[2] = max(merged[2], box[2])
+        merged[3] = max(merged[3], box[3])
+        cluster["cells"] += 1
+        cluster["area"] += area
+        count, total = masters.get(master, (0, 0.0))
+        masters[master] = (count + 1, total + area)
+    for cluster in clusters.values():
+        left, bottom, right, top = cluster["box"]
+        cluster["centre"] = ((left + right) / 2, (bottom + top) / 2)
+        cluster["nearest"] = 0
+        cluster["farthest"] = None
+    return clusters, masters
+
+
+def nearest_clusters(registers, clusters):
+    centres = [(index, cluster["centre"][0], cluster["centre"][1]) for index, cluster in sorted(clusters.items())]
+    results = []
+    for name, master, x, y in registers:
+        best_index = None
+        best_square = math.inf
+        for index, centre_x, centre_y in centres:
+            square = (x - centre_x) ** 2 + (y - centre_y) ** 2
+            if square < best_square:
+                best_square = square
+                best_index = index
+        distance = math.sqrt(best_square)
+        results.append((distance, name, master, best_index))
+        cluster = clusters[best_index]
+        cluster["nearest"] += 1
+        if cluster["farthest"] is None or distance > cluster["farthest"]:
+            cluster["farthest"] = distance
+    return results
+
+
+def write_report(path, def_path, limit, clusters):
+    rows = [f"# Spare-cell clusters of {def_path}, reach limit {limit:g} um",
+            f"{'cluster':>7} {'centre_x_um':>11} {'centre_y_um':>11} {'cells':>5} {'area_um2':>9} "
+            f"{'registers':>9} {'farthest_um':>11}"]
+    for index, cluster in sorted(clusters.items()):
+        farthest = "-" if cluster["farthest"] is None else f"{cluster['farthest']:.2f}"
+        rows.append(f"{index:>7} {cluster['centre'][0]:>11.2f} {cluster['centre'][1]:>11.2f} {cluster['cells']:>5} "
+                    f"{cluster['area']:>9.2f} {cluster['nearest']:>9} {farthest:>11}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that every register of a placed DEF lies within a "
+                                     "distance of a spare-cell cluster (instances spare_<cluster>_<part>).")
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("--lef", action="append", help="cell LEF, repeatable (default: the PDK's sky130_fd_sc_hd LEF)")
+    parser.add_argument("--limit", type=float, default=150.0, help="largest register-to-cluster distance in um")
+    parser.add_argument("--report", help="cluster table to write")
+    args = parser.parse_args()
+    started = time.monotonic()
+
+    # Clear an old table so that a failed run leaves none behind
+    if args.report and os.path.exists(args.report):
+        os.remove(args.report)
+
+    # Read the cell sizes
+    lef_paths = args.lef or [default_lef()]
+    sizes = read_sizes(lef_paths)
+    say(f"read {len(sizes)} cell sizes from {', '.join(lef_paths)}")
+
+    # Read the components
+    say(f"reading COMPONENTS of {args.def_path}")
+    counted, spares, registers = read_components(args.def_path, sizes)
+    say(f"read {counted} components in {time.monotonic() - started:.1f} s")
+
+    # Group the spares
+    clusters, masters = build_clusters(spares)
+    say(f"clusters: {len(clusters)}")
+    say(f"spare cells: {len(spares)}, area {sum(area for _, area in masters.values()):.2f} um2")
+    for master, (count, area) in sorted(masters.items()):
+        say(f"spare master {master}: {count} cells, {area:.2f} um2")
+    if clusters:
+        widest = max(clusters, key=lambda index: max(clusters[index]["box"][2] - clusters[index]["box"][0],
+                                                     clusters[index]["box"][3] - clusters[index]["box"][1]))
+        left, bottom, right, top = clusters[widest]["box"]
+        say(f"largest cluster box: cluster {widest}, {right - left:.2f} x {top - bottom:.2f} um")
+    say(f"registers found: {len(registers)}")
+    problems = []
+    if not spares:
+        problems.append("no spare cells (no instance named spare_<cluster>_<part>)")
+    if not registers:
+        problems.append("no registers (no sky130_fd_sc_hd__ df, sdf, edf or sedf master outside the spares)")
+    if problems:
+        fail(*problems)
+
+    # Measure each register's reach
+    results = nearest_clusters(registers, clusters)
+    results.sort(reverse=True)
+    distance, name, master, index = results[0]
+    # Allow a nanometre over the limit, so that a register placed exactly at it is not failed on rounding
+    beyond = [result for result in results if result[0] > args.limit + 1e-3]
+    say(f"registers checked: {len(results)}")
+    say(f"worst register: {name} ({master}) {distance:.2f} um from cluster {index}")
+    say(f"registers beyond {args.limit:g} um: {len(beyond)}")
+    for distance, name, master, index in beyond[:WORST_LISTED]:
+        say(f"  {name} ({master}) {distance:.2f} um from cluster {index}")
+    if len(beyond) > WORST_LISTED:
+        say(f"  and {len(beyond) - WORST_LISTED} more")
+
+    if args.report:
+        write_report(args.report, args.def_path, args.limit, clusters)
+        say(f"wrote {args.report}")
+    say(f"finished in {time.monotonic() - started:.1f} s")
+
+    if beyond:
+        fail(f"{len(beyond)} of {len(results)} registers lie beyond {args.limit:g} um of every spare cluster")
+    print(f"spare_reach: PASS: {len(results)} registers within {args.limit:g} um of {len(clusters)} spare clusters")
+
+
+if __name__ == "__main__":
+    main()

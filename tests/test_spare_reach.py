@@ -1,0 +1,199 @@
+"""Spare-cell reach check"""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "spare_reach.py")
+HD = "sky130_fd_sc_hd__"
+
+WIDTHS = {"sdfxtp_1": 9.66, "dfrtp_1": 9.2, "dfxtp_1": 7.36, "edfxtp_1": 11.04, "nand2_1": 1.38,
+          "conb_1": 1.38, "sdlclkp_1": 6.9, "fill_1": 0.46}
+
+
+def lef_text():
+    macros = "".join(f"MACRO {HD}{master}\n  CLASS CORE ;\n  ORIGIN 0.000 0.000 ;\n  SIZE {width:.3f} BY 2.720 ;\n"
+                     f"  SITE unithd ;\nEND {HD}{master}\n" for master, width in WIDTHS.items())
+    return f"VERSION 5.7 ;\nSITE unithd\n  CLASS CORE ;\n  SIZE 0.460 BY 2.720 ;\nEND unithd\n{macros}END LIBRARY\n"
+
+
+def component(name, master, x, y, orientation="N"):
+    return f"    - {name} {HD}{master} + PLACED ( {x} {y} ) {orientation} ;\n"
+
+
+# Two clusters, centred at (106.21, 102.00) and (605.52, 102.00) um
+SPARES = [
+    component("spare_0_flop", "sdfxtp_1", 100000, 100640),
+    component("spare_0_nand2_0", "nand2_1", 109660, 100640),
+    component("spare_0_tie", "conb_1", 111040, 100640),
+    component("spare_1_flop", "sdfxtp_1", 600000, 100640, "FS"),
+    component("spare_1_nand2_0", "nand2_1", 609660, 100640, "FS"),
+]
+
+# Four registers within 120 um of a cluster, one written over two lines
+REGISTERS = [
+    component("u_a.count\\[0\\]$_DFF_P_", "sdfxtp_1", 150000, 150960),
+    component("u_b.state$_DFF_PP0_", "dfrtp_1", 560000, 200000, "FS"),
+    component("u_c.hold_reg", "edfxtp_1", 480000, 100640),
+    f"    - u_d.last_reg {HD}dfxtp_1\n      + SOURCE NETLIST\n      + PLACED ( 150000 200000 ) N ;\n",
+]
+
+# A clock gate far from every cluster, and ordinary cells
+OTHERS = [
+    component("u_a.u_gate.u_cell", "sdlclkp_1", 1900000, 1900000),
+    component("_0101_", "nand2_1", 120000, 130560, "FS"),
+    f"    - FILLER_0_1 {HD}fill_1 + SOURCE DIST + PLACED ( 12420 21760 ) FS ;\n",
+]
+
+
+def def_text(components, declared=None):
+    count = len(components) if declared is None else declared
+    return ("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN rtg ;\n"
+            "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 2000000 2000000 ) ;\n"
+            f"COMPONENTS {count} ;\n{''.join(components)}END COMPONENTS\n"
+            "PINS 0 ;\nEND PINS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
+
+
+def run(tmp_path, text, *options):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(lef_text())
+    layout = tmp_path / "layout.def"
+    layout.write_text(text)
+    report = tmp_path / "spare_reach.txt"
+    result = subprocess.run([sys.executable, SCRIPT, str(layout), "--lef", str(lef), "--report", str(report),
+                             *options], capture_output=True, text=True, timeout=60)
+    output = result.stdout + result.stderr
+    print(f"test_spare_reach: {tmp_path.name}: exit {result.returncode}")
+    print(output)
+    return result.returncode, output, report
+
+
+def test_registers_near_clusters_pass(tmp_path):
+    status, output, report = run(tmp_path, def_text(SPARES + REGISTERS + OTHERS))
+    assert status == 0, output
+    assert "spare_reach: clusters: 2" in output
+    assert "spare_reach: spare cells: 5," in output
+    assert f"spare_reach: spare master {HD}sdfxtp_1: 2 cells, 52.55 um2" in output
+    assert "spare_reach: registers checked: 4" in output
+    assert "spare_reach: registers beyond 150 um: 0" in output
+    assert "spare_reach: PASS:" in output
+    rows = report.read_text().splitlines()
+    assert len(rows) == 4
+    assert rows[2].split() == ["0", "106.21", "102.00", "3", "33.78", "2", "110.12"]
+    assert rows[3].split() == ["1", "605.52", "102.00", "2", "30.03", "2", "120.00"]
+
+
+def test_no_spares_fail(tmp_path):
+    status, output, report = run(tmp_path, def_text(REGISTERS + OTHERS))
+    assert status == 1, output
+    assert "spare_reach: clusters: 0" in output
+    assert "spare_reach: FAIL: no spare cells" in output
+    assert not report.exists()
+
+
+def test_register_200um_from_only_cluster_fails(tmp_path):
+    # Centre the register 200 um to the right of cluster 0
+    register = component("u_e.far_reg", "sdfxtp_1", 301380, 100640)
+    status, output, report = run(tmp_path, def_text(SPARES[:3] + [register] + OTHERS))
+    assert status == 1, output
+    assert f"spare_reach: worst register: u_e.far_reg ({HD}sdfxtp_1) 200.00 um from cluster 0" in output
+    assert "spare_reach: registers beyond 150 um: 1" in output
+    assert "spare_reach: FAIL: 1 of 1 registers lie beyond 150 um" in output
+    assert report.read_text().splitlines()[2].split()[-2:] == ["1", "200.00"]
+
+
+def test_register_at_the_limit_passes(tmp_path):
+    register = component("u_e.far_reg", "sdfxtp_1", 301380, 100640)
+    status, output, _ = run(tmp_path, def_text(SPARES[:3] + [register]), "--limit", "200")
+    assert status == 0, output
+
+
+def test_truncated_components_fail(tmp_path):
+    text = def_text(SPARES + REGISTERS + OTHERS)
+    cut = text.index("u_b.state") + 20
+    status, output, report = run(tmp_path, text[:cut])
+    assert status == 1, output
+    assert "spare_reach: FAIL:" in output
+    assert "without its closing semicolon" in output
+    assert not report.exists()
+
+
+def test_missing_end_components_fails(tmp_path):
+    text = def_text(SPARES + REGISTERS + OTHERS)
+    status, output, _ = run(tmp_path, text[:text.index("END COMPONENTS")])
+    assert status == 1, output
+    assert "has no END COMPONENTS" in output
+
+
+def test_component_count_mismatch_fails(tmp_path):
+    status, output, _ = run(tmp_path, def_text(SPARES + REGISTERS + OTHERS, declared=20))
+    assert status == 1, output
+    assert "COMPONENTS declares 20 components, the section holds 12" in output
+
+
+@pytest.mark.parametrize("name", ["spare_x_flop", "spare_3", "spare_07_tie", "spare_4_", "spareflop_1"])
+def test_bad_spare_name_fails(tmp_path, name):
+    status, output, _ = run(tmp_path, def_text(SPARES + [component(name, "conb_1", 200000, 100640)] + REGISTERS))
+    assert status == 1, output
+    assert f"cannot parse spare name {name}" in output
+
+
+def test_no_registers_fail(tmp_path):
+    status, output, _ = run(tmp_path, def_text(SPARES + OTHERS))
+    assert status == 1, output
+    assert "spare_reach: FAIL: no registers" in output
+
+
+def test_no_components_section_fails(tmp_path):
+    text = def_text(SPARES + REGISTERS)
+    start = text.index("COMPONENTS")
+    end = text.index("END COMPONENTS\n") + len("END COMPONENTS\n")
+    status, output, _ = run(tmp_path, text[:start] + text[end:])
+    assert status == 1, output
+    assert "has no COMPONENTS section" in output
+
+
+@pytest.mark.parametrize("line", [
+    f"    - u_f.bad_reg {HD}dfxtp_1 + PLACED ( 150000 ) N ;\n",
+    f"    - u_f.bad_reg {HD}dfxtp_1 + PLACED ( 150000 1.5e5 ) N ;\n",
+    f"    u_f.bad_reg {HD}dfxtp_1 + PLACED ( 150000 150000 ) N ;\n",
+    f"    - u_f.bad_reg {HD}dfxtp_1 + PLACED ( 150000 150000 ) Q ;\n",
+])
+def test_unreadable_component_fails(tmp_path, line):
+    status, output, _ = run(tmp_path, def_text(SPARES + REGISTERS + [line]))
+    assert status == 1, output
+    assert "unreadable component" in output
+
+
+def test_unplaced_register_fails(tmp_path):
+    line = f"    - u_f.loose_reg {HD}dfxtp_1 + UNPLACED ;\n"
+    status, output, _ = run(tmp_path, def_text(SPARES + REGISTERS + [line]))
+    assert status == 1, output
+    assert "register u_f.loose_reg is not placed" in output
+
+
+def test_register_master_missing_from_lef_fails(tmp_path):
+    line = component("u_f.odd_reg", "dfbbp_1", 150000, 150000)
+    status, output, _ = run(tmp_path, def_text(SPARES + REGISTERS + [line]))
+    assert status == 1, output
+    assert f"no LEF size for {HD}dfbbp_1" in output
+
+
+def test_missing_def_fails(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(lef_text())
+    result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "absent.def"), "--lef", str(lef)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare_reach: FAIL: cannot read DEF" in result.stdout
+
+
+def test_missing_lef_fails(tmp_path):
+    layout = tmp_path / "layout.def"
+    layout.write_text(def_text(SPARES + REGISTERS))
+    result = subprocess.run([sys.executable, SCRIPT, str(layout), "--lef", str(tmp_path / "absent.lef")],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "spare_reach: FAIL: cannot read LEF" in result.stdout
