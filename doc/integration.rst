@@ -13,8 +13,9 @@ Figures on this page come from run 023 (release 1.2, built in a clean clone
 of commit ``1652a12``), unless a figure names another source. Its layout is
 identical to that of run 022 (release 1.1). Sign-off run 023 on this layout
 passed all 30 of its applicable checks under the release bars. Section Frame
-lead ECO describes release 1.3, with figures from run 027, and section
-Release 2.0 what changed in release 2.0, with figures from run 032.
+lead ECO describes release 1.3, with figures from run 027, section Release
+2.0 what changed in release 2.0, with figures from run 032, and section
+Release 3.0 what changed in release 3.0.
 
 Hand-off views
 --------------
@@ -108,6 +109,25 @@ there is one file per corner. When each file was written, it was timed
 against the block constraints on the routed layout. Its port checks came out
 equal, within the 0.001 ns rounding of the written delays, or more
 pessimistic by up to 0.142 ns (``scan_out[13]`` at ss).
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` rebuilds every stage from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off and the project's own checks, and
+fails unless the sign-off command says SIGNOFF PASS.
+``SIGNOFF_OPTIONS=--release`` applies the release bars, where any open item
+fails. It signs off both grades on the one layout, with
+``signoff/rtg.toml`` (100 MHz) and ``signoff/rtg_110.toml`` (110 MHz), whose
+functional constraints ``scripts/grade_sdc.py`` writes from the 100 MHz
+ones. A configuration with rows in ``tb/pending`` (now the 110 MHz one) runs
+without the release bars and must end in SIGNOFF OPEN.
+
+A whole run of one configuration took 35 minutes in run 039, most of it
+DRC, and the release run of release 3.0 took 77 minutes from a clean
+checkout, 7 of them for the layout. The machine of run 037 took about twice
+as long. Run 023's largest process held 14.2 GB. Detailed routing starts
+from zero global-route overflow, and the ECO stage stops on any (run 012).
 
 Pins and outline
 ----------------
@@ -782,3 +802,16 @@ The SRAMs' share of the power rests on their typical-only Liberty view, so
 the power figure is an estimate. Port timing is carried by the Liberty
 views, whose arcs follow the new clock latencies. The DAC outputs keep
 +0.040 ns of setup slack at ss (release 1.3 +0.100 ns).
+
+Release 3.0
+-----------
+
+Release 3.0 is one layout built at the 110 MHz grade (9.09 ns), signed off
+at 100 MHz and open at 110 MHz on the DAC outputs' setup. Its ports, pins and
+outline are release 2.0's, and ``make lef-compare`` found its LEF's geometry
+identical to release 2.0's (run 037). The figures of this page that name
+release 1.2 or 2.0 describe those layouts, and the README, section Targets
+and results, gives release 3.0's.
+
+The layout has no spare cells, so a later metal-only ECO can only rewire
+cells that are there. A change that needs a new gate needs new base layers.

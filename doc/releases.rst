@@ -2,9 +2,12 @@ Release history
 ===============
 
 ``rtg`` has had six releases. Releases 1.2, 1.3 and 2.0 are signed off at
-100 MHz; release 3.0 is signed off at 100 MHz and open at 110 MHz. The repository holds no tags, so each release is named by its
-commit, and ``runs/`` has each run's record. The README, section Rebuilding a
-release, gives the command that rebuilds each signed-off release.
+100 MHz, and release 3.0 is signed off at 100 MHz and open at 110 MHz. The
+repository holds no tags, so each release is named by its commit, and
+``runs/`` has each run's record. The README, section Using the repository,
+gives the command that rebuilds each signed-off release. RTL freeze is
+declared at commit ``68b5a37``, and the outline that it fixed is release
+3.0's.
 
 Release 3.0
 -----------
@@ -41,15 +44,120 @@ What changed from release 2.0:
 
 The ports, the pins and the outline are release 2.0's: ``make lef-compare``
 found the LEF's geometry identical to that of release 2.0's LEF (run 037).
-The README, section Targets and results, gives release 3.0 at both grades
-against release 2.0.
+The README, section Targets and results, gives release 3.0 at both grades.
+
+CI passed in clean clones of ``740feab`` (17 steps, run 036), whose slack
+gate accepts the 110 MHz grade's listed DAC miss, of ``f8232b2`` in about 29
+minutes (run 038), of ``53119e6`` in 13 minutes on the machine of run 039,
+and of ``fe02859`` (19 steps, the unit tests added) in 12 minutes (run 040).
+Each release run records its own CI run.
+
+Release 3.0 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are at 100 MHz. Release 2.0's figures come from runs 032 and
+033, and its setup groups from sign-off's slack and placement checks run
+again on its layout in run 037. Release 3.0's come from the layout of run
+037 under the 100 MHz configuration, which run 039 rebuilt byte for byte
+with the same figures. Setup is at ss_100C_1v60 in mode ``func`` with 5% OCV
+and 0.3 ns of uncertainty, grouped by ``make slack-groups``. The clock and
+hold rows come from the project's clock report and hold table on the flow's
+own extraction. The hold table reads the functional constraints that each
+layout is built with (110 MHz for release 3.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (target)
+     - Release 2.0
+     - Release 3.0
+   * - Setup, DAC outputs (not negative)
+     - +0.040 ns (``dac_data[61]``)
+     - +0.133 ns (``dac_data[30]``)
+   * - Setup, register paths, worst unit
+     - +0.240 ns (``u_channel_sum``)
+     - +1.165 ns (``u_target[0]``)
+   * - Setup, recovery at reset pins
+     - +0.879 ns
+     - +1.395 ns
+   * - Setup, inputs (``dac_sync``; echo and calibration data)
+     - +2.040 ns; +3.851 and +4.244 ns
+     - +1.432 ns; +3.672 and +4.018 ns
+   * - Setup, SRAM input pins
+     - +3.621 ns
+     - +2.898 ns
+   * - Setup, scan outputs
+     - +2.851 ns
+     - +3.312 ns
+   * - Hold, sign-off's worst over modes and corners (not negative)
+     - +0.136 ns
+     - +0.118 ns
+   * - Hold table at ff: crossings, SRAM pins, scan inputs, worst (func /
+       shift)
+     - +0.154, +0.263, +0.129, +0.129 / +0.120 ns
+     - +0.186 / +0.152, +0.241, +0.124, +0.124 / +0.071 ns
+   * - Hold buffers (at most 2% of cell area)
+     - 0.58% (724 cells)
+     - 0.61% (789 cells, 7,016.7 of 1,142,041.6 um2)
+   * - clk_core insertion, min / mean / max, at ss, tt, ff (at most 4.5 ns)
+     - 1.956 / 2.204 / 2.527, 1.102 / 1.254 / 1.473, 0.752 / 0.864 / 1.008
+       ns
+     - 2.039 / 2.272 / 2.539, 1.163 / 1.297 / 1.450, 0.793 / 0.892 / 0.990
+       ns
+   * - clk_core skew, DAC registers counted, at ss, tt, ff (at most 0.6 ns)
+     - 0.571, 0.371, 0.256 ns
+     - 0.500, 0.288, 0.197 ns
+   * - clk_echo insertion (max) and skew at ss, tt, ff (3.5 and 0.5 ns)
+     - 1.929 / 0.020, 1.068 / 0.013, 0.719 / 0.009 ns
+     - 1.939 / 0.016, 1.072 / 0.010, 0.721 / 0.007 ns
+   * - clk_cal insertion (max) and skew at ss, tt, ff (3.5 and 0.5 ns)
+     - 1.915 / 0.063, 1.062 / 0.037, 0.712 / 0.024 ns
+     - 1.898 / 0.046, 1.050 / 0.026, 0.705 / 0.018 ns
+   * - clk_ring insertion (max) and skew at ss, tt, ff
+     - 1.710 / 0.028, 0.942 / 0.017, 0.630 / 0.012 ns
+     - 1.821 / 0.028, 1.007 / 0.016, 0.678 / 0.012 ns
+   * - DAC registers' clock at ss
+     - 1.968 to 1.995 ns
+     - 2.039 to 2.054 ns
+   * - Power on the sustained workload (at most 170 mW)
+     - 167.30 mW
+     - 168.65 mW
+   * - Static IR drop, VPWR (at most 3%)
+     - 0.55% (VGND 0.21%)
+     - 0.48% (VGND 0.20%)
+   * - Cells (about 90,000): synthesized, placed without fill, decap and
+       taps
+     - 87,112; 113,802
+     - 90,803; 118,081
+   * - Utilization: starting (56%, floorplan check), sign-off's placed
+     - 56.10%; 62.05%
+     - 56.33%; 62.29%
+   * - Outline (1.4:1, under 7 mm2)
+     - core 2,102.66 x 2,943.04 um, die 2,127.08 x 2,974.08 um (6.33 mm2)
+     - same outline and pins (LEF geometry identical)
+   * - Throughput and latency in cycles
+     - one complex sample per channel per cycle; echo-in to DAC-out at most
+       R + 22
+     - same RTL and locked bench
+   * - DRC, LVS, antennas, routing
+     - no DRC marker, LVS clean, no antenna fault, no router violation
+     - no DRC marker, LVS clean, no antenna fault, no router violation
+       (run 037 ran these checks under the 110 MHz configuration)
+
+Release 3.0 has more margin than release 2.0 on the DAC outputs (+0.133
+against +0.040 ns), on the register paths (+1.165 against +0.240 ns) and on
+clk_core's skew at ss (0.500 against 0.571 ns).
 
 Figures at 100 MHz that narrowed from release 2.0, and why:
 
 - Setup on the inputs and the SRAM input pins: ``dac_sync`` +2.040 to
   +1.432 ns, echo and calibration data by 0.18 and 0.23 ns, SRAM pins
-  +3.621 to +2.898 ns, each with more than 1.4 ns left. Their causes were
-  not read.
+  +3.621 to +2.898 ns, each with more than 1.4 ns left. The ``dac_sync``
+  register is clocked 0.287 ns earlier and hold repair put a second delay
+  cell on its input, and the SRAM pins' worst path grew by 1.378 ns where a
+  gate was placed far from the enable register that drives it (section
+  Input and SRAM-pin setup below). The causes for the echo and calibration
+  data were not read.
 - Hold: sign-off's worst +0.136 to +0.118 ns, and the hold table's worst
   +0.120 to +0.071 ns on ``ring_out_data[4]`` in shift at ff. The shift
   clock's mean, which times the ring outputs, comes 0.027 ns later with
@@ -63,6 +171,169 @@ Figures at 100 MHz that narrowed from release 2.0, and why:
   clk_ring's latest from 1.710 to 1.821 ns, within their limits; beyond
   the hold path above, their causes were not read. clk_core's skew at ss
   fell from 0.571 to 0.500 ns, so its margin widened.
+
+Input and SRAM-pin setup
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both margins were read on release 3.0's layout of run 039 and on release
+2.0's layout as run 039 rebuilt it from a clean clone of ``b792877`` (DEF MD5
+``0a90d7840ce07782213e8fd4a70cf756``). Each reading times the routed layout
+at ss_100C_1v60 in mode ``func`` with the 100 MHz constraints, as sign-off's
+100 MHz configuration does. ``dac_sync`` arrives 6.5 ns after the clk_core
+edge at the block pin in both releases, and the SRAM pins are checked
+against the SRAMs' typical view with its 1.10 late derate. The readings use
+the hand-off parasitics from the flow's own extraction, while sign-off
+extracts its own, so they differ from sign-off's figures by up to 0.032 ns.
+On sign-off's extraction of run 039 the same reading gave +1.431 and +2.897
+ns for release 3.0, against sign-off's +1.432 and +2.898 ns. Release 2.0's
+sign-off extraction is not kept, so release 2.0 was read on its hand-off
+parasitics alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading at ss, ``func``, 100 MHz
+     - Release 2.0
+     - Release 3.0
+   * - ``dac_sync`` setup, sign-off and this reading
+     - +2.040, +2.035 ns
+     - +1.432, +1.400 ns
+   * - Clock at ``u_dac_tx.sync_sample`` after the pin edge
+     - 2.140 ns
+     - 1.853 ns
+   * - ``dac_sync`` pin to the delay cells
+     - 1.257 ns, three buffers, 1,545 um of wire
+     - 0.486 ns, one ``buf_4``, 575 um of wire
+   * - Hold delay cells (``dlygate4sd3_1``) before the register
+     - one, 1.387 ns
+     - two, 2.498 ns
+   * - Register from the ``dac_sync`` pin
+     - 1,428 um
+     - 565 um
+   * - SRAM pins' worst setup, sign-off and this reading
+     - +3.621, +3.600 ns
+     - +2.898, +2.921 ns
+   * - ``u_capture_ctrl.write_first`` to ``csb1``
+     - +3.600 ns
+     - +3.658 ns
+   * - ``u_reg_file.target_enable[0]`` to ``csb1``
+     - +4.137 ns
+     - +2.921 ns
+   * - Its data path, clock pin to ``csb1``
+     - 4.978 ns, 16 cells, 4,194 um of wire
+     - 6.356 ns, 18 cells, 5,200 um of wire
+   * - Its launch and capture clocks
+     - 2.377 and 1.863 ns
+     - 2.454 and 2.087 ns
+
+``dac_sync`` loses 0.635 ns in this reading, 0.008 ns of it in the
+register's setup time and the rest in two parts:
+
+- The register is clocked 0.287 ns earlier. Above clk_core's roots the tree
+  is 0.114 ns slower, 0.096 ns of it at the pin, whose net also drives the
+  express inverter pair in release 3.0. Below the roots the register's
+  branch takes 0.912 ns against 1.312 ns. The register stands 565 um from
+  the ``dac_sync`` pin, which lies beside clk_core's pin on the east edge,
+  against 1,428 um in release 2.0.
+- The path from the pin is 0.340 ns longer. Hold repair put two delay cells
+  before the register, where release 2.0 has one, which adds 1.111 ns. The
+  shorter route gives back 0.771 ns. At ff the end holds by +0.601 ns under
+  the 100 MHz constraints (release 2.0 +0.417 ns). Why the hold stage asked
+  for the second cell was not read.
+
+The SRAM pins' worst end is ``csb1`` of ``u_target[0].u_replay.u_store_low``'s
+SRAM on both layouts, but its worst path starts at another register. Release
+2.0's starts at ``u_capture_ctrl.write_first``, and that path gained 0.058 ns
+in release 3.0. Release 3.0's starts at ``u_reg_file.target_enable[0]``, and
+that path lost 1.216 ns:
+
+- Its data path grew by 1.378 ns. Release 3.0's netlist joins the enable
+  with ``write_first`` and ``write_valid`` in one ``and3_1``, which is placed
+  beside ``write_first``, 765 um west and 484 um south of the enable's
+  register. The enable therefore runs 1,336 um through two inverters before
+  the joined select turns south and back east to the SRAM's read gate. In
+  release 2.0 the gate that takes the enable, a ``nand2_1``, stands about
+  50 um from the register. An ``or2b_1`` on the new path takes 0.670 ns
+  alone.
+- The clocks give back 0.162 ns. The launch comes 0.077 ns later, the
+  capture at ``clk1`` through the read gate 0.224 ns later, and the common
+  path takes 0.015 ns more pessimism off.
+
+The path is not critical at either grade (+1.988 ns at 110 MHz), and setup
+repair works only on ends that miss.
+
+You can repeat each reading from this repository on the finished layout of
+either release, where ``LAYOUT`` is ``build/rtg`` in a clean clone of the
+release's commit after ``make handoff``::
+
+    make setup-path BUILD_DIR=LAYOUT SDC_FILE=constraints/func.sdc \
+        SETUP_MODE=func SETUP_CORNER=ss_100C_1v60 SETUP_FROM=dac_sync
+    make setup-path BUILD_DIR=LAYOUT SDC_FILE=constraints/func.sdc \
+        SETUP_MODE=func SETUP_CORNER=ss_100C_1v60 SETUP_TO='*u_macro/*'
+    make setup-path BUILD_DIR=LAYOUT SDC_FILE=constraints/func.sdc \
+        SETUP_MODE=func SETUP_CORNER=ss_100C_1v60 \
+        SETUP_FROM='u_reg_file.target_enable[0]*/CLK' \
+        SETUP_TO='u_target[0].u_replay.u_store_low.u_macro/csb1'
+
+``SDC_FILE`` must name the 100 MHz constraints, because the flow's default
+is the 110 MHz set. The target reports the worst path through the given
+ports or pins with both clocks expanded, and writes its log into the
+layout's ``logs`` folder.
+
+The 110 MHz grade
+~~~~~~~~~~~~~~~~~
+
+At 9.09 ns the DAC outputs miss setup at ss by 0.187 ns. The 0.6 ns skew
+target keeps the DAC registers within 0.6 ns of clk_core's latest sink
+(2.539 ns routed), and their launch takes 1.022 ns with the fastest pair of
+the kit's scan flip-flops with reset and buffers, against 2.88 ns. Closing
+it needs the latest sink about 0.2 ns earlier (specification, section
+Closing the 110 MHz grade). Six layouts at 9.09 ns, the trial among them,
+and nine tree structures at the tree stage were built and measured (runs 035
+to 037). The two levers left, the DAC registers at the full 0.6 ns window
+and a load buffer beside each port buffer, come to about 0.13 ns by
+estimate, with no skew margin left, and were not built (run 039). The miss
+stands in ``tb/pending``, and the lock check passes with the row.
+
+Routing has moved clk_core's window by 0.07 to 0.14 ns from the tree stage's
+estimate on the layouts at 9.09 ns, and release 3.0 keeps 0.100 ns of skew
+margin at ss. The DAC load buffer on each port net is not fixed beside its
+port buffer, and the port nets run up to 149 um. Fixing it would take about
+0.027 ns from the launch by the Liberty alone (run 039), and it was not
+built.
+
+Weak points
+~~~~~~~~~~~
+
+- The power goal is met with 1.35 mW to spare at 100 MHz.
+- That a gated register never needs a load while its gate is closed rests
+  on the bench, a side-by-side run against the ungated RTL and reading, not
+  on a formal proof (design review, finding G9).
+- The later netlists are proved equal to the placed one after the
+  clock-gate copies are made in the placed netlist by a script. That two
+  copies of one gate on the same nets behave alike is taken by
+  construction, not proved.
+- Of the sign-off command's mutant draw, three survive the locked bench,
+  and tests outside sign-off kill each. The queue-depth test kills the one
+  in the due-time queue's free-slot search, and the unit tests kill those
+  in ``target_synth``'s low saturation limit and in ``ring_bridge``'s
+  unreset ``pending``. Both latter changes seem out of the block's reach, by a
+  reading of the units that was not proved. The rotator's outputs appear to
+  stay far enough inside full scale that the channel outputs never reach the
+  low limit, so the unit test drives full-scale samples straight into the
+  unit. The ``pending`` mutant is caught only as an unknown ``ready`` after
+  power-up, because the test's reset during an access catches it only while
+  ``reply_hold`` is held through the reset, which the ring node does not do.
+- The rule that gives input ports their buffer back after the last repair
+  re-buffers every input whose only load is not a plain buffer, hold delay
+  cells included, so it adds about 100 buffers where two ports lacked one
+  (run 036).
+- The floorplan check holds the starting utilization to 56% to the whole
+  percent once the outline is frozen. Release 2.0's RTL raised it to
+  56.10%, and synthesis at 9.09 ns to 56.33%.
+- The SRAMs have a typical Liberty view only, so every figure that rests on
+  their pin timing or power, the power figure among them, is an estimate
+  (Integration notes, section SRAM timing).
 
 Release 2.0
 -----------
@@ -82,7 +353,10 @@ Later commits change documents and records, share code in the clock-tree
 stage and the test scripts, and leave the layout unchanged. On a replaced
 machine, commit ``6cfd65c`` rebuilt release 2.0's DEF byte for byte and
 passed ``make signoff SIGNOFF_OPTIONS=--release`` again with the same
-figures, and CI passed in a clean clone (run 034).
+figures (run 034). Every check of the sign-off command and every project
+check that the README lists for release 3.0 passed in runs 032, 033 and 034.
+CI passed in clean clones of ``b792877`` in about 13 minutes (15 steps, run
+033) and of ``6cfd65c`` in about 26 minutes on a slower machine (run 034).
 
 What changed from release 1.3:
 
@@ -224,7 +498,7 @@ and interface stands as patches in ``eco/frame_lead``, which make applies to
 a copy. Integration notes, section Frame lead ECO, lists the hand-off views
 that differ from release 1.2. Main has since folded those patches into the
 sources and retired the ECO's patches, layout stage, make targets, CI steps
-and sign-off configuration (README, section Rebuilding a release). The
+and sign-off configuration (section Rebuilding older releases). The
 bench that CI runs is therefore release 1.3's, and CI covers the frame lead.
 
 Release 1.2
@@ -247,3 +521,24 @@ and passed sign-off too, but its steps ran one by one with ``--record``,
 outside ``make signoff`` and without the release bars. Release 1.0 (commit
 ``d5aec6d``, run 019) missed clk_core's skew target at ss (0.634 ns) and was
 not signed off.
+
+Rebuilding older releases
+-------------------------
+
+Each release rebuilds from a clean clone of its own commit with the command
+that the README gives, beside the specification's locked files of that
+release. Release 3.0's rebuild took 77 minutes (run 039) and passes with the
+100 MHz configuration signed off and the 110 MHz one ending SIGNOFF OPEN on
+its listed row. Release 2.0's took 38 minutes (run 033) and release 1.2's 43
+minutes (run 023). Release 1.3's ``make signoff-frame-lead`` builds release
+1.2, applies the frame lead's patches to a copy of the sources, runs the ECO
+stage on the finished layout and signs off the result (run 029, 55 minutes).
+
+The lock now also holds the 110 MHz grade's limits, which release 2.0 and
+older do not include, so beside it their ``lock`` check fails on that file.
+This was not run.
+
+The lock that the sign-off command compares now holds the testbench and
+cases with the frame lead folded in, so beside it the ``lock`` check of
+releases 1.3 and 1.2 fails on the bench alone, and their other checks are
+unaffected. They were not run again after the fold.
