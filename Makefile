@@ -224,7 +224,9 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.od
 HANDOFF_MODES := func shift
 VIEW_CHECK_PORTS := dac_* echo_* cal_* ring_*
 VIEW_SCRIPTS := flow/views.tcl scripts/write_handoff_sdc.tcl scripts/compare_views.tcl scripts/manifest.py
-MANIFEST = $(PYTHON_EXE) scripts/manifest.py $(HANDOFF_DIR) --design $(DESIGN) --stage 6_1_finish --build-dir $(BUILD_DIR)
+FINISH_SCRIPT ?= flow/finish.tcl
+MANIFEST = $(PYTHON_EXE) scripts/manifest.py $(HANDOFF_DIR) --design $(DESIGN) --stage 6_1_finish --build-dir $(BUILD_DIR) \
+	--finish-script $(FINISH_SCRIPT)
 export VIEW_CHECK_PORTS
 
 $(STAMPS)/6_2_views.md5: $(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(STAMPS)/6_1_finish.md5 FORCE
@@ -401,7 +403,7 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := design.json doc model rtl tb tests tools
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" FINISH_SCRIPT=flow/eco_status.tcl \
 	-o $(ECO_DIR)/stamps/6_1_finish.md5 -o $(ECO_DIR)/6_1_finish.odb
 ECO_CHECKS := eco-check-floorplan eco-clock-report eco-hold-table eco-hold-share eco-reset-removal eco-equiv \
 	eco-scan-sim eco-four-state eco-gating-test spare-reach
@@ -442,20 +444,21 @@ eco-plan: | $(BUILD_DIR)/6_1_finish.odb
 		|| { tail -20 $(ECO_DIR)/plan/eco_plan.log; exit 1; }
 	@grep '^eco_status: \(found\|scan\|change\|spare: [0-9]* clusters\|fill\|plan\)' $(ECO_DIR)/plan/eco_plan.log
 
-# The ECO on the finished layout, and the same edit on the placed one for the equivalence
-# proof and the floorplan check
+# The ECO on the finished layout, the same edit on the placed one for the equivalence proof
+# and the floorplan check, and the change alone on the synthesized netlist for the sign-off
+# command's equivalence check
 $(ECO_DIR)/stamps/6_1_finish.md5: $(ROUTE_COMMON) flow/eco_status.tcl $(STAMPS)/6_1_finish.md5 \
-		$(STAMPS)/3_4_detail_place.md5 FORCE
-	$(call write_stamp,$(ROUTE_COMMON) flow/eco_status.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
+		$(STAMPS)/3_4_detail_place.md5 $(STAMPS)/synth.md5 FORCE
+	$(call write_stamp,$(ROUTE_COMMON) flow/eco_status.tcl $(STAMPS)/6_1_finish.md5 $(STAMPS)/3_4_detail_place.md5 $(STAMPS)/synth.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
 
 $(ECO_DIR)/6_1_finish.odb: $(ECO_DIR)/stamps/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb $(BUILD_DIR)/3_4_detail_place.odb
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	cp $(BUILD_DIR)/reports/floorplan.txt $(ECO_DIR)/reports/
-	@for stage in 3_4_detail_place 6_1_finish; do \
+	@for stage in synth 3_4_detail_place 6_1_finish; do \
 		log=$(ECO_DIR)/logs/eco_$$stage.log; \
 		BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff ECO_START_DIR=$(BUILD_DIR) ECO_STAGE=$$stage \
 			$(RUN_STAGE) flow/eco_status.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-		grep '^eco_status: \(found\|scan\|change\|spare: [0-9]* clusters\|fill\|route\|path\|after\|3_4\)' $$log; \
+		grep '^eco_status: \(found\|scan\|change\|spare: [0-9]* clusters\|fill\|route\|path\|after\|3_4\|synth\)' $$log; \
 	done
 
 # Checks of the ECO layout

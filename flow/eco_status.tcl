@@ -17,9 +17,18 @@ proc fail {line} {
     error "eco_status: $line"
 }
 
-# Load the released stage
+# Load the released stage. The synthesized netlist takes the change alone, as the
+# reference of the sign-off command's equivalence check, which fails to decide the
+# multipliers of a resynthesis against the routed netlist.
 read_corner_libraries $corners
-read_db $start_dir/$stage.odb
+set synthesized [expr {$stage eq "synth"}]
+if {$synthesized} {
+    read_physical_views
+    read_verilog $start_dir/synth/$design.v
+    link_design $design
+} else {
+    read_db $start_dir/$stage.odb
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
@@ -43,6 +52,39 @@ proc find_master {name} {
     }
     return $master
 }
+
+proc new_inst {master name} {
+    set inst [odb::dbInst_create $::block [find_master sky130_fd_sc_hd__$master] $name]
+    if {$inst eq "NULL"} {
+        fail "cannot add $name"
+    }
+    lappend ::added $name
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} {
+        fail "cannot add net $name"
+    }
+    lappend ::new_nets $name
+    return $net
+}
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::changed_nets [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::changed_nets [$net getName] $net
+}
+
+set added {}
+set new_nets {}
+set changed_nets [dict create]
 
 proc pin_net {inst pin} {
     set net [[$inst findITerm $pin] getNet]
@@ -166,8 +208,37 @@ note "found: set term [$rise_net getName] from [$rise_gate getName], own read te
 # read term
 set clock_net [pin_net $control_flop CLK]
 set reset_net [pin_net $control_flop RESET_B]
+note "found: clock [$clock_net getName], reset [$reset_net getName]"
+if {$synthesized} {
+    set status_flop [new_inst dfrtp_1 {u_reg_file.dac_synced$_DFFE_PP0P_}]
+    set set_gate [new_inst or2_1 eco_status_set]
+    set read_gate [new_inst a21o_2 eco_status_read]
+    set status [new_net {u_reg_file.dac_synced}]
+    set next [new_net eco_status_next]
+    set own_new [new_net eco_status_own]
+    connect $set_gate A $rise_net
+    connect $set_gate B $status
+    connect $set_gate X $next
+    connect $status_flop D $next
+    connect $status_flop Q $status
+    connect $status_flop CLK $clock_net
+    connect $status_flop RESET_B $reset_net
+    set own_loads [lmap iterm [$own_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $own_loads {
+        connect [$iterm getInst] [[$iterm getMTerm] getName] $own_new
+    }
+    connect $read_gate A1 $select_net
+    connect $read_gate A2 $status
+    connect $read_gate B1 $own_net
+    connect $read_gate X $own_new
+    file mkdir $build_dir/synth_edit
+    write_verilog $build_dir/synth_edit/$design.v
+    note "synth: [llength $added] cells added, wrote $build_dir/synth_edit/$design.v"
+    close $output
+    exit
+}
 set enable_net [pin_net $control_flop SCE]
-note "found: clock [$clock_net getName], reset [$reset_net getName], scan enable [$enable_net getName]"
+note "found: scan enable [$enable_net getName]"
 
 # Walk the scan chains from their ports
 proc scan_loads {net} {
@@ -409,39 +480,7 @@ proc width_in_sites {cells} {
     return $width
 }
 
-proc new_inst {master name} {
-    set inst [odb::dbInst_create $::block [find_master sky130_fd_sc_hd__$master] $name]
-    if {$inst eq "NULL"} {
-        fail "cannot add $name"
-    }
-    lappend ::added $name
-    return $inst
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    if {$net eq "NULL"} {
-        fail "cannot add net $name"
-    }
-    lappend ::new_nets $name
-    return $net
-}
-
-proc connect {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set ::changed_nets [$old getName] $old
-        $iterm disconnect
-    }
-    $iterm connect $net
-    dict set ::changed_nets [$net getName] $net
-}
-
 # Start the routing session before any edit, so that the router sees every change
-set added {}
-set new_nets {}
-set changed_nets [dict create]
 set finished [expr {$stage eq "6_1_finish"}]
 if {$finished} {
     define_mode_scenes $corners 0

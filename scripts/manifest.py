@@ -36,20 +36,20 @@ def commit():
     return head + ("+changes" if status.strip() else "")
 
 
-def steps(design, spef_rules):
+def steps(design, spef_rules, finish):
     """Pattern of each hand-off file and the step that writes it."""
     def spef_step(match):
         name = match.group(0)
         if name not in spef_rules:
             fail(f"no extraction rules recorded for {name}")
-        return f"flow/finish.tcl, extracted with {spef_rules[name]}"
+        return f"{finish}, extracted with {spef_rules[name]}"
 
     return [
         (rf"{design}\.gds", lambda match: "flow/gds.py, cells and SRAMs merged into the layout's DEF"),
         (rf"{design}\.lef", lambda match: "flow/views.tcl, tt_025C_1v80 session"),
         (rf"{design}_{CORNER}\.lib", lambda match: f"flow/views.tcl, {match.group('corner')} session alone"),
-        (rf"{design}\.v", lambda match: "flow/finish.tcl, without fill, decap and tap cells"),
-        (rf"{design}_power\.v", lambda match: "flow/finish.tcl, every cell with supply pins"),
+        (rf"{design}\.v", lambda match: f"{finish}, without fill, decap and tap cells"),
+        (rf"{design}_power\.v", lambda match: f"{finish}, every cell with supply pins"),
         (rf"{design}_{CORNER}\.spef", spef_step),
         (rf"{design}_(?P<mode>[a-z]+)_{CORNER}\.sdc",
          lambda match: f"scripts/write_handoff_sdc.tcl, {match.group('mode')} at {match.group('corner')}"),
@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--stage", required=True, help="layout stage that the files come from")
     parser.add_argument("--build-dir", type=Path, required=True)
+    parser.add_argument("--finish-script", default="flow/finish.tcl", help="script that wrote the netlists and SPEF")
     arguments = parser.parse_args()
 
     layout = arguments.build_dir / f"{arguments.stage}.odb"
@@ -102,7 +103,7 @@ def main():
         fcntl.flock(lock, fcntl.LOCK_EX)
         earlier = previous_rows(manifest)
         current = commit()
-        patterns = steps(arguments.design, spef_rules)
+        patterns = steps(arguments.design, spef_rules, arguments.finish_script)
         # The stage writes its DEF first, so a file older than that comes from an earlier layout
         start = layout_def.stat().st_mtime
         rows = []

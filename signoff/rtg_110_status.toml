@@ -7,7 +7,8 @@ design = "build/rtg_status/design.json"
 layout = "build/rtg_status"
 
 [files]
-synth = "build/rtg_status/synth/rtg.v"
+# The released synthesis with the change alone, written by the ECO stage
+synth = "build/rtg_status/synth_edit/rtg.v"
 def = "$layout/6_1_finish.def"
 gds = "$layout/handoff/rtg.gds"
 
