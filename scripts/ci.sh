@@ -68,6 +68,14 @@ run_step scan-sim make scan-sim
 run_step signoff-early signoff_verdict signoff/rtg.toml build/ci/early --early build/rtg/3_4_detail_place.def
 run_step signoff-early-110 signoff_verdict signoff/rtg_110.toml build/ci/early_110 --early build/rtg/3_4_detail_place.def
 
+# The status ECO on the routed layout, its equivalence with the patched RTL, and sign-off's
+# function checks on the patched sources
+run_step eco-layout make eco-layout
+run_step eco-equiv make eco-equiv
+run_step eco-function signoff_verdict signoff/rtg_status.toml build/ci/eco_function --only lock,design,bench
+run_step spare-reach make spare-reach
+run_step spare-reach-test make spare-reach-test
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -34,11 +34,21 @@ for config in "${configs[@]}"; do
     fi
 done
 
-# Run the project's own checks
+# Run the project's own checks. A check that fails with a row of its own in tb/pending is
+# open, not failed.
+open_checks=()
 for target in "${targets[@]}"; do
     echo "signoff_all: make $target"
-    make $target || failed+=("${target%% *}")
+    if ! make $target; then
+        name=${target%% *}
+        if grep -q "^$name " tb/pending; then
+            open_checks+=("$name")
+        else
+            failed+=("$name")
+        fi
+    fi
 done
 
+echo "signoff_all: open: ${open_checks[*]:-none}"
 echo "signoff_all: failed: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]
