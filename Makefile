@@ -236,7 +236,7 @@ $(STAMPS)/6_2_views.md5: $(VIEW_SCRIPTS) flow/corners.tcl $(SDC_FILE) $(SHIFT_SD
 # earlier layout are removed, so that their rules run again.
 $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gds | $(BUILD_DIR)/6_1_finish.odb
 	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-		$(HANDOFF_DIR)/hold_table.txt $(HANDOFF_DIR)/hold_buffer_share.txt
+		$(HANDOFF_DIR)/$(DESIGN)_func_[0-9]*.sdc $(HANDOFF_DIR)/hold_table.txt $(HANDOFF_DIR)/hold_buffer_share.txt
 	@for corner in $(VIEW_CORNERS); do \
 		for mode in $(HANDOFF_MODES); do \
 			log=$(LOGS)/6_2_sdc_$${mode}_$$corner.log; \
@@ -259,7 +259,9 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/6_2_views.md5 $(HANDOFF_DIR)/$(DESIGN).gd
 GRADE_SDC ?=
 GRADE ?=
 .PHONY: grade-handoff-sdc
-grade-handoff-sdc: $(HANDOFF_DIR)/manifest.txt
+grade-handoff-sdc: $(STAMPS)/grade_sdc_$(GRADE).done
+
+$(STAMPS)/grade_sdc_%.done: $(HANDOFF_DIR)/manifest.txt $(GRADE_SDC) scripts/write_handoff_sdc.tcl
 	@test -n "$(GRADE_SDC)" -a -n "$(GRADE)" || { echo "grade-handoff-sdc: FAIL: give GRADE_SDC and GRADE"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 		log=$(LOGS)/6_2_sdc_func_$(GRADE)_$$corner.log; \
@@ -268,6 +270,7 @@ grade-handoff-sdc: $(HANDOFF_DIR)/manifest.txt
 		grep '^handoff_sdc: .*\(mean arrival\|port checks\|no port\)' $$log; \
 	done
 	@$(MANIFEST) > $(LOGS)/grade_sdc_manifest.log 2>&1 || { tail -5 $(LOGS)/grade_sdc_manifest.log; exit 1; }
+	@touch $@
 
 # Layout picture
 $(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb
@@ -406,7 +409,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" FINISH_SCRIPT=flow/eco_status.tcl \
 	-o $(ECO_DIR)/stamps/6_1_finish.md5 -o $(ECO_DIR)/6_1_finish.odb
 ECO_CHECKS := eco-check-floorplan eco-clock-report eco-hold-table eco-hold-share eco-reset-removal eco-equiv \
-	eco-scan-sim eco-four-state eco-gating-test spare-reach
+	eco-scan-sim eco-four-state eco-gating-test eco-lef-compare spare-reach
 ECO_CONFIGS := signoff/rtg_status.toml signoff/rtg_110_status.toml
 
 ifneq ($(BUILD_DIR),$(ECO_DIR))
@@ -470,6 +473,8 @@ eco-hold-table eco-hold-share eco-reset-removal: eco-status
 	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
 eco-equiv eco-scan-sim: eco-layout
 	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
+eco-lef-compare: eco-status
+	@$(ECO_MAKE) lef-compare LEF_REFERENCE=$(HANDOFF_DIR)/$(DESIGN).lef
 eco-four-state: eco-source
 	@cd $(ECO_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
 		bash tests/four_state/run_four_state.sh $(abspath $(ECO_DIR))/checks/four_state $(FOUR_STATE_RUNS)

@@ -614,3 +614,144 @@ on the layout of run 037, which release 3.0 is built from.
      - The specification gives lines of up to 3.3 mm from the roots.
      - Reading of the specification
      - Fixed
+
+Review of the status ECO plan
+-----------------------------
+
+Before the status ECO was built on release 3.0's routed database, its plan in
+the specification's section Engineering change: DAC synchronized status (a
+patch of the ECO) was reviewed against the requirements and the plan alone,
+working concrete cases on release 3.0's database and a first trial build.
+Findings E1 to E12 come from that review and E13 from a trial sign-off run of
+the plan's layout. Statuses come from the ECO stage's own timing and from run
+041, which builds and signs off the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Response
+     - Covered by
+     - Status
+   * - E1
+     - A spare flip-flop whose clock pin is on the tie net is an unclocked
+       register to ``check_setup``, and none of ``set_disable_timing``,
+       ``set_case_analysis`` or ``set_false_path`` clears the warning, so the
+       ``constrained`` check could fail on every spare flip-flop.
+     - Serious
+     - Tried on a trial ECO layout with 171 tied spare flip-flops: the
+       sign-off command's ``constrained`` check passed (19 of 19 items),
+       so the clocks stay tied. Clocking the spares from the nearest
+       ungated leaves was also built, and rejected: it rerouted clock leaf
+       nets, cut hold at ff from +0.124 to +0.060 ns and broke the slew
+       limit on two leaves.
+     - ``constrained``
+     - Passes
+   * - E2
+     - One ``buf_8`` drives the 1.4 mm edge line to the status flip-flop and
+       misses the 0.75 ns slew limit at ss (0.779 ns in the first build).
+     - Serious
+     - A second ``buf_8`` repeats the line halfway.
+     - The ECO stage's slew check, ``electrical``
+     - Fixed. No slew or capacitance miss in the ECO stage
+   * - E3
+     - The first build slowed the 110 MHz DAC outputs by 2.1 ps
+       (``dac_data[27]`` -0.2087 to -0.2108 ns with the flow's extraction)
+       through coupling onto the DAC clock line ``ck_dac_line_1587``. Three
+       clusters stood on the DAC register column, and one tie net ran 405 um
+       through it.
+     - Serious
+     - No grid point in the 60 um strip along the east edge, clusters stand
+       in four runs near each other, and the ECO stage stops on any scene
+       whose setup is worse than release 3.0's.
+     - The ECO stage's timing, ``slack`` of rtg_110_status
+     - Fixed. Worst setup of every scene as in release 3.0 (func at ss
+       -0.209 ns with the flow's extraction)
+   * - E4
+     - On the plan's grid the worst register is 141 um from a cluster, and
+       in the first build 57 flip-flops lay beyond 150 um (worst
+       ``dac_data[49]``, 203 um), since the room near the DAC column is
+       full. One cluster's flip-flop and gates were 405 um apart.
+     - Moderate
+     - Clusters stand in four runs near each other, and clusters are added
+       at the farthest register until every register is within 140 um or no
+       nearer room exists.
+     - ``make spare-reach``
+     - Open. 20 flip-flops at 150 to 165 um, listed in ``tb/pending``
+   * - E5
+     - The read term cannot stand beside the old one: the nearest free room
+       is about 60 um away, and the read path's setup at ss at 9.09 ns falls
+       from 1.64 to about 0.8 ns.
+     - Minor
+     - The specification gives the place and the margin, and the new read
+       term has the old one's drive.
+     - The ECO stage's timing at ss
+     - Passes. +0.982 ns at ss at 9.09 ns
+   * - E6
+     - Hold of the new flip-flop at ff, on leaf ``ck_tap_free_408_net``
+       (late arrival 0.972 ns): data from the DAC column about +0.44 ns,
+       scan data from ``doppler_value[12]`` about +0.27 ns (estimates).
+     - None
+     - None needed.
+     - The ECO stage's timing, the hold table
+     - Passes. D +0.361, SCD +0.297, next link +0.363, read +0.317 ns at ff
+   * - E7
+     - Set path at ss: the edge output settles at 3.64 ns, and the line and
+       OR gate add about 1 ns.
+     - None
+     - None needed.
+     - The ECO stage's timing at ss
+     - Passes. +5.14 ns at ss at 9.09 ns
+   * - E8
+     - A tie cell drives 21 pins. The kit gives ``conb_1`` 2.05 pF and no
+       fanout limit, and the net is constant.
+     - None
+     - None needed once clusters are compact (E4).
+     - ``electrical``
+     - Passes in the ECO stage
+   * - E9
+     - Power at 100 MHz with 1.35 mW of margin: spare leakage 6.4 nW at tt,
+       the new sink about 7 uW, the line under 1 uW (estimates).
+     - None
+     - None needed.
+     - ``power`` goal of rtg_status
+     - See run 041
+   * - E10
+     - Scan and reset: chain 11 goes to 864, chain 12 holds 864, the reset
+       net is the synchronizer's output through the test-mode mux, and leaf
+       408 is not gated.
+     - None
+     - None needed.
+     - Scan shift, reset removal, floorplan and scan check
+     - See run 041
+   * - E11
+     - The frozen check's exceptions and the goals: the fill exception and
+       the counts must follow the final plan.
+     - Minor
+     - A trial run showed that the frozen check does not count fill and
+       decap cells (an exception ``FILLER_*`` matched no change) and counts
+       each spare flip-flop as a clock-tree change. The exceptions are the
+       new sink and ``spare_*``, and the goals come from the final plan.
+     - ``frozen``, ``goals``
+     - See run 041
+   * - E12
+     - Cycle timing: with the pin 1 in cycle ``n`` the edge output is high
+       in ``n + 1`` and the flip-flop is 1 in ``n + 2``. A read latches in
+       the collect cycle ``c + 1``.
+     - None
+     - None needed.
+     - ``+test=sync_status`` of the patched bench
+     - Passes on the patched RTL, fails on release 3.0's
+   * - E13
+     - Against a resynthesis of the patched RTL, the ``equiv`` check left 13
+       registers of ``u_target[2]``'s multiplier undecided, because the
+       resynthesis had restructured it.
+     - Serious
+     - The ECO stage puts the change alone on release 3.0's synthesized
+       netlist, and the configurations take that as the reference. The
+       project's equivalence proof still runs from the patched RTL.
+     - ``equiv``, ``make eco-equiv``
+     - See run 041
