@@ -680,7 +680,7 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
        at the farthest register until every register is within 140 um or no
        nearer room exists.
      - ``make spare-reach``
-     - Open. 20 flip-flops at 150 to 165 um, listed in ``tb/pending``
+     - Open. 10 flip-flops at 150 to 165 um, listed in ``tb/pending``
    * - E5
      - The read term cannot stand beside the old one: the nearest free room
        is about 60 um away, and the read path's setup at ss at 9.09 ns falls

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -894,3 +894,216 @@
+@@ -894,3 +894,217 @@
  metal-only ECO on the routed layout of release 1.2, which left the thirteenth
  stage in place with no load. Release 2.0 carries the frame lead in its
  sources, and the shift register has 12 stages.
@@ -196,9 +196,10 @@
 +fill where the new cells' pins now stand. The goal allows up to one such net
 +for each new cell.
 +
-+The plan leaves 20 registers, all in the DAC register column and the third
-+alignment channel beside it, up to 165 um from the nearest cluster, because no
-+free run of 11 sites lies nearer. This is a listed miss of the 150 um target.
++The plan leaves 10 registers, all in the DAC register column and the third
++alignment channel beside it, between 150 and 165 um from the nearest cluster,
++because no free run of 11 sites lies nearer. This is a listed miss of the
++150 um target.
 +
 +The ECO keeps ports, pins and their order, the outline and the placement, and
 +the clock tree but for the new sink. It changes the base layers, so it is not
