@@ -743,7 +743,7 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
        the collect cycle ``c + 1``.
      - None
      - None needed.
-     - ``+test=sync_status`` of the patched bench
+     - The patched bench, ``+test=gate_zero``
      - Passes on the patched RTL, fails on release 3.0's
    * - E13
      - Against a resynthesis of the patched RTL, the ``equiv`` check left 13

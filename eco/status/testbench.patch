@@ -1,42 +1,5 @@
-diff --git a/design.json b/design.json
-index 4184af2..017b96a 100644
---- a/design.json
-+++ b/design.json
-@@ -96,7 +96,8 @@
-    "+test=ppm_fast",
-    "+test=ppm_slow",
-    "+test=table_write",
--   "+test=loop_toggle"
-+   "+test=loop_toggle",
-+   "+test=sync_status"
-   ],
-   "timescale": "1ns/1ps"
-  },
-diff --git a/tb/rtg_tb_case.svh b/tb/rtg_tb_case.svh
-index 1755fd7..6d2449a 100644
---- a/tb/rtg_tb_case.svh
-+++ b/tb/rtg_tb_case.svh
-@@ -98,6 +98,18 @@
-     bit [15:0] reads_address [$];
-     bit [31:0] reads_data [$];
- 
-+    // Runs of the bench alone have an empty case
-+    if (test_name == "sync_status") begin
-+      case_length = 2000;
-+      echo_period = core_period;
-+      echo_phase = core_period / 2.0;
-+      cal_period = core_period;
-+      cal_phase = core_period / 2.0;
-+      case_ok = 1'b1;
-+      note($sformatf("run %s of the bench alone: %0d cycles with no case traffic", test_name, case_length));
-+      return;
-+    end
-+
-     if (!$value$plusargs("cases=%s", case_dir)) case_dir = case_root();
-     case_dir = {case_dir, "/", test_name};
-     if (!case_read("header.hex", -1, words)) return;
 diff --git a/tb/rtg_tb_runs.svh b/tb/rtg_tb_runs.svh
-index 9da80fb..c2c763b 100644
+index 9da80fb..79086a0 100644
 --- a/tb/rtg_tb_runs.svh
 +++ b/tb/rtg_tb_runs.svh
 @@ -37,6 +37,37 @@
@@ -184,20 +147,7 @@ index 9da80fb..c2c763b 100644
        "loopback": epilogue_hold_between_pulses();
        "loop_toggle": epilogue_loop_disabled();
        "ppm_fast", "ppm_slow": epilogue_trailing_replay();
-+      "sync_status": epilogue_sync_status();
++      "gate_zero": epilogue_sync_status();
        default: ;
      endcase
    endtask
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index b0eb112..a7abe2b 100755
---- a/tests/run_bench.sh
-+++ b/tests/run_bench.sh
-@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
- build=build/tb/verilator
- cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
- srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
--runs="workload reset_core reset_echo reset_cal reset_ring pulses_in_flight loopback gate_zero ppm_fast ppm_slow table_write loop_toggle"
-+runs="workload reset_core reset_echo reset_cal reset_ring pulses_in_flight loopback gate_zero ppm_fast ppm_slow table_write loop_toggle sync_status"
- if [ $# -gt 0 ]; then
-   runs="$*"
- fi
