@@ -50,3 +50,20 @@ rtg_frame_lead,setup_slack_ns,0.100158
 rtg_frame_lead,synth_cells,86902
 rtg_frame_lead,timed_endpoints,60030
 rtg_frame_lead,wire_length_um,5.73252e+06
+rtg_status,bench_cycles,45000
+rtg_status,bench_measure_end_ns,157225
+rtg_status,bench_measure_start_ns,97225
+rtg_status,bench_samples_per_cycle_pct,100
+rtg_status,cell_area_um2,1.155e+06
+rtg_status,core_area_um2,6.18821e+06
+rtg_status,die_area_um2,6.32611e+06
+rtg_status,excepted_endpoints,7316
+rtg_status,exceptions,23
+rtg_status,hold_slack_ns,0.117994
+rtg_status,max_delays_ns,70
+rtg_status,period_ns,10
+rtg_status,power_mw,168.676
+rtg_status,setup_slack_ns,0.132841
+rtg_status,synth_cells,90806
+rtg_status,timed_endpoints,61466
+rtg_status,wire_length_um,5.97305e+06
