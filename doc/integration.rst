@@ -815,3 +815,69 @@ and results, gives release 3.0's.
 
 The layout has no spare cells, so a later metal-only ECO can only rewire
 cells that are there. A change that needs a new gate needs new base layers.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with ``STATUS`` bit 2 (DAC synchronized, see
+Interface, section Microsecond counter) and 156 spare-cell clusters, added by
+an ECO on release 3.0's routed database (specification's section Engineering
+change: DAC synchronized status, in the patched sources). No placed cell of
+release 3.0 moved or changed size. ``make eco-status`` builds the ECO and its
+views into ``build/rtg_status/`` and ``build/rtg_status/handoff/``.
+
+Its ports, pins and outline are release 3.0's. ``make eco-lef-compare`` found
+the LEF's geometry and antenna figures identical to release 3.0's, and the LEF
+file is byte for byte the same. The other views differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference from release 3.0
+   * - ``rtg.gds``, ``rtg.v``, ``rtg_power.v``
+     - The five cells of the change with their five new and seven changed
+       nets, the spare clusters, and 1,477 fill and decap cells replaced by
+       1,181
+   * - ``rtg_<corner>.spef``
+     - Extracted again after the ECO's route
+   * - ``rtg_<corner>.lib``
+     - Written again from the ECO layout
+   * - ``rtg_func_<corner>.sdc``, ``rtg_shift_<corner>.sdc``
+     - The same constraints, with port delays from mean arrivals that moved
+       by at most 0.001 ns and comments that name another nearest register
+   * - ``rtg_func_100_<corner>.sdc``
+     - New: the functional constraints of the 100 MHz grade. The files
+       without a grade in their names hold the 110 MHz grade, which the
+       layout is built at, as in release 3.0.
+   * - ``hold_table.txt``
+     - At most 0.003 ns apart. The worst end at ff is ``ring_out_data[4]``
+       in ``shift`` at +0.070 ns (release 3.0: +0.071 ns).
+   * - ``hold_buffer_share.txt``
+     - The same 789 hold buffers (7,016.7 um2), now 0.61% of 1,155,000.2 um2,
+       because the spares and the change add 12,958.6 um2
+   * - ``manifest.txt``
+     - Names ``flow/eco_status.tcl`` as the writer of the netlists and SPEF
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds one ``sdfrtp_1``, two each of ``nand2_1``, ``nor2_1`` and
+``inv_2``, one each of ``mux2_1``, ``xor2_1`` and ``buf_2``, and one
+``conb_1`` whose ``LO`` output holds every input of the cluster low, clocks
+and resets included. The outputs are unconnected. In all there are 156
+clusters and 1,716 cells of 12,881 um2, 1.13% of release 3.0's
+standard-cell area. ``make spare-reach`` writes one line per cluster with its
+centre, cells, area and the registers that it is nearest to
+(``build/rtg_status/reports/spare_reach.txt``). Every flip-flop but 10 lies
+within 150 um of a cluster's centre, and the worst,
+``u_align_trim.u_channel[2].out_i[10]``, 164.8 um away. The 10 stand in the
+DAC register column and the third alignment channel beside it, where no free
+room lies nearer.
+
+Cells are named ``spare_<cluster>_<role>_<n>`` and the tie net
+``spare_<cluster>_low``, so that a script can find them. A later metal-only
+ECO takes a spare flip-flop's ``CLK`` off the tie net onto the nearest leaf of
+its clock and its ``RESET_B`` onto the nearest copy of its domain's reset, and
+leaves ``SCE`` and ``SCD`` on the tie net unless it stitches the flip-flop
+into a chain.
