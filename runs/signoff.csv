@@ -33,6 +33,23 @@ rtg_110,setup_slack_ns,-0.18716
 rtg_110,synth_cells,90803
 rtg_110,timed_endpoints,61460
 rtg_110,wire_length_um,5.96101e+06
+rtg_110_status,bench_cycles,45000
+rtg_110_status,bench_measure_end_ns,157225
+rtg_110_status,bench_measure_start_ns,97225
+rtg_110_status,bench_samples_per_cycle_pct,100
+rtg_110_status,cell_area_um2,1.155e+06
+rtg_110_status,core_area_um2,6.18821e+06
+rtg_110_status,die_area_um2,6.32611e+06
+rtg_110_status,excepted_endpoints,7316
+rtg_110_status,exceptions,23
+rtg_110_status,hold_slack_ns,0.117994
+rtg_110_status,max_delays_ns,69.09
+rtg_110_status,period_ns,9.09
+rtg_110_status,power_mw,181.663
+rtg_110_status,setup_slack_ns,-0.18716
+rtg_110_status,synth_cells,90806
+rtg_110_status,timed_endpoints,61466
+rtg_110_status,wire_length_um,5.97305e+06
 rtg_frame_lead,bench_cycles,45000
 rtg_frame_lead,bench_measure_end_ns,157225
 rtg_frame_lead,bench_measure_start_ns,97225
