@@ -718,7 +718,7 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
      - None
      - None needed.
      - ``power`` goal of rtg_status
-     - See run 041
+     - Passes. 168.68 mW against 170 (run 042)
    * - E10
      - Scan and reset: chain 11 goes to 864, chain 12 holds 864, the reset
        net is the synchronizer's output through the test-mode mux, and leaf
@@ -726,7 +726,7 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
      - None
      - None needed.
      - Scan shift, reset removal, floorplan and scan check
-     - See run 041
+     - Passes (run 042)
    * - E11
      - The frozen check's exceptions and the goals: the fill exception and
        the counts must follow the final plan.
@@ -736,7 +736,8 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
        each spare flip-flop as a clock-tree change. The exceptions are the
        new sink and ``spare_*``, and the goals come from the final plan.
      - ``frozen``, ``goals``
-     - See run 041
+     - Passes. 1,721 cells added, 0 removed, resized or moved, 885 nets
+       rerouted (run 042)
    * - E12
      - Cycle timing: with the pin 1 in cycle ``n`` the edge output is high
        in ``n + 1`` and the flip-flop is 1 in ``n + 2``. A read latches in
@@ -754,4 +755,4 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
        netlist, and the configurations take that as the reference. The
        project's equivalence proof still runs from the patched RTL.
      - ``equiv``, ``make eco-equiv``
-     - See run 041
+     - Passes (run 042)

@@ -1,13 +1,103 @@
 Release history
 ===============
 
-``rtg`` has had six releases. Releases 1.2, 1.3 and 2.0 are signed off at
-100 MHz, and release 3.0 is signed off at 100 MHz and open at 110 MHz. The
+``rtg`` has had seven releases. Releases 1.2, 1.3 and 2.0 are signed off at
+100 MHz, and releases 3.0 and 3.1 are signed off at 100 MHz and open at
+110 MHz. The
 repository holds no tags, so each release is named by its commit, and
 ``runs/`` has each run's record. The README, section Using the repository,
 gives the command that rebuilds each signed-off release. RTL freeze is
 declared at commit ``68b5a37``, and the outline that it fixed is release
 3.0's.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit ``6243fd9``. It is release 3.0 with ``STATUS`` bit 2
+(DAC synchronized) and 156 spare-cell clusters, added by an ECO on release
+3.0's routed database that moves and resizes no placed cell (run 041). The
+frozen design is release 3.0's: ``rtl/``, ``tb/``'s testbench, the
+constraints and the layout scripts are unchanged, ``make signoff`` rebuilds
+release 3.0 byte for byte (DEF MD5 ``6ebd0d3e...``) and signs it off again,
+and then builds and signs off the ECO. The change stands as patches in
+``eco/status`` (RTL, model, testbench, the interface's register map and the
+specification's section Engineering change: DAC synchronized status), which
+make applies to a copy under ``build/rtg_status/source``.
+
+A clean clone of the commit ran ``make signoff SIGNOFF_OPTIONS=--release``
+(run 042, 2 hours 56 minutes). Release 3.0 was rebuilt from synthesis byte
+for byte and gave run 039's verdicts: ``SIGNOFF PASS rtg: 30 passed`` and
+``SIGNOFF OPEN rtg_110 (not signed off): 29 passed; open: slack``, with every
+project check passing. The ECO gave ``SIGNOFF PASS rtg_status: 31 passed``
+under the release bars, the frozen check, the ECO goals, the power goal and
+the record check included, and ``SIGNOFF OPEN rtg_110_status (not signed
+off): 30 passed; open: slack``, the DAC outputs at -0.187 ns as in release
+3.0. Every project check passed on the ECO layout but the spare reach, which
+is open as listed. ``make signoff`` exited 0.
+
+What changed from release 3.0:
+
+- Function: ``STATUS`` bit 2 is 0 after a core reset and 1 from the cycle in
+  which the first ``dac_sync`` edge after it makes ``u`` 0 (Interface,
+  section Microsecond counter). Every other port and register behaves as in
+  release 3.0 in every cycle.
+- Layout: five cells of the change (the status flip-flop stitched into
+  clk_core chain 11, its set and read terms and two buffers on the 1.4 mm
+  edge line), 156 spare clusters of 11 cells, 1,477 fill and decap cells
+  replaced by 1,181, and 885 nets rerouted. Ports, pins, outline and
+  placement are release 3.0's, and the LEF is byte for byte the same.
+- Constraints: the hand-off adds the 100 MHz grade's functional SDC
+  (``rtg_func_100_<corner>.sdc``).
+- Checks: ``make spare-reach`` holds every flip-flop to 150 um of a spare
+  cluster. Ten flip-flops in the DAC register column and the third alignment
+  channel lie 150 to 165 um from one, which ``tb/pending`` lists.
+- CI builds the ECO after the flow, proves its netlist equal to the patched
+  RTL and runs the sign-off command's function checks on the patched
+  sources: 24 steps in 21 minutes in a clean clone of ``a343e64`` (run 041).
+
+Release 3.1 against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases' figures come from run 042 (release 3.0's from its rebuild, the
+same as run 039's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - Setup at 100 MHz: DAC outputs, register paths, ``u_reg_file``
+     - +0.133, +1.165, +2.205 ns
+     - +0.133, +1.164, +1.930 ns (the new read path)
+   * - Setup at 110 MHz: DAC outputs (open), register paths
+     - -0.187, +0.255 ns
+     - -0.187, +0.254 ns
+   * - Recovery, SRAM pins, ``dac_sync`` at 100 MHz
+     - +1.395, +2.898, +1.432 ns
+     - +1.391, +2.896, +1.432 ns
+   * - Hold, sign-off's worst; hold table worst at ff (func / shift)
+     - +0.118; +0.124 / +0.071 ns
+     - +0.118; +0.125 / +0.070 ns
+   * - Hold buffers
+     - 0.61% of 1,142,041.6 um2
+     - 0.61% of 1,155,000.2 um2 (the same 789 cells)
+   * - clk_core skew at ss, tt, ff
+     - 0.500, 0.288, 0.197 ns
+     - 0.500, 0.288, 0.197 ns
+   * - Power at 100 MHz; at 9.09 ns
+     - 168.65; 181.63 mW
+     - 168.68; 181.66 mW
+   * - IR drop, VPWR at 100 MHz
+     - 0.48%
+     - 0.48%
+   * - Cells synthesized; placed without fill, decap and taps; placed
+       utilization
+     - 90,803; 118,081; 62.29%
+     - 90,806; 119,802; 62.50%
+   * - Spare cells
+     - none
+     - 156 clusters, 1,716 cells, 12,881 um2
 
 Release 3.0
 -----------
@@ -44,7 +134,82 @@ What changed from release 2.0:
 
 The ports, the pins and the outline are release 2.0's: ``make lef-compare``
 found the LEF's geometry identical to that of release 2.0's LEF (run 037).
-The README, section Targets and results, gives release 3.0 at both grades.
+
+Release 3.0 at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each column gives the layout of run 037 under one grade's sign-off
+configuration, and run 039 rebuilt it with the same figures. Setup is at
+ss_100C_1v60 in mode ``func`` with 5% OCV and 0.3 ns of uncertainty, grouped
+by ``make slack-groups``. The clock and hold rows come from the project's
+clock report and hold table, which reads the 110 MHz constraints that the
+layout is built with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (target)
+     - Release 3.0, 100 MHz
+     - Release 3.0, 110 MHz
+   * - Setup, DAC outputs (not negative)
+     - +0.133 ns (``dac_data[30]``)
+     - **-0.187 ns**, 97 of 122 ends miss (open)
+   * - Setup, register paths, worst unit
+     - +1.165 ns (``u_target[0]``)
+     - +0.255 ns (``u_target[0]``)
+   * - Setup, recovery at reset pins
+     - +1.395 ns
+     - +0.485 ns
+   * - Setup, inputs (``dac_sync``; echo and calibration data)
+     - +1.432 ns; +3.672 and +4.018 ns
+     - +1.112 ns; +2.762 and +3.108 ns
+   * - Setup, SRAM input pins; scan outputs
+     - +2.898 ns; +3.312 ns
+     - +1.988 ns; +2.402 ns
+   * - Hold, sign-off's worst over modes and corners (not negative)
+     - +0.118 ns
+     - +0.118 ns
+   * - Hold table at ff: crossings, SRAM pins, scan inputs, worst (func /
+       shift)
+     - +0.186 / +0.152, +0.241, +0.124, +0.124 / +0.071 ns
+     - same table
+   * - Hold buffers (at most 2% of cell area)
+     - 0.61% (789 cells, 7,016.7 of 1,142,041.6 um2)
+     - same layout
+   * - clk_core insertion, min / mean / max, at ss, tt, ff (at most 4.5 ns)
+     - 2.039 / 2.272 / 2.539, 1.163 / 1.297 / 1.450, 0.793 / 0.892 / 0.990
+       ns
+     - same layout
+   * - clk_core skew at ss, tt, ff (at most 0.6 ns); DAC registers' clock
+       at ss
+     - 0.500, 0.288, 0.197 ns; 2.039 to 2.054 ns
+     - same layout
+   * - clk_echo, clk_cal (3.5 and 0.5 ns) and clk_ring insertion (max) /
+       skew at ss, tt, ff
+     - 1.939 / 0.016, 1.072 / 0.010, 0.721 / 0.007 ns; 1.898 / 0.046,
+       1.050 / 0.026, 0.705 / 0.018 ns; 1.821 / 0.028, 1.007 / 0.016,
+       0.678 / 0.012 ns
+     - same layout
+   * - Power on the sustained workload (at most 170 mW at 100 MHz)
+     - 168.65 mW
+     - 181.63 mW at 9.09 ns (no goal)
+   * - Static IR drop, VPWR (at most 3%)
+     - 0.48% (VGND 0.20%)
+     - 0.53% (VGND 0.22%) at 181.63 mW
+   * - Cells synthesized (about 90,000) and placed without fill, decap and
+       taps; utilization at the start (56%) and placed
+     - 90,803 and 118,081; 56.33% and 62.29%
+     - same layout
+   * - Outline (1.4:1, under 7 mm2)
+     - die 2,127.08 x 2,974.08 um (6.33 mm2), core 2,102.66 x 2,943.04 um
+     - same layout
+   * - Throughput and latency in cycles
+     - one complex sample per channel per cycle; echo-in to DAC-out at most
+       R + 22
+     - same
+   * - DRC, LVS, antennas, routing
+     - no DRC marker, LVS clean, no antenna fault, no router violation
+     - same layout
 
 CI passed in clean clones of ``740feab`` (17 steps, run 036), whose slack
 gate accepts the 110 MHz grade's listed DAC miss, of ``f8232b2`` in about 29

@@ -379,3 +379,21 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 041 status ECO on release 3.0: plan, trials, the ECO stage, record runs and CI
+     - 6243fd9
+     - ECO routed, sign-off groups with figures (both configurations)
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,155,000
+   * - 042 release 3.1, make signoff with the release bars from a clean clone
+     - 6243fd9
+     - sign-off (four configurations)
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,155,000

@@ -215,6 +215,6 @@
 +detector, the 1.4 mm repeated line and the OR gate, and has most of a cycle at
 +9.09 ns. The read path runs from ``dac_synced`` through the new read term and
 +the existing read logic of bit 2 into ``access_read_data[2]``, and keeps about
-+0.8 ns at ss at 9.09 ns, against 1.64 ns in release 3.0. The scan link from
++1.0 ns at ss at 9.09 ns, against 1.64 ns in release 3.0. The scan link from
 +``doppler_value[12]`` and to the next flip-flop of chain 11 is timed in
 +``shift``.
