@@ -482,9 +482,15 @@ eco-gating-test: eco-source
 	@cd $(ECO_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
 		bash tests/gating/run_gating.sh $(abspath $(ECO_DIR))/checks/gating
 
-# Every register within reach of a spare cluster, and the check's own test on bad inputs
+# Every register within reach of a spare cluster, and the check's own test on bad inputs. For a
+# register beyond the reach, the check also reports the nearest room for the widest spare cell in
+# release 3.0's finished layout, with the flow's macro halo counted as taken.
+SPARE_REACH_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(MACROS)))
+MACRO_HALO := $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl)
 spare-reach: eco-layout
-	python3 scripts/spare_reach.py $(ECO_DIR)/6_1_finish.def --report $(ECO_DIR)/reports/spare_reach.txt
+	python3 scripts/spare_reach.py $(ECO_DIR)/6_1_finish.def $(addprefix --lef ,$(SPARE_REACH_LEFS)) \
+		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(ECO_DIR)/reports/spare_reach.txt
 spare-reach-test:
 	python3 -m pytest -q tests/test_spare_reach.py
 

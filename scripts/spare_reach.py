@@ -10,6 +10,7 @@ import time
 
 REGISTER = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SPARE = re.compile(r"spare_(0|[1-9][0-9]*)_([A-Za-z0-9_]+)$")
+FILL = re.compile(r"sky130_fd_sc_hd__(fill|decap)_[0-9]+$")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROTATED = {"E", "W", "FE", "FW"}
@@ -32,7 +33,9 @@ def default_lef():
 
 
 def read_sizes(paths):
+    """Width and height of each LEF macro, and the names of the macros of class BLOCK"""
     sizes = {}
+    blocks = set()
     for path in paths:
         try:
             handle = open(path)
@@ -48,6 +51,8 @@ def read_sizes(paths):
                     macro = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
+                elif words[0] == "CLASS" and macro and len(words) > 1 and words[1] == "BLOCK":
+                    blocks.add(macro)
                 elif words[0] == "SIZE" and macro:
                     try:
                         sizes[macro] = (float(words[1]), float(words[3]))
@@ -55,7 +60,7 @@ def read_sizes(paths):
                         fail(f"{path}: unreadable SIZE of {macro}: {line.strip()}")
     if not sizes:
         fail(f"no MACRO with a SIZE in {', '.join(paths)}")
-    return sizes
+    return sizes, blocks
 
 
 def parse_component(statement):
@@ -79,21 +84,34 @@ def parse_component(statement):
     return words[1], words[2], None
 
 
-def read_components(path, sizes):
-    spares = {}
-    registers = []
-    counted = 0
+def parse_row(statement):
+    """Origin, site count and site step of one ROW statement, or None. Only rows of one site's height."""
+    words = statement.split()
+    if len(words) != 14 or words[0] != "ROW" or words[5] not in ORIENTATIONS or words[6] != "DO" \
+            or words[8] != "BY" or words[10] != "STEP" or words[13] != ";":
+        return None
+    try:
+        x, y, count, lines, step = int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])
+    except ValueError:
+        return None
+    if lines != 1 or count < 1 or step < 1:
+        return None
+    return x, y, count, step
+
+
+def read_def(path):
+    """Distance units, rows and components (first line, name, master, placement) of a DEF"""
     units = None
     declared = None
-
+    rows = []
+    components = []
     try:
         handle = open(path)
     except OSError as error:
         fail(f"cannot read DEF {path} ({error.strerror})")
     with handle:
         lines = enumerate(handle, 1)
-
-        # Find the units and the section head
+        # Find the units, the rows and the section head
         for number, line in lines:
             text = line.strip()
             if text.startswith("UNITS DISTANCE MICRONS"):
@@ -101,6 +119,11 @@ def read_components(path, sizes):
                     units = int(text.split()[3])
                 except (IndexError, ValueError):
                     fail(f"{path} line {number}: unreadable UNITS statement: {text}")
+            elif text.startswith("ROW "):
+                row = parse_row(text)
+                if row is None:
+                    fail(f"{path} line {number}: unreadable ROW statement: {text}")
+                rows.append(row)
             elif text.startswith("COMPONENTS"):
                 words = text.split()
                 if len(words) != 3 or words[0] != "COMPONENTS" or not words[1].isdigit() or words[2] != ";":
@@ -130,48 +153,133 @@ def read_components(path, sizes):
                 continue
             statement = " ".join(pending)
             pending = []
-            counted += 1
             component = parse_component(statement)
             if component is None:
                 fail(f"{path} line {first}: unreadable component: {statement[:200]}")
-            name, master, placement = component
-
-            if name.startswith("spare"):
-                match = SPARE.match(name)
-                if not match:
-                    fail(f"{path} line {first}: cannot parse spare name {name} (expected spare_<cluster>_<part>)")
-                kind = "spare"
-            elif REGISTER.match(master):
-                kind = "register"
-            else:
-                continue
-
-            if placement is None:
-                fail(f"{path} line {first}: {kind} {name} is not placed")
-            if master not in sizes:
-                fail(f"{path} line {first}: no LEF size for {master} of {kind} {name}")
-            x, y, orientation = placement
-            width, height = sizes[master]
-            if orientation in ROTATED:
-                width, height = height, width
-            left = x / units
-            bottom = y / units
-            box = (left, bottom, left + width, bottom + height)
-
-            if kind == "register":
-                registers.append((name, master, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-            else:
-                if name in spares:
-                    fail(f"{path} line {first}: spare {name} appears twice")
-                spares[name] = (int(match.group(1)), master, box, width * height)
-
+            components.append((first, *component))
     if pending:
         fail(f"{path} line {first}: component statement without its closing semicolon: {' '.join(pending)[:200]}")
     if not closed:
         fail(f"{path}: COMPONENTS section has no END COMPONENTS (truncated DEF)")
-    if counted != declared:
-        fail(f"{path}: COMPONENTS declares {declared} components, the section holds {counted}")
-    return counted, spares, registers
+    if len(components) != declared:
+        fail(f"{path}: COMPONENTS declares {declared} components, the section holds {len(components)}")
+    return units, rows, components
+
+
+def placed_box(path, first, kind, name, master, placement, units, sizes):
+    """Box of a placed component in um"""
+    if placement is None:
+        fail(f"{path} line {first}: {kind} {name} is not placed")
+    if master not in sizes:
+        fail(f"{path} line {first}: no LEF size for {master} of {kind} {name}")
+    x, y, orientation = placement
+    width, height = sizes[master]
+    if orientation in ROTATED:
+        width, height = height, width
+    left = x / units
+    bottom = y / units
+    return (left, bottom, left + width, bottom + height)
+
+
+def read_components(path, sizes):
+    spares = {}
+    registers = []
+    units, _, components = read_def(path)
+    for first, name, master, placement in components:
+        if name.startswith("spare"):
+            match = SPARE.match(name)
+            if not match:
+                fail(f"{path} line {first}: cannot parse spare name {name} (expected spare_<cluster>_<part>)")
+            kind = "spare"
+        elif REGISTER.match(master):
+            kind = "register"
+        else:
+            continue
+        box = placed_box(path, first, kind, name, master, placement, units, sizes)
+        if kind == "register":
+            registers.append((name, master, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        else:
+            if name in spares:
+                fail(f"{path} line {first}: spare {name} appears twice")
+            width = box[2] - box[0]
+            spares[name] = (int(match.group(1)), master, box, width * (box[3] - box[1]))
+    return len(components), spares, registers
+
+
+def read_room(path, sizes, blocks, halo):
+    """Free runs of sites of a start layout, by row line: (bottom, height, [(left, right, step)]) in um.
+    Fill and decap cells count as free; every other cell, a halo round each macro and the gaps
+    between the rows of one line count as taken."""
+    units, rows, components = read_def(path)
+    if not rows:
+        fail(f"{path} has no ROW statements")
+    lines = {}
+    for x, y, count, step in rows:
+        lines.setdefault(y, []).append((x, x + count * step))
+    steps = {step for _, _, _, step in rows}
+    if len(steps) != 1:
+        fail(f"{path}: rows of {len(steps)} site widths; the room survey reads rows of one site width")
+    step = steps.pop()
+    bottoms = sorted(lines)
+    if len(bottoms) < 2:
+        fail(f"{path}: {len(bottoms)} row line; the room survey needs two to know the row height")
+    pitches = {upper - lower for lower, upper in zip(bottoms, bottoms[1:])}
+    if len(pitches) != 1:
+        fail(f"{path}: row lines at {len(pitches)} pitches; the room survey reads evenly spaced rows")
+    height = pitches.pop()
+    base = bottoms[0]
+
+    # Spans taken on each row line, in database units
+    taken = {bottom: [] for bottom in bottoms}
+    for bottom, segments in lines.items():
+        segments.sort()
+        for (_, right), (left, _) in zip(segments, segments[1:]):
+            taken[bottom].append((right, left))
+    for first, name, master, placement in components:
+        if FILL.match(master):
+            continue
+        box = placed_box(path, first, "component", name, master, placement, units, sizes)
+        margin = halo if master in blocks else 0.0
+        left, low, right, high = (round((value + sign * margin) * units) for value, sign in
+                                  zip(box, (-1, -1, 1, 1)))
+        first_line = max(0, (low - base) // height)
+        last_line = min(len(bottoms) - 1, -((base - high) // height) - 1)
+        for index in range(first_line, last_line + 1):
+            taken[base + index * height].append((left, right))
+
+    # Free runs between the taken spans, on whole sites
+    room = []
+    for bottom in bottoms:
+        origin = min(left for left, _ in lines[bottom])
+        end_x = max(right for _, right in lines[bottom])
+        runs = []
+        start = origin
+        for low, high in sorted(taken[bottom]):
+            end = origin + ((low - origin) // step) * step
+            if end > start:
+                runs.append((start / units, min(end, end_x) / units, step / units))
+            start = max(start, origin - ((origin - high) // step) * step)
+        if start < end_x:
+            runs.append((start / units, end_x / units, step / units))
+        room.append((bottom / units, height / units, runs))
+    return room
+
+
+def nearest_room(x, y, room, width):
+    """Distance in um from a point to the centre of the nearest free place of a given width"""
+    best = math.inf
+    for bottom, height, runs in room:
+        centre_y = bottom + height / 2
+        if abs(centre_y - y) >= best:
+            continue
+        for left, right, step in runs:
+            sites = math.ceil(width / step - 1e-9)
+            if (right - left) / step < sites - 1e-9:
+                continue
+            span = sites * step
+            centre_x = min(max(x, left + span / 2), right - span / 2)
+            best = min(best, math.hypot(centre_x - x, centre_y - y))
+    return best
 
 
 def build_clusters(spares):
@@ -216,7 +324,7 @@ def nearest_clusters(registers, clusters):
     return results
 
 
-def write_report(path, def_path, limit, clusters):
+def write_report(path, def_path, limit, clusters, beyond, rooms):
     rows = [f"# Spare-cell clusters of {def_path}, reach limit {limit:g} um",
             f"{'cluster':>7} {'centre_x_um':>11} {'centre_y_um':>11} {'cells':>5} {'area_um2':>9} "
             f"{'registers':>9} {'farthest_um':>11}"]
@@ -224,6 +332,13 @@ def write_report(path, def_path, limit, clusters):
         farthest = "-" if cluster["farthest"] is None else f"{cluster['farthest']:.2f}"
         rows.append(f"{index:>7} {cluster['centre'][0]:>11.2f} {cluster['centre'][1]:>11.2f} {cluster['cells']:>5} "
                     f"{cluster['area']:>9.2f} {cluster['nearest']:>9} {farthest:>11}")
+    if beyond:
+        rows.append(f"# Registers beyond {limit:g} um, with the nearest room for the widest spare cell in the "
+                    f"start layout (- where no start layout was read)")
+        rows.append(f"{'register':<60} {'distance_um':>11} {'cluster':>7} {'room_um':>8}")
+        for distance, name, _, index in beyond:
+            room = f"{rooms[name]:.2f}" if name in rooms else "-"
+            rows.append(f"{name:<60} {distance:>11.2f} {index:>7} {room:>8}")
     with open(path, "w") as handle:
         handle.write("\n".join(rows) + "\n")
 
@@ -235,7 +350,13 @@ def main():
     parser.add_argument("--lef", action="append", help="cell LEF, repeatable (default: the PDK's sky130_fd_sc_hd LEF)")
     parser.add_argument("--limit", type=float, default=150.0, help="largest register-to-cluster distance in um")
     parser.add_argument("--report", help="cluster table to write")
+    parser.add_argument("--start", metavar="DEF", help="layout that the spares were added to: for each register "
+                        "beyond the limit, report the nearest room there for the widest spare cell")
+    parser.add_argument("--halo", type=float, help="macro halo in um that the room survey counts as taken "
+                        "(needed with --start)")
     args = parser.parse_args()
+    if args.start and args.halo is None:
+        parser.error("--start needs --halo")
     started = time.monotonic()
 
     # Clear an old table so that a failed run leaves none behind
@@ -244,7 +365,7 @@ def main():
 
     # Read the cell sizes
     lef_paths = args.lef or [default_lef()]
-    sizes = read_sizes(lef_paths)
+    sizes, blocks = read_sizes(lef_paths)
     say(f"read {len(sizes)} cell sizes from {', '.join(lef_paths)}")
 
     # Read the components
@@ -281,13 +402,51 @@ def main():
     say(f"registers checked: {len(results)}")
     say(f"worst register: {name} ({master}) {distance:.2f} um from cluster {index}")
     say(f"registers beyond {args.limit:g} um: {len(beyond)}")
+
+    # Reach of each spare master alone, for information: a cluster whose runs stand apart has its
+    # centre away from some of its cells. The verdict rests on the clusters' centres.
+    spread = sorted((max(cluster["box"][2] - cluster["box"][0], cluster["box"][3] - cluster["box"][1]), index)
+                    for index, cluster in clusters.items())
+    say(f"cluster extent: {sum(1 for extent, _ in spread if extent > 40.0)} of {len(spread)} clusters span more "
+        f"than 40 um")
+    for master in sorted(masters):
+        points = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for _, spare_master, box, _ in spares.values()
+                  if spare_master == master]
+        worst_distance, worst_name, count = -1.0, None, 0
+        for name, _, x, y in registers:
+            nearest = math.sqrt(min((x - px) ** 2 + (y - py) ** 2 for px, py in points))
+            if nearest > args.limit + 1e-3:
+                count += 1
+            if nearest > worst_distance:
+                worst_distance, worst_name = nearest, name
+        say(f"reach of {master} alone (information): worst {worst_name} {worst_distance:.2f} um, "
+            f"{count} registers beyond {args.limit:g} um")
+
+    # Survey the start layout's room for the widest spare cell near each register beyond the limit
+    rooms = {}
+    if args.start and beyond:
+        widest_master = max(masters, key=lambda master: (sizes[master][0], master))
+        width = sizes[widest_master][0]
+        say(f"reading the room of {args.start}: fill and decap cells free, other cells and a {args.halo:g} um "
+            f"halo round each macro taken")
+        room = read_room(args.start, sizes, blocks, args.halo)
+        say(f"room survey: nearest free place for {widest_master} ({width:g} um) in the start layout, for each "
+            f"of the {len(beyond)} registers beyond {args.limit:g} um")
+        positions = {name: (x, y) for name, _, x, y in registers}
+        for distance, name, master, index in beyond:
+            rooms[name] = nearest_room(*positions[name], room, width)
+        within = [name for name in rooms if rooms[name] <= args.limit + 1e-3]
+        say(f"room survey: {len(within)} of {len(beyond)} registers beyond the limit had room for {widest_master} "
+            f"within {args.limit:g} um in the start layout; nearest room for the others "
+            f"{min(rooms.values()):.2f} to {max(rooms.values()):.2f} um")
     for distance, name, master, index in beyond[:WORST_LISTED]:
-        say(f"  {name} ({master}) {distance:.2f} um from cluster {index}")
+        survey = f"; room for the widest spare at {rooms[name]:.2f} um in the start layout" if name in rooms else ""
+        say(f"  {name} ({master}) {distance:.2f} um from cluster {index}{survey}")
     if len(beyond) > WORST_LISTED:
         say(f"  and {len(beyond) - WORST_LISTED} more")
 
     if args.report:
-        write_report(args.report, args.def_path, args.limit, clusters)
+        write_report(args.report, args.def_path, args.limit, clusters, beyond, rooms)
         say(f"wrote {args.report}")
     say(f"finished in {time.monotonic() - started:.1f} s")
 

@@ -102,6 +102,11 @@ def test_register_200um_from_only_cluster_fails(tmp_path):
     assert "spare_reach: registers beyond 150 um: 1" in output
     assert "spare_reach: FAIL: 1 of 1 registers lie beyond 150 um" in output
     assert report.read_text().splitlines()[2].split()[-2:] == ["1", "200.00"]
+    # Each master's own reach is reported for information, from the cell's centre
+    assert (f"spare_reach: reach of {HD}sdfxtp_1 alone (information): worst u_e.far_reg 201.38 um, "
+            "1 registers beyond 150 um") in output
+    assert f"spare_reach: reach of {HD}conb_1 alone (information): worst u_e.far_reg 194.48 um" in output
+    assert "spare_reach: cluster extent: 0 of 1 clusters span more than 40 um" in output
 
 
 def test_register_at_the_limit_passes(tmp_path):
@@ -197,3 +202,91 @@ def test_missing_lef_fails(tmp_path):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "spare_reach: FAIL: cannot read LEF" in result.stdout
+
+
+# The room survey of a start layout: rows of 2,000 sites at a 2.72 um pitch, 80 lines
+BLOCK_LEF = ("MACRO test_block\n  CLASS BLOCK ;\n  ORIGIN 0.000 0.000 ;\n  SIZE 600.000 BY 300.000 ;\n"
+             "END test_block\nEND LIBRARY\n")
+FAR_REGISTER = component("u_e.far_reg", "sdfxtp_1", 301380, 100640)
+
+
+def start_text(components, rows=None):
+    if rows is None:
+        rows = [f"ROW ROW_{index} unithd 0 {index * 2720} {'FS' if index % 2 else 'N'} DO 2000 BY 1 STEP 460 0 ;\n"
+                for index in range(80)]
+    return ("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN rtg ;\n"
+            "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 2000000 2000000 ) ;\n" + "".join(rows) +
+            f"COMPONENTS {len(components)} ;\n{''.join(components)}END COMPONENTS\nEND DESIGN\n")
+
+
+def run_start(tmp_path, start, *options):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(lef_text().replace("END LIBRARY\n", BLOCK_LEF))
+    layout = tmp_path / "layout.def"
+    layout.write_text(def_text(SPARES[:3] + [FAR_REGISTER] + OTHERS))
+    start_path = tmp_path / "start.def"
+    start_path.write_text(start)
+    report = tmp_path / "spare_reach.txt"
+    result = subprocess.run([sys.executable, SCRIPT, str(layout), "--lef", str(lef), "--report", str(report),
+                             "--start", str(start_path), *options], capture_output=True, text=True, timeout=60)
+    output = result.stdout + result.stderr
+    print(output)
+    return result.returncode, output, report
+
+
+def test_room_survey_finds_unused_room(tmp_path):
+    # The start layout holds the register and fill round it; fill counts as free, so the next row has room
+    fill = [component(f"FILLER_{row}_{index}", "fill_1", 280140 + index * 460, row * 2720)
+            for row in (36, 38) for index in range(110)]
+    fill += [component(f"FILLER_37_{index}", "fill_1", 311420 + index * 460, 100640) for index in range(40)]
+    status, output, report = run_start(tmp_path, start_text([FAR_REGISTER] + fill), "--halo", "10")
+    assert status == 1, output
+    assert (f"spare_reach: room survey: nearest free place for {HD}sdfxtp_1 (9.66 um) in the start layout, "
+            "for each of the 1 registers beyond 150 um") in output
+    assert "spare_reach: room survey: 1 of 1 registers beyond the limit had room" in output
+    assert "room for the widest spare at 2.72 um in the start layout" in output
+    assert "spare_reach: FAIL: 1 of 1 registers lie beyond 150 um" in output
+    assert report.read_text().splitlines()[-1].split() == ["u_e.far_reg", "200.00", "0", "2.72"]
+
+
+def test_room_survey_counts_macro_and_halo_as_taken(tmp_path):
+    block = "    - u_store test_block + FIXED ( 0 0 ) N ;\n"
+    status, output, report = run_start(tmp_path, start_text([block]), "--halo", "10")
+    assert status == 1, output
+    assert "spare_reach: room survey: 0 of 1 registers beyond the limit had room" in output
+    # Room starts at the first site right of the halo, 610.42 um; the place's centre is 4.83 um further
+    assert "room for the widest spare at 309.04 um in the start layout" in output
+    status, output, _ = run_start(tmp_path, start_text([block]), "--halo", "0")
+    assert "room for the widest spare at 298.92 um in the start layout" in output
+
+
+def test_room_survey_needs_a_halo(tmp_path):
+    status, output, _ = run_start(tmp_path, start_text([]))
+    assert status == 2, output
+    assert "--start needs --halo" in output
+
+
+def test_room_survey_without_rows_fails(tmp_path):
+    status, output, _ = run_start(tmp_path, start_text([], rows=[]), "--halo", "10")
+    assert status == 1, output
+    assert "start.def has no ROW statements" in output
+
+
+def test_room_survey_unreadable_row_fails(tmp_path):
+    rows = ["ROW ROW_0 unithd 0 0 N DO 2000 BY 1 STEP 460 0 ;\n", "ROW ROW_1 unithd 0 2720 FS DO 2000 BY 1 ;\n"]
+    status, output, _ = run_start(tmp_path, start_text([], rows=rows), "--halo", "10")
+    assert status == 1, output
+    assert "unreadable ROW statement: ROW ROW_1" in output
+
+
+def test_room_survey_uneven_rows_fail(tmp_path):
+    rows = [f"ROW ROW_{index} unithd 0 {y} N DO 2000 BY 1 STEP 460 0 ;\n" for index, y in enumerate((0, 2720, 6000))]
+    status, output, _ = run_start(tmp_path, start_text([], rows=rows), "--halo", "10")
+    assert status == 1, output
+    assert "row lines at 2 pitches" in output
+
+
+def test_room_survey_unknown_master_fails(tmp_path):
+    status, output, _ = run_start(tmp_path, start_text([component("u_x", "unknown_1", 0, 0)]), "--halo", "10")
+    assert status == 1, output
+    assert f"no LEF size for {HD}unknown_1 of component u_x" in output
