@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -894,3 +894,217 @@
+@@ -894,3 +894,227 @@
  metal-only ECO on the routed layout of release 1.2, which left the thirteenth
  stage in place with no load. Release 2.0 carries the frame lead in its
  sources, and the shift register has 12 stages.
@@ -124,8 +124,13 @@
 +
 +A cluster is 11 cells and 82.57 um2. The tap cells split every row into runs
 +of at most 29 free sites, and crowded regions hold shorter runs, so a cluster
-+stands in four runs near each other: the tie cell with the NAND gates, the
-+flip-flop, the NOR gates with the inverters, and the mux, XOR and buffer. The
++stands in four runs, each in the free room nearest its tie cell: the tie cell
++with the NAND gates, the flip-flop, the NOR gates with the inverters, and the
++mux, XOR and buffer. In crowded regions that room can lie far off: on the ECO
++layout 44 of the 156 clusters span more than 40 um, the widest 120 um
++(cluster 147, west of the DAC column), so the centre of such a cluster stands
++away from some of its cells. ``make spare-reach`` therefore also gives each
++spare master's own reach, for information. The
 +tie cell's ``LO`` output holds every input of its cluster low (21 pins, the
 +flip-flop's ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` among them), so
 +nothing toggles and the flip-flop is held in reset. Outputs are left
@@ -197,9 +202,14 @@
 +for each new cell.
 +
 +The plan leaves 10 registers, all in the DAC register column and the third
-+alignment channel beside it, between 150 and 165 um from the nearest cluster,
-+because no free run of 11 sites lies nearer. This is a listed miss of the
-+150 um target.
++alignment channel beside it, between 150 and 165 um from the nearest
++cluster's centre. No cluster with its flip-flop can stand nearer: in release
++3.0's layout the nearest free run wide enough for ``sdfrtp_1`` (25 sites,
++with fill and decap cells counted free) lies 151.7 to 169.3 um from these
++registers, since the tap cells and the dense logic round the DAC column leave
++only shorter runs there (``make spare-reach`` surveys it). Nearer room needs a
++change that moves placed cells, which this ECO may not make. This is a listed
++miss of the 150 um target.
 +
 +The ECO keeps ports, pins and their order, the outline and the placement, and
 +the clock tree but for the new sink. It changes the base layers, so it is not
