@@ -679,8 +679,13 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
      - Clusters stand in four runs near each other, and clusters are added
        at the farthest register until every register is within 140 um or no
        nearer room exists.
-     - ``make spare-reach``
-     - Open. 10 flip-flops at 150 to 165 um, listed in ``tb/pending``
+     - ``make spare-reach``, with its survey of release 3.0's room (run 043)
+     - Open. 10 flip-flops at 150 to 165 um, listed in ``tb/pending``.
+       Release 3.0's layout has no free run of 25 sites for a spare
+       flip-flop within 150 um of them (nearest 151.7 to 169.3 um), so the
+       target cannot be met without moving placed cells. The run also found
+       44 of 156 clusters spanning more than 40 um, so "clusters stand in
+       four runs near each other" holds only where the rows have room
    * - E5
      - The read term cannot stand beside the old one: the nearest free room
        is about 60 um away, and the read path's setup at ss at 9.09 ns falls
@@ -711,7 +716,8 @@ the plan's layout. Statuses come from the ECO stage's own timing and from run
      - None
      - None needed once clusters are compact (E4).
      - ``electrical``
-     - Passes in the ECO stage
+     - Passes in the ECO stage and in sign-off (run 042), though 44 clusters
+       span more than 40 um and the widest 120 um (run 043)
    * - E9
      - Power at 100 MHz with 1.35 mW of margin: spare leakage 6.4 nW at tt,
        the new sink about 7 uW, the line under 1 uW (estimates).

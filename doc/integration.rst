@@ -872,8 +872,16 @@ centre, cells, area and the registers that it is nearest to
 (``build/rtg_status/reports/spare_reach.txt``). Every flip-flop but 10 lies
 within 150 um of a cluster's centre, and the worst,
 ``u_align_trim.u_channel[2].out_i[10]``, 164.8 um away. The 10 stand in the
-DAC register column and the third alignment channel beside it, where no free
-room lies nearer.
+DAC register column and the third alignment channel beside it. Release 3.0's
+layout has no room for a spare flip-flop nearer to them: the nearest free
+run of 25 sites lies 151.7 to 169.3 um away (run 043), and the ECO moves no
+placed cell. Each of a cluster's four runs takes the free room nearest its
+tie cell, so in crowded regions a cluster spreads: 44 of the 156 span more
+than 40 um, the widest 120 um (cluster 147, west of the DAC column). From
+each spare master alone, the worst reach is 169.3 um for ``sdfrtp_1``
+(16 registers beyond 150 um), 165.0 um for ``mux2_1`` (22), 162.2 um for
+``xor2_1`` (20) and 160.2 um for ``buf_2`` (18); ``make spare-reach`` prints
+these figures, and the survey, with the cluster table.
 
 Cells are named ``spare_<cluster>_<role>_<n>`` and the tie net
 ``spare_<cluster>_low``, so that a script can find them. A later metal-only

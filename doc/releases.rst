@@ -50,7 +50,11 @@ What changed from release 3.0:
   (``rtg_func_100_<corner>.sdc``).
 - Checks: ``make spare-reach`` holds every flip-flop to 150 um of a spare
   cluster. Ten flip-flops in the DAC register column and the third alignment
-  channel lie 150 to 165 um from one, which ``tb/pending`` lists.
+  channel lie 150 to 165 um from one, which ``tb/pending`` lists. After the
+  release, the check's survey of release 3.0's layout showed no room for a
+  spare flip-flop within 150 um of them (nearest 151.7 to 169.3 um), and that
+  44 of the 156 clusters span more than 40 um (run 043, commit ``6fcd654``;
+  the layout is unchanged).
 - CI builds the ECO after the flow, proves its netlist equal to the patched
   RTL and runs the sign-off command's function checks on the patched
   sources: 24 steps in 21 minutes in a clean clone of ``a343e64`` (run 041).

@@ -397,3 +397,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,155,000
+   * - 043 the room behind the spare-reach miss: a survey of release 3.0's layout, and CI
+     - 6fcd654
+     - project check on release 3.1's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
