@@ -343,9 +343,10 @@ def check_scan(design, settings):
                     queue.append(pins_of[inst].get("X"))
         return found, reached
 
-    # Leave out spare flip-flops, which have no function until an ECO uses them
+    # Leave out spare flip-flops until an ECO uses them, which moves D off the cluster's tie net
     flops = [name for name, component in components.items()
-             if "__sdf" in component["master"] and not name.startswith("spare_")]
+             if "__sdf" in component["master"] and not (name.startswith("spare_") and
+                                                       re.fullmatch(r"spare_\d+_low", pins_of[name].get("D") or ""))]
     domain = {flop: clock_port(pins_of[flop].get("CLK")) for flop in flops}
     untraced = [flop for flop in flops if domain[flop] is None]
     check("clock domains", not untraced, f"{len(flops)} scan flops, {len(untraced)} without a clock port")

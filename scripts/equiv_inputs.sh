@@ -12,10 +12,29 @@ fail() {
     exit 1
 }
 
-# Copy a netlist without the ports that functional mode leaves out
+# Copy a netlist without the ports that functional mode leaves out. A spare flip-flop that an
+# ECO put to use takes the synthesized name of its RTL register (EQUIV_RENAME, SPARE=REGISTER
+# pairs), so that the proof's hints from synthesis find it.
 functional() {
     python3 scripts/remove_ports.py "$1" "$2" --top "$DESIGN" $(printf -- '--port %s ' $EQUIV_REMOVED_PORTS) \
         || fail "cannot remove $EQUIV_REMOVED_PORTS from $1"
+    for pair in ${EQUIV_RENAME:-}; do
+        python3 - "$2" "$NETLIST" "${pair%%=*}" "${pair#*=}" <<'END' || fail "cannot rename ${pair%%=*} in $2"
+import re
+import sys
+path, synthesized, spare, register = sys.argv[1:]
+names = set(re.findall(r"\\(" + re.escape(register) + r"\$\S+)\s+\(", open(synthesized).read()))
+if len(names) != 1:
+    sys.exit(f"{synthesized} holds {len(names)} flip-flops of {register}")
+name = names.pop()
+text = open(path).read()
+pattern = f" {spare} ("
+if text.count(pattern) != 1:
+    sys.exit(f"{path} holds {text.count(pattern)} instances named {spare}")
+open(path, "w").write(text.replace(pattern, f" \\{name} ("))
+print(f"equiv_inputs: {spare} is named {name} in {path}")
+END
+    done
 }
 
 [ -n "$stage" ] || fail "the stage of $netlist is not known"

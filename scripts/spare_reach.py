@@ -166,6 +166,47 @@ def read_def(path):
     return units, rows, components
 
 
+def read_spare_nets(path):
+    """Spare cells on a net other than their own cluster's tie net, with those nets, from a DEF's NETS"""
+    used = {}
+    declared = None
+    count = 0
+    net = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read DEF {path} ({error.strerror})")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if declared is None:
+                if text.startswith("NETS "):
+                    words = text.split()
+                    if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
+                        fail(f"{path} line {number}: unreadable NETS statement: {text}")
+                    declared = int(words[1])
+                continue
+            if text.startswith("END NETS"):
+                break
+            if text.startswith("- "):
+                count += 1
+                net = text.split()[1]
+            elif not text.startswith("("):
+                net = None
+                continue
+            if net is None:
+                continue
+            for instance, pin in re.findall(r"\( (spare_\S+) (\S+) \)", text):
+                match = SPARE.match(instance)
+                if match and net != f"spare_{match.group(1)}_low":
+                    used.setdefault(instance, set()).add(net)
+        else:
+            fail(f"{path}: " + ("no NETS section" if declared is None else "NETS section has no END NETS"))
+    if count != declared:
+        fail(f"{path}: NETS declares {declared} nets, the section holds {count}")
+    return used
+
+
 def placed_box(path, first, kind, name, master, placement, units, sizes):
     """Box of a placed component in um"""
     if placement is None:
@@ -372,6 +413,15 @@ def main():
     say(f"reading COMPONENTS of {args.def_path}")
     counted, spares, registers = read_components(args.def_path, sizes)
     say(f"read {counted} components in {time.monotonic() - started:.1f} s")
+
+    # Drop the spare cells that an ECO has used, and each cluster whose flip-flop is used
+    say(f"reading NETS of {args.def_path} for spare cells in use")
+    used = read_spare_nets(args.def_path)
+    dropped = sorted({spares[name][0] for name in used if name in spares and SPARE.match(name).group(2) == "flop"})
+    say(f"spare cells in use: {len(used)}" + (f" ({', '.join(sorted(used))})" if used else ""))
+    say(f"clusters dropped, their flip-flop in use: {len(dropped)}" +
+        (f" ({', '.join(str(index) for index in dropped)})" if dropped else ""))
+    spares = {name: spare for name, spare in spares.items() if name not in used and spare[0] not in dropped}
 
     # Group the spares
     clusters, masters = build_clusters(spares)

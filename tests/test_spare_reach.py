@@ -290,3 +290,51 @@ def test_room_survey_unknown_master_fails(tmp_path):
     status, output, _ = run_start(tmp_path, start_text([component("u_x", "unknown_1", 0, 0)]), "--halo", "10")
     assert status == 1, output
     assert f"no LEF size for {HD}unknown_1 of component u_x" in output
+
+
+# Spare cells in use after a metal-only ECO
+def with_nets(text, nets):
+    body = "".join(nets)
+    return text.replace("NETS 0 ;\nEND NETS\n", f"NETS {len(nets)} ;\n{body}END NETS\n")
+
+
+TIED = "    - spare_0_low ( spare_0_tie LO ) ( spare_0_flop D ) ( spare_0_nand2_0 A ) + USE SIGNAL ;\n"
+
+
+def test_spares_on_their_tie_net_stay_free(tmp_path):
+    status, output, _ = run(tmp_path, with_nets(def_text(SPARES + REGISTERS + OTHERS), [TIED]))
+    assert status == 0, output
+    assert "spare cells in use: 0" in output
+    assert "clusters dropped, their flip-flop in use: 0" in output
+
+
+def test_used_flop_drops_its_cluster(tmp_path):
+    # u_a.count[0] at (154.8, 152.3) um is 50.3 um from cluster 0 and 451 um from cluster 1
+    nets = [TIED, "    - eco_next ( spare_0_flop D ) ( _0101_ Y )\n      + ROUTED met1 ( 1 2 ) ( 3 2 ) ;\n"]
+    status, output, _ = run(tmp_path, with_nets(def_text(SPARES + REGISTERS + OTHERS), nets))
+    assert status == 1, output
+    assert "spare cells in use: 1 (spare_0_flop)" in output
+    assert "clusters dropped, their flip-flop in use: 1 (0)" in output
+    assert "FAIL" in output
+
+
+def test_used_gate_leaves_its_cluster(tmp_path):
+    nets = [TIED, "    - eco_select ( _0101_ Y )\n      ( spare_0_nand2_0 B ) + USE SIGNAL ;\n"]
+    status, output, _ = run(tmp_path, with_nets(def_text(SPARES + REGISTERS + OTHERS), nets))
+    assert status == 0, output
+    assert "spare cells in use: 1 (spare_0_nand2_0)" in output
+    assert "clusters dropped, their flip-flop in use: 0" in output
+
+
+def test_missing_nets_section_fails(tmp_path):
+    text = def_text(SPARES + REGISTERS + OTHERS).replace("NETS 0 ;\nEND NETS\n", "")
+    status, output, _ = run(tmp_path, text)
+    assert status == 1, output
+    assert "no NETS section" in output
+
+
+def test_net_count_mismatch_fails(tmp_path):
+    text = def_text(SPARES + REGISTERS + OTHERS).replace("NETS 0 ;\nEND NETS\n", f"NETS 3 ;\n{TIED}END NETS\n")
+    status, output, _ = run(tmp_path, text)
+    assert status == 1, output
+    assert "NETS declares 3 nets, the section holds 1" in output
