@@ -332,7 +332,8 @@ EQUIV_HOLD := scan_en=0
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_WALL_SECONDS ?= 1800
 FOUR_STATE_RUNS ?= workload reset_ring
-export NETLIST_STAGES EQUIV_CLOCKS EQUIV_HOLD EQUIV_REMOVED_PORTS EQUIV_WALL_SECONDS
+EQUIV_RENAME ?=
+export NETLIST_STAGES EQUIV_CLOCKS EQUIV_HOLD EQUIV_REMOVED_PORTS EQUIV_WALL_SECONDS EQUIV_RENAME
 
 .PHONY: layout-netlist equiv scan-sim four-state gating-test gating-self-check
 
@@ -384,14 +385,15 @@ lef-compare: $(HANDOFF_DIR)/manifest.txt
 	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: FAIL: name the reference LEF in LEF_REFERENCE"; exit 1; }
 	python3 scripts/compare_lef.py $(LEF_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
 
-# Whole sign-off of release 3.0 and of its ECO
+# Whole sign-off of release 3.0 and of its two ECOs
 # A release run passes SIGNOFF_OPTIONS=--release, which fails on any open item.
 SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff signoff-base
 signoff: finish
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-		$(MAKE) --no-print-directory signoff-status || status=1; exit $$status
+		$(MAKE) --no-print-directory signoff-status || status=1; \
+		$(MAKE) --no-print-directory signoff-slip || status=1; exit $$status
 
 signoff-base: finish
 	bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
@@ -412,7 +414,9 @@ ECO_CHECKS := eco-check-floorplan eco-clock-report eco-hold-table eco-hold-share
 	eco-scan-sim eco-four-state eco-gating-test eco-lef-compare spare-reach
 ECO_CONFIGS := signoff/rtg_status.toml signoff/rtg_110_status.toml
 
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+SLIP_DIR := build/$(DESIGN)_slip
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(SLIP_DIR)),)
 
 .PHONY: eco-source eco-synth eco-layout eco-status eco-plan signoff-status spare-reach spare-reach-test $(ECO_CHECKS)
 
@@ -497,5 +501,103 @@ spare-reach-test:
 # Whole sign-off of the ECO
 signoff-status: eco-status
 	SIGNOFF_CONFIGS="$(ECO_CONFIGS)" SIGNOFF_CHECKS="$(ECO_CHECKS)" bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
+
+# Engineering change: DAC sync slip
+# A metal-only ECO on the status ECO's finished layout: it reconnects spare cells and moves,
+# adds or removes no cell. Its folder is kept like the status ECO's, and its sources take
+# both patch sets in turn.
+SLIP_SOURCE := $(SLIP_DIR)/source
+SLIP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/slip/*.patch))
+SLIP_RTL := $(addprefix $(SLIP_SOURCE)/,$(RTL_FILES))
+SLIP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SLIP_DIR) RTL_FILES="$(SLIP_RTL)" FINISH_SCRIPT=flow/eco_slip.tcl \
+	-o $(SLIP_DIR)/stamps/6_1_finish.md5 -o $(SLIP_DIR)/6_1_finish.odb
+SLIP_CHECKS := slip-check-floorplan slip-clock-report slip-hold-table slip-hold-share slip-reset-removal slip-equiv \
+	slip-scan-sim slip-four-state slip-gating-test slip-lef-compare slip-gds-layers slip-spare-reach
+SLIP_CONFIGS := signoff/rtg_slip.toml signoff/rtg_110_slip.toml
+
+# Contact, metal and via layers of sky130A (drawing, pin and label) above the local interconnect,
+# which a metal-only ECO may change. The li1 landing of a new contact lies within the cell's pin.
+METAL_LAYERS := 67/44 68/20 68/16 68/5 68/44 69/20 69/16 69/5 69/44 70/20 70/16 70/5 70/44 71/20 71/16 71/5 71/44 \
+	72/20 72/16 72/5
+
+.PHONY: slip-source slip-synth slip-layout slip-eco signoff-slip $(SLIP_CHECKS) gds-layers-test
+
+slip-source: $(SLIP_DIR)/design.json
+slip-synth: slip-source
+	@$(SLIP_MAKE) synth
+slip-layout: slip-synth $(SLIP_DIR)/6_1_finish.odb
+slip-eco: slip-layout
+	@$(SLIP_MAKE) handoff
+	@$(SLIP_MAKE) grade-handoff-sdc GRADE_SDC=constraints/func.sdc GRADE=100
+
+$(SLIP_DIR)/stamps/source.md5: $(SLIP_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') FORCE
+	$(call write_stamp,$(SLIP_PATCHES) scripts/prefix_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort),$(ECO_COPIED))
+
+$(SLIP_DIR)/design.json: $(SLIP_DIR)/stamps/source.md5
+	rm -rf $(SLIP_SOURCE)
+	mkdir -p $(SLIP_SOURCE)
+	cp -r $(ECO_COPIED) $(SLIP_SOURCE)/
+	@for patch in $(SLIP_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(SLIP_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/prefix_design.py $(SLIP_SOURCE)/design.json $(SLIP_SOURCE) > $@.new
+	mv $@.new $@
+
+# The spare cells chosen on the status ECO's finished layout, the edit on its placed database
+# for the equivalence proof and the floorplan check and on its synthesized netlist for the
+# sign-off command's equivalence check, then the ECO on the finished layout, written last
+$(SLIP_DIR)/stamps/6_1_finish.md5: $(ROUTE_COMMON) flow/eco_slip.tcl $(ECO_DIR)/stamps/6_1_finish.md5 FORCE
+	$(call write_stamp,$(ROUTE_COMMON) flow/eco_slip.tcl $(ECO_DIR)/stamps/6_1_finish.md5,threads $(THREADS) route threads $(ROUTE_THREADS))
+
+$(SLIP_DIR)/6_1_finish.odb: $(SLIP_DIR)/stamps/6_1_finish.md5 | $(ECO_DIR)/6_1_finish.odb
+	@mkdir -p $(SLIP_DIR)/logs $(SLIP_DIR)/reports
+	cp $(ECO_DIR)/reports/floorplan.txt $(SLIP_DIR)/reports/
+	@for step in choice 3_4_detail_place synth 6_1_finish; do \
+		log=$(SLIP_DIR)/logs/eco_$$step.log; \
+		stage=$$step; plan=; \
+		if [ $$step = choice ]; then stage=6_1_finish; plan=1; fi; \
+		BUILD_DIR=$(SLIP_DIR) HANDOFF_DIR=$(SLIP_DIR)/handoff ECO_START_DIR=$(ECO_DIR) ECO_STAGE=$$stage ECO_PLAN_ONLY=$$plan \
+			$(RUN_STAGE) flow/eco_slip.tcl > $$log 2>&1 || { grep '^eco_slip:' $$log | tail -20; tail -5 $$log; exit 1; }; \
+		grep '^eco_slip: \(found\|spare\|scan\|change\|route\|path\|after\|plan\|3_4\|synth\)' $$log; \
+	done
+
+# Checks of the slip ECO's layout
+slip-check-floorplan: slip-eco
+	python3 scripts/check_floorplan.py $(SLIP_DIR)
+slip-clock-report: slip-eco
+	@$(SLIP_MAKE) clock-report CLOCK_STAGE=6_1_finish
+slip-hold-table slip-hold-share slip-reset-removal: slip-eco
+	@$(SLIP_MAKE) $(patsubst slip-%,%,$@)
+slip-scan-sim: slip-layout
+	@$(SLIP_MAKE) scan-sim
+
+# Prove the layout with the spare flip-flop under its RTL register's name
+slip-equiv: slip-layout
+	@$(SLIP_MAKE) equiv EQUIV_RENAME="$$(awk '$$1 == "slip_flop" {print $$2}' $(SLIP_DIR)/reports/slip_cells.txt)=u_reg_file.dac_slip"
+slip-lef-compare: slip-eco
+	@$(SLIP_MAKE) lef-compare LEF_REFERENCE=$(ECO_DIR)/handoff/$(DESIGN).lef
+slip-four-state: slip-source
+	@cd $(SLIP_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
+		bash tests/four_state/run_four_state.sh $(abspath $(SLIP_DIR))/checks/four_state $(FOUR_STATE_RUNS)
+slip-gating-test: slip-source
+	@cd $(SLIP_SOURCE) && SIM="$(RUN_SIM)" RTL_FILES="$(RTL_FILES)" \
+		bash tests/gating/run_gating.sh $(abspath $(SLIP_DIR))/checks/gating
+
+# Layers of the slip ECO's GDS that differ from the status ECO's, which must all be metal or via
+slip-gds-layers: slip-eco
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_DIR)/handoff/$(DESIGN).gds $(SLIP_DIR)/handoff/$(DESIGN).gds --top $(DESIGN) \
+		--allow $(METAL_LAYERS) --report $(SLIP_DIR)/reports/gds_layers.txt
+gds-layers-test:
+	python3 -m pytest -q tests/test_gds_layers.py
+
+# Spare reach after the ECO, where used spare cells no longer count
+slip-spare-reach: slip-layout
+	python3 scripts/spare_reach.py $(SLIP_DIR)/6_1_finish.def $(addprefix --lef ,$(SPARE_REACH_LEFS)) \
+		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(SLIP_DIR)/reports/spare_reach.txt
+
+# Whole sign-off of the slip ECO
+signoff-slip: slip-eco
+	SIGNOFF_CONFIGS="$(SLIP_CONFIGS)" SIGNOFF_CHECKS="$(SLIP_CHECKS)" bash scripts/signoff_all.sh $(SIGNOFF_OPTIONS)
 
 endif

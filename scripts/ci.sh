@@ -77,6 +77,14 @@ run_step eco-function signoff_verdict signoff/rtg_status.toml build/ci/eco_funct
 run_step spare-reach bash -c 'make spare-reach || { grep -q "^spare-reach " tb/pending && echo "spare-reach: open, listed in tb/pending"; }'
 run_step spare-reach-test make spare-reach-test
 
+# The slip ECO on the status ECO's routed layout, its equivalence with the twice-patched RTL,
+# sign-off's function checks on those sources, and the GDS layer check's own test
+run_step slip-layout make slip-layout
+run_step slip-equiv make slip-equiv
+run_step slip-model bash -c 'cd build/rtg_slip/source && python3 -m pytest -q tests/test_model.py'
+run_step slip-function signoff_verdict signoff/rtg_slip.toml build/ci/slip_function --only lock,design,bench
+run_step gds-layers-test make gds-layers-test
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

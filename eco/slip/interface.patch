@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a93146e..e0c97cd 100644
+index a93146e..4bf048f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -171,6 +171,18 @@ edge of ``dac_sync`` after the reset, with the pin 1 in cycle ``n``, sets it to
+@@ -171,6 +171,24 @@ edge of ``dac_sync`` after the reset, with the pin 1 in cycle ``n``, sets it to
  until the next core reset, and later edges leave it 1. A read of ``STATUS``
  executed in cycle ``c`` returns the value that bit 2 has in cycle ``c + 1``.
  
@@ -18,10 +18,16 @@ index a93146e..e0c97cd 100644
 +breaks the rule above and is a slip. A read of ``STATUS`` executed in cycle
 +``c`` returns the value that bit 3 has in cycle ``c + 1``.
 +
++The edge detector holds 0 through a core reset, so ``dac_sync`` high in cycle
++0 counts as a rising edge in cycle 0, the first after the reset. A sync source
++that keeps its own phase then makes its next edge a slip unless it falls a
++whole number of microseconds after cycle 0. Hold ``dac_sync`` low until the
++core reset has ended to avoid that.
++
  ``dac_frame`` is 1 in every cycle ``n`` in which ``u(n - 13)`` was 0, so it
  marks the cycle before the first output sample of each microsecond. It is 0 in
  cycles 0 to 12.
-@@ -482,10 +494,10 @@ among them, is unsigned.
+@@ -482,10 +500,10 @@ among them, is unsigned.
     * - 0x0001
       - ``STATUS``
       - RO
