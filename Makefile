@@ -272,8 +272,9 @@ $(STAMPS)/grade_sdc_%.done: $(HANDOFF_DIR)/manifest.txt $(GRADE_SDC) scripts/wri
 	@$(MANIFEST) > $(LOGS)/grade_sdc_manifest.log 2>&1 || { tail -5 $(LOGS)/grade_sdc_manifest.log; exit 1; }
 	@touch $@
 
-# Layout picture
-$(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_1_finish.md5 | $(BUILD_DIR)/6_1_finish.odb
+# Layout picture. It follows the GDS's content stamp, which an ECO folder rewrites, where the
+# finished stage's stamp is taken as old.
+$(BUILD_DIR)/reports/layout.png: scripts/layout_image.tcl $(STAMPS)/6_2_gds.md5 | $(BUILD_DIR)/6_1_finish.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/6_1_finish.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
 		$(IMAGE_TOOL) -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 \
 		|| { tail -20 $(LOGS)/layout_image.log; exit 1; }

@@ -1,5 +1,5 @@
 diff --git a/doc/spec.rst b/doc/spec.rst
-index e6db2ee..ef9835d 100644
+index e6db2ee..4887984 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -1118,3 +1118,230 @@ the existing read logic of bit 2 into ``access_read_data[2]``, and keeps about
@@ -51,7 +51,7 @@ index e6db2ee..ef9835d 100644
 +select's repeater halfway between the select's driver and the NAND gate, the
 +decode at the mean of the count flip-flops ((1465, 2429) um), and the line's
 +two repeaters at a third and two thirds of the way from the decode's buffer to
-+the set logic (660 um, Manhattan). The ECO stage chose:
++the set logic (about 700 um, Manhattan). The ECO stage chose:
 +
 +.. list-table::
 +   :header-rows: 1
