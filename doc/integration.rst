@@ -121,7 +121,12 @@ fails. It signs off both grades on the one layout, with
 ``signoff/rtg.toml`` (100 MHz) and ``signoff/rtg_110.toml`` (110 MHz), whose
 functional constraints ``scripts/grade_sdc.py`` writes from the 100 MHz
 ones. A configuration with rows in ``tb/pending`` (now the 110 MHz one) runs
-without the release bars and must end in SIGNOFF OPEN.
+without the release bars and must end in SIGNOFF OPEN. It then builds the
+status ECO on release 3.0 and the slip ECO on the status ECO, and signs off
+each at both grades with their own configurations (``signoff/rtg_status.toml``,
+``rtg_110_status.toml``, ``rtg_slip.toml`` and ``rtg_110_slip.toml``) and
+project checks. A project check with a row of its own in ``tb/pending`` is
+open, not failed.
 
 A whole run of one configuration took 35 minutes in run 039, most of it
 DRC, and the release run of release 3.0 took 77 minutes from a clean
@@ -889,3 +894,43 @@ ECO takes a spare flip-flop's ``CLK`` off the tie net onto the nearest leaf of
 its clock and its ``RESET_B`` onto the nearest copy of its domain's reset, and
 leaves ``SCE`` and ``SCD`` on the tie net unless it stitches the flip-flop
 into a chain.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ``STATUS`` bit 3 (DAC sync slip, see
+Interface, section Microsecond counter), made by a metal-only ECO on release
+3.1's routed database (specification's section Engineering change: DAC sync
+slip, in the patched sources). It adds, removes, moves and resizes no cell, so
+the base layers are release 3.1's and only these masks change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Mask
+   * - ``mcon`` (67/44)
+     - Contact from the local interconnect to ``met1``
+   * - ``met1`` to ``met4`` (68/20 to 71/20)
+     - Metal 1 to 4
+   * - ``via``, ``via2``, ``via3`` (68/44 to 70/44)
+     - Vias between metals 1 and 4
+
+``make slip-gds-layers`` compares the GDS with release 3.1's layer by layer
+and lists these eight layers as the only ones that differ (run 044); every
+other layer, ``li1``, ``via4``, ``met5`` and all base layers included, is the
+same. ``make slip-eco`` builds the ECO and its views into ``build/rtg_slip/``
+and ``build/rtg_slip/handoff/``. Its ports, pins and outline are release
+3.1's, and ``make slip-lef-compare`` found the LEF's geometry identical.
+
+The ECO uses 18 spare cells in clusters 61, 71, 80, 93 and 94: the status
+flip-flop ``spare_61_flop``, its set logic, the read mux and its select, a
+decode of ``u == 99`` beside the microsecond count and three buffers on the
+line between them. ``spare_61_flop`` is clocked from ``ck_tap_free_447_net``
+and reset from the core reset, and is not in a scan chain, so a pattern set
+for release 3.2 sees one non-scan flip-flop that the core reset clears. The
+other 1,698 spare cells (155 clusters, 155 flip-flops) stay tied low. With
+cluster 61's flip-flop used, 169 flip-flops lie 150 to 201 um from the nearest
+cluster with a free flip-flop (``make slip-spare-reach``), so a later change
+near the trajectory's Doppler registers may need long wires or new base
+layers.

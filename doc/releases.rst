@@ -3,12 +3,96 @@ Release history
 
 ``rtg`` has had seven releases. Releases 1.2, 1.3 and 2.0 are signed off at
 100 MHz, and releases 3.0 and 3.1 are signed off at 100 MHz and open at
-110 MHz. The
+110 MHz. Release 3.2 is built and signed off at 100 MHz by the sign-off
+command, but its clean-clone release run has not yet been made. The
 repository holds no tags, so each release is named by its commit, and
 ``runs/`` has each run's record. The README, section Using the repository,
 gives the command that rebuilds each signed-off release. RTL freeze is
 declared at commit ``68b5a37``, and the outline that it fixed is release
 3.0's.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ``STATUS`` bit 3 (DAC sync slip), made by a
+metal-only ECO on release 3.1's routed database that reconnects 18 of its
+spare cells and adds, removes, moves and resizes no cell (run 044). The
+frozen design is release 3.1's: ``rtl/``, ``tb/``'s testbench, the
+constraints, the layout scripts and ``eco/status`` are unchanged, and make
+rebuilds release 3.0 and release 3.1 as before. The change stands as a second
+patch set in ``eco/slip`` (RTL, model, testbench, the interface's register
+map and the specification's section Engineering change: DAC sync slip), which
+make applies after ``eco/status`` to a copy under ``build/rtg_slip/source``.
+
+Run 044 built it on this machine from release 3.1's build (finished DEF MD5
+``f0279d33...``) and ran the sign-off command without the release bars:
+``rtg_slip`` passed every check but ``record``, which needs a first
+``--record`` run, and the ``--record`` run gave ``SIGNOFF PASS rtg_slip: 30
+passed``, the frozen check, the goals and the power goal included. The 110 MHz
+configuration gave ``SIGNOFF OPEN rtg_110_slip (not signed off): 29 passed;
+open: slack``, the DAC outputs at -0.187 ns as in release 3.1. Every project
+check passed on the ECO layout but the two listed in ``tb/pending``: the
+floorplan and scan check, because the slip flip-flop is not in a scan chain,
+and the spare reach. A clean clone has not yet run ``make signoff
+SIGNOFF_OPTIONS=--release`` for it, so release 3.2 has no release commit yet.
+
+What changed from release 3.1:
+
+- Function: ``STATUS`` bit 3 is 0 after a core reset and 1 from cycle
+  ``n + 2`` of the first ``dac_sync`` edge after the first whose ``u(n + 1)``
+  is not 99 (Interface, section Microsecond counter). Every other port and
+  register behaves as in release 3.1 in every cycle.
+- Layout: 18 spare cells in clusters 61, 71, 80, 93 and 94 are reconnected,
+  18 nets are new and 18 change, and the router moved 237 nets. Ports, pins,
+  outline and every cell are release 3.1's, and the GDS differs from release
+  3.1's on ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3`` alone.
+- Test: the slip flip-flop is not in a scan chain (specification, section
+  Engineering change: DAC sync slip).
+- Checks: ``make slip-gds-layers`` compares the GDS layer by layer with
+  release 3.1's, the spare reach leaves out used spare cells, and the
+  floorplan check counts a used spare flip-flop as a scan flip-flop.
+
+Release 3.2 against release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's figures come from run 042, release 3.2's from run 044.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.2
+   * - Setup at 100 MHz, sign-off's worst (DAC outputs)
+     - +0.133 ns
+     - +0.133 ns
+   * - Setup at 110 MHz, DAC outputs (open)
+     - -0.187 ns, 97 ends
+     - -0.187 ns, 97 ends
+   * - Read path of ``STATUS`` bit 3 at ss at 9.09 ns (the ECO stage)
+     - +2.09 ns
+     - +1.08 ns
+   * - Hold, sign-off's worst; hold table worst at ff (func / shift)
+     - +0.118; +0.125 / +0.070 ns
+     - +0.118; +0.125 / +0.070 ns
+   * - clk_core skew at ss; sinks
+     - 0.500 ns; 11,241
+     - 0.501 ns; 11,242
+   * - Power at 100 MHz
+     - 168.68 mW
+     - 168.69 mW
+   * - IR drop, VPWR at 100 MHz
+     - 0.48%
+     - 0.48%
+   * - Frozen check: cells added, removed, moved, resized; nets rerouted
+     - 1,721, 0, 0, 0; 885 (against release 3.0)
+     - 0, 0, 0, 0; 237 (against release 3.1)
+   * - Scan flip-flops in chains
+     - 12,522 of 12,522
+     - 12,522 of 12,523
+   * - Flip-flops beyond 150 um of a spare cluster with a free flip-flop
+     - 10 (worst 164.8 um)
+     - 169 (worst 200.6 um)
 
 Release 3.1
 -----------
@@ -58,6 +142,12 @@ What changed from release 3.0:
 - CI builds the ECO after the flow, proves its netlist equal to the patched
   RTL and runs the sign-off command's function checks on the patched
   sources: 24 steps in 21 minutes in a clean clone of ``a343e64`` (run 041).
+- Goals: the ECO's goals were set from counts that included fill and decap
+  cells, which the frozen check does not count. ``cells_added`` therefore
+  stood 1,191 above the check's figure (a goal of 2,912 against 1,721) and
+  ``cells_removed`` 1,477 above it (1,477 against 0), so those two goals
+  held the ECO to less than they seemed to. Release 3.2's goals follow the
+  check's own count.
 
 Release 3.1 against release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -406,3 +406,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - -
      - -
      - -
+   * - 044 the slip ECO: a metal-only change on release 3.1's spare cells, its sign-off and CI
+     - 60b6b32
+     - sign-off (two configurations)
+     - +0.133 (100 MHz), -0.187 (110 MHz)
+     - -14.05 (110 MHz)
+     - +0.118
+     - 0
+     - 0
+     - 1,155,000

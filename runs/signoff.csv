@@ -33,6 +33,23 @@ rtg_110,setup_slack_ns,-0.18716
 rtg_110,synth_cells,90803
 rtg_110,timed_endpoints,61460
 rtg_110,wire_length_um,5.96101e+06
+rtg_110_slip,bench_cycles,45000
+rtg_110_slip,bench_measure_end_ns,157225
+rtg_110_slip,bench_measure_start_ns,97225
+rtg_110_slip,bench_samples_per_cycle_pct,100
+rtg_110_slip,cell_area_um2,1.155e+06
+rtg_110_slip,core_area_um2,6.18821e+06
+rtg_110_slip,die_area_um2,6.32611e+06
+rtg_110_slip,excepted_endpoints,7318
+rtg_110_slip,exceptions,23
+rtg_110_slip,hold_slack_ns,0.118058
+rtg_110_slip,max_delays_ns,69.09
+rtg_110_slip,period_ns,9.09
+rtg_110_slip,power_mw,181.681
+rtg_110_slip,setup_slack_ns,-0.18716
+rtg_110_slip,synth_cells,90824
+rtg_110_slip,timed_endpoints,61470
+rtg_110_slip,wire_length_um,5.97548e+06
 rtg_110_status,bench_cycles,45000
 rtg_110_status,bench_measure_end_ns,157225
 rtg_110_status,bench_measure_start_ns,97225
@@ -67,6 +84,23 @@ rtg_frame_lead,setup_slack_ns,0.100158
 rtg_frame_lead,synth_cells,86902
 rtg_frame_lead,timed_endpoints,60030
 rtg_frame_lead,wire_length_um,5.73252e+06
+rtg_slip,bench_cycles,45000
+rtg_slip,bench_measure_end_ns,157225
+rtg_slip,bench_measure_start_ns,97225
+rtg_slip,bench_samples_per_cycle_pct,100
+rtg_slip,cell_area_um2,1.155e+06
+rtg_slip,core_area_um2,6.18821e+06
+rtg_slip,die_area_um2,6.32611e+06
+rtg_slip,excepted_endpoints,7318
+rtg_slip,exceptions,23
+rtg_slip,hold_slack_ns,0.118058
+rtg_slip,max_delays_ns,70
+rtg_slip,period_ns,10
+rtg_slip,power_mw,168.692
+rtg_slip,setup_slack_ns,0.132841
+rtg_slip,synth_cells,90824
+rtg_slip,timed_endpoints,61470
+rtg_slip,wire_length_um,5.97548e+06
 rtg_status,bench_cycles,45000
 rtg_status,bench_measure_end_ns,157225
 rtg_status,bench_measure_start_ns,97225
