@@ -48,6 +48,9 @@ What changed from release 3.1:
   3.1's on ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3`` alone.
 - Test: the slip flip-flop is not in a scan chain (specification, section
   Engineering change: DAC sync slip).
+- CI builds the slip ECO after the status ECO and proves its netlist equal
+  to the twice-patched RTL: 29 steps in 24 minutes in a clean clone of
+  ``42bb7ed``, every layout rebuilt byte for byte (run 044).
 - Checks: ``make slip-gds-layers`` compares the GDS layer by layer with
   release 3.1's, the spare reach leaves out used spare cells, and the
   floorplan check counts a used spare flip-flop as a scan flip-flop.

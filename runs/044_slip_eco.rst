@@ -215,6 +215,18 @@ Before and after
      - All
      - ``mcon``, ``met1`` to ``met4``, ``via`` to ``via3``
 
+CI
+--
+
+CI passed 29 steps in 24 minutes in a clean clone of ``42bb7ed`` with an
+empty HOME (``runs/signoff/044_ci.txt``). The new steps build the slip ECO
+(159 s), prove its netlist equal to the twice-patched RTL (68 s), run the
+patched model's tests and the sign-off command's function checks on the
+twice-patched sources, and test the GDS layer check. The clone rebuilt
+release 3.0's, release 3.1's and release 3.2's finished DEFs byte for byte
+(``6ebd0d3e...``, ``f0279d33...`` and ``d58ee9ff...``, the last as in this
+run's build).
+
 Not done
 --------
 
