@@ -237,3 +237,10 @@ machine, from run 042's 2 hours 56 minutes and this run's configurations; it
 was not measured. The bench cannot pin the cycle of the bit for edges a
 whole number of microseconds apart and for the 150-cycle edge, because a
 read executes only where ``u`` is 16; it checks those to within 18 cycles.
+
+The slip stage repeats the status stage's helper procedures and its walk of
+the scan chains, and the Makefile's slip section repeats the status section's
+rules that copy and patch the sources, because the status stage belongs to
+the frozen release 3.1 and is not edited. Two of the review's proposals were
+not built: keeping the old wires of a touched net instead of routing it
+whole, and a reach verdict for each spare master.
