@@ -238,7 +238,7 @@ was not measured. The bench cannot pin the cycle of the bit for edges a
 whole number of microseconds apart and for the 150-cycle edge, because a
 read executes only where ``u`` is 16; it checks those to within 18 cycles.
 
-The slip stage repeats the status stage's helper procedures and its walk of
+The slip stage repeats the status stage's procedures and its walk of
 the scan chains, and the Makefile's slip section repeats the status section's
 rules that copy and patch the sources, because the status stage belongs to
 the frozen release 3.1 and is not edited. Two of the review's proposals were
