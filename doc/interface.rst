@@ -232,7 +232,9 @@ fall due in the order of their due times, whatever order they were queued in.
 An entry is freed in the cycle it falls due. When an entry falls due in
 cycle ``D`` and the target is not replaying, a replay starts: it reads store
 address ``k`` in cycle ``D + k``, from 0 upwards, until it has read an end
-word or address 1,023. If ``D`` is the start cycle of a capture that writes
+word or address 1,023. The target is replaying up to and including the cycle
+in which it reads the end word or address 1,023, and an entry that falls due
+in the next cycle starts a replay. If ``D`` is the start cycle of a capture that writes
 this target's store, the replay starts in cycle ``D + 1`` instead, reads
 address ``k`` in cycle ``D + 1 + k`` and sends the new pulse, so that a read
 and a write never meet on one address in one cycle. The store holds a valid
@@ -339,9 +341,12 @@ The transmitted sample ``t`` of each channel is the summed channel before the
 trim, shifted to 12 bits (``y >>> 4``). ``LOOP_DELAY`` (``L``) is the loop
 delay in core cycles from a summed sample to its return after the crossing,
 which the host measures and programs. It includes the trim and DAC registers
-(4 cycles), the analog loop, and the calibration pin register and FIFO,
-which take 5 to 9 cycles between them depending on the FIFO's fill. The loop needs ``L`` only to within
-a few cycles, because each set's products are formed from one word.
+(4 cycles), the analog loop, and the calibration pin register and FIFO.
+These take 5 to 9 cycles between them, counted from the core cycle in which
+the ``clk_cal`` edge that registers ``cal_data`` falls to the cycle in which
+the word is taken as ``t'``. The figure depends on the FIFO's fill and is
+free within that range. The loop needs ``L`` only to within a few cycles,
+because each set's products are formed from one word.
 
 Statistics
 ~~~~~~~~~~
@@ -358,9 +363,11 @@ cycles, ``N`` from ``LOOP_CONFIG``. Over window ``j``, which starts in cycle
 
 ``S_0`` is the fourth cycle after ``LOOP_ENABLE`` becomes 1 and
 ``S_(j+1) = S_j + W``. All sums start from zero when the loop is enabled, so
-no statistic survives a disable. A window is invalid, and makes no update, if
-the calibration link was down in any cycle of its returned part, or if ``P``
-is below ``POWER_THRESHOLD * 256``. ``N`` and ``L`` are taken when the loop is
+no statistic survives a disable. An update under way when ``LOOP_ENABLE`` is
+cleared still lands, and a window that ends in the cycle of the clearing may
+or may not update. A window is invalid, and makes no update, if the
+calibration link was down in any cycle of its returned part, or if ``P`` is
+below ``POWER_THRESHOLD * 256``. ``N`` and ``L`` are taken when the loop is
 enabled, so a change to them takes effect at the next enable. ``STEP`` and
 ``POWER_THRESHOLD`` are read at each update.
 
@@ -368,7 +375,10 @@ Update
 ~~~~~~
 
 Within 64 cycles after the returned part of a valid window ends, each
-coefficient moves by at most one step ``d = 2^STEP`` in each part. ``norm``
+coefficient moves by at most one step ``d = 2^STEP`` in each part. A ring
+write to ``STEP``, ``POWER_THRESHOLD`` or a coefficient within those 64
+cycles may reach some parts of the update and not others, and which it
+reaches is free. ``norm``
 shifts a set of integers right (``>>>``) by the smallest amount that puts
 every member in -32768..32767. The transmitted set ``P, Ca, Ce`` is
 normalized together, as is the returned set, giving ``p, ca, ce`` and
@@ -433,17 +443,23 @@ Every byte, with its valid bit, leaves on ``ring_out_data`` and
 0 is not ``RING_NODE``, or that is cut short, passes through unchanged. A
 complete frame for this node is executed: the access is passed to the core in
 the ring cycle after byte 7 arrives, and its reply leaves in the same frame.
+The access executes in the first core cycle in which ``u`` is 16 to 99 that
+begins 4 to 6 core cycles after the end of the ring cycle in which it was
+passed to the core.
 
 A frame is not accepted, and nothing is executed, if the core link is down
-when byte 7 arrives or if the previous access has not finished by then. Frames
-for this node must therefore start at least 12 bytes apart. An access that has
+when byte 7 arrives or if the last accepted access has not finished by then.
+An access has finished once it has executed and the reply of the access
+before it has left the node. Frames for this node must therefore start at
+least 15 bytes apart. An access that has
 not finished when reply byte 1 leaves is marked not accepted (this needs
 ``dac_sync`` edges closer than 100 cycles, or a core reset during the access).
 While ``rst_ring_n`` is low ``ring_out_valid`` is 0. ``ring_out_data`` is
 defined only while ``ring_out_valid`` is 1, and may be unknown after power-up
 until the first byte passes. The node takes bytes
 again from the second ring cycle after ``rst_ring_n`` rises, so
-``ring_out_valid`` stays 0 for 26 ring cycles after the reset.
+``ring_out_valid`` stays 0 for 26 ring cycles after the reset. The first byte
+that it takes then is byte 0 of a frame, whatever was on the pins before.
 
 Register map
 ------------
@@ -451,7 +467,9 @@ Register map
 Addresses are word addresses. Reads of unused addresses and unused bits
 return 0, and writes to them, or to read-only registers, are ignored. Both are
 accepted. A ring write executed in cycle ``n`` holds its new value from cycle
-``n + 1``. Counters count up to 65,535 and stay there. Every register returns
+``n + 1``. A ring read executed in cycle ``n`` returns the register's value in
+cycle ``n``, and a read of ``STATUS`` its value in cycle ``n + 1``. Counters
+count up to 65,535 and stay there. Every register returns
 to its default on a core reset. Fields are right-aligned. ``RANGE_RATE``,
 ``DOPPLER``, ``DOPPLER_RATE``, ``AZIMUTH_RATE``, ``ELEVATION_RATE`` and the
 trim coefficients are signed and read back sign-extended to 32 bits. Every
@@ -669,8 +687,13 @@ Where requests meet
    * - Ring write to a trim coefficient and a loop update in one cycle
      - The write wins and that update of that part is lost.
    * - Ring read of a trim coefficient during updates
-     - Each part is read in one cycle. An update can fall between the reads of
-       I and Q. Read ``LOOP_UPDATES`` before and after to detect it.
+     - Each part is read in one cycle, and an update can land between the
+       reads of I and Q. ``LOOP_UPDATES`` counts a valid window as its update
+       starts, and the parts land within the next 64 cycles. Equal counts read
+       before I and after Q therefore show a whole pair when the frame that
+       reads I starts at least 25 bytes after the one that reads the first
+       count, which puts at least 64 cycles between the two reads at both
+       grades.
    * - Capture when a target's queue is full
      - Not queued for that target, and ``QUEUE_OVERFLOWS`` counts it. The store is
        still written.
@@ -691,8 +714,10 @@ Clock tolerance
 either way. The echo FIFO is written only inside a pulse of at most 1,024
 samples, so it drains between pulses. Over one pulse the echo clock gains or
 loses at most 0.2 cycles, which the second buffered word covers, so a capture
-never pauses. If the echo FIFO were still to run empty or full within a pulse,
-the capture is discarded as below.
+never pauses. An echo clock outside this tolerance can run the FIFO empty
+within a pulse, which discards the capture as below and ignores the rest of
+the pulse until ``echo_pulse`` rises again. It can also run the FIFO full,
+which loses samples without a discard.
 
 The calibration FIFO is an elastic buffer of 8 words. The core starts reading
 once it sees 2 words through its pointer synchronizer, when the buffer holds
@@ -700,7 +725,9 @@ once it sees 2 words through its pointer synchronizer, when the buffer holds
 repeats the last word and ``CAL_REPEATS`` counts one. When it is full a new
 word is dropped and ``CAL_DROPS`` counts one, when the word after it is read.
 At 200 ppm a slip happens once in 5,000 cycles, after a first one that comes
-5,000 to 15,000 cycles after the link comes up.
+5,000 to 15,000 cycles after the link comes up. The returned samples are 0
+from the link coming up until the core first reads the FIFO, and
+``CAL_DROPS`` and ``CAL_REPEATS`` count only while the link is up.
 
 Resets
 ------
@@ -711,8 +738,9 @@ comes straight from its pin. A reset of any width reaches the other side of
 each crossing: neither side of a crossing leaves its reset state until it has
 seen the other side's reset through a synchronizer and its acknowledgement
 has returned. A link is up when both sides are out of reset and have seen
-each other. While a link is down its crossing holds nothing on either side and
-accepts no transfer.
+each other. It comes up within 11 cycles of the slower of its two clocks after
+the later of its two resets ends. While a link is down its crossing holds
+nothing on either side and accepts no transfer.
 
 .. list-table::
    :header-rows: 1
@@ -724,12 +752,15 @@ accepts no transfer.
      - Registers to defaults, queues empty, stores hold no valid pulse,
        ``dac_data`` and ``dac_frame`` 0, ``phi`` and ``u`` restart with the
        core cycle count
-     - Echo and calibration links down. Ring frames for this node leave not
-       accepted.
+     - Echo and calibration links down. Ring frames for this node whose byte
+       7 arrives while the core link is down, or whose access the reset cuts
+       short, leave not accepted. An access that finished before the reset
+       keeps its reply, accepted and with its read data.
    * - ``rst_echo_n``
      - Echo registers and FIFO empty
-     - Echo link down. A capture in progress is discarded, and the next
-       capture needs a new rising edge of ``echo_pulse``.
+     - Echo link down. A capture in progress is discarded and writes its end
+       word within 8 core cycles of the assertion. The next capture needs a
+       new rising edge of ``echo_pulse``.
    * - ``rst_cal_n``
      - Calibration registers and FIFO empty
      - Calibration link down. Returned samples are 0, and windows that
@@ -742,9 +773,10 @@ accepts no transfer.
 
 A discarded capture writes an end word at the next address in the cycle
 after its last written word, so a replay that trails it stops there. Each
-store that the capture wrote holds no valid pulse from the cycle of that end
-word until the next capture starts: an entry that falls due meanwhile, the
-end word's own cycle included, is freed and counted in ``REPLAY_DROPS``. The
+store that the capture wrote holds no valid pulse from the cycle after that
+end word until the next capture starts, and an entry that falls due meanwhile
+is freed and counted in ``REPLAY_DROPS``. An entry that falls due in the end
+word's own cycle replays the words before it. The
 entry that the discarded capture queued is removed without a count, and
 ``DISCARDS`` counts one.
 
