@@ -10,6 +10,8 @@ RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 # The layout is built at the 110 MHz grade
 SDC_FILE ?= constraints/func_110.sdc
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+# Open items, which the sign-off command reads from tb/pending itself
+PENDING ?= tb/pending
 
 include tools/tools.mk
 
@@ -19,7 +21,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 MACRO_VIEWS := $(BUILD_DIR)/macros
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
-export DESIGN BUILD_DIR PDK_ROOT RTL_FILES SDC_FILE MACROS MACRO_VIEWS SYNTH_DIR SYNTH_THREADS NETLIST
+export DESIGN BUILD_DIR PDK_ROOT RTL_FILES SDC_FILE MACROS MACRO_VIEWS SYNTH_DIR SYNTH_THREADS NETLIST PENDING
 
 .PHONY: synth floorplan place cts-trial flow check-floorplan clean FORCE
 
@@ -209,6 +211,26 @@ $(eval $(call route_stage,5_2_global_route,global_route,5_1_hold,$(BUILD_DIR)/5_
 $(eval $(call route_stage,5_3_detail_route,detail_route,5_2_global_route,$(BUILD_DIR)/5_2_global_route.odb,route threads $(ROUTE_THREADS)))
 $(eval $(call route_stage,5_4_eco,eco,5_3_detail_route,$(BUILD_DIR)/5_3_detail_route.odb,route threads $(ROUTE_THREADS)))
 $(eval $(call route_stage,6_1_finish,finish,5_4_eco,$(BUILD_DIR)/5_4_eco.odb))
+
+# Slack gate on the routed ECO stage: every end under zero slack at ss and ff, each corner
+# in a session of its own, held to the rows of tb/pending. The rows under rtg_110:slack
+# list the DAC outputs with sign-off's figure. The flow's extraction times the same 97 ends
+# 0.022 ns deeper (-0.209 against -0.187 ns on the layout of release 3.0), which the gap
+# allows for.
+MISSES_CORNERS := ss_100C_1v60 ff_n40C_1v95
+MISSES_FILE := $(BUILD_DIR)/reports/routed_misses.txt
+.PHONY: slack-gate
+slack-gate: $(BUILD_DIR)/5_4_eco.odb
+	@rm -f $(MISSES_FILE)
+	@for corner in $(MISSES_CORNERS); do \
+		log=$(LOGS)/routed_misses_$$corner.log; \
+		MISSES_STAGE=5_4_eco MISSES_CORNER=$$corner MISSES_FILE=$(MISSES_FILE) $(RUN_STAGE) scripts/routed_misses.tcl \
+			> $$log 2>&1 || { grep '^routed_misses:' $$log; tail -5 $$log; exit 1; }; \
+		grep '^routed_misses:' $$log; \
+	done
+	python3 scripts/slack_gate.py $(BUILD_DIR)/reports/stages.txt $(MISSES_FILE) --pending $(PENDING) \
+		--listed-ends dac_data dac_frame \
+		--extraction-gap 0.022
 
 # GDS merge
 $(STAMPS)/6_2_gds.md5: flow/gds.py flow/views.tcl $(STAMPS)/6_1_finish.md5 FORCE
@@ -489,13 +511,15 @@ eco-gating-test: eco-source
 
 # Every register within reach of a spare cluster, and the check's own test on bad inputs. For a
 # register beyond the reach, the check also reports the nearest room for the widest spare cell in
-# release 3.0's finished layout, with the flow's macro halo counted as taken.
+# release 3.0's finished layout, with the flow's macro halo counted as taken. A miss no larger
+# than the row of tb/pending gives, in flip-flops and reach, is reported open; any other fails.
 SPARE_REACH_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(MACROS)))
 MACRO_HALO := $(shell sed -n 's/^set macro_halo //p' flow/settings.tcl)
 spare-reach: eco-layout
 	python3 scripts/spare_reach.py $(ECO_DIR)/6_1_finish.def $(addprefix --lef ,$(SPARE_REACH_LEFS)) \
-		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(ECO_DIR)/reports/spare_reach.txt
+		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(ECO_DIR)/reports/spare_reach.txt \
+		--pending $(PENDING) --row spare-reach
 spare-reach-test:
 	python3 -m pytest -q tests/test_spare_reach.py
 
@@ -563,9 +587,10 @@ $(SLIP_DIR)/6_1_finish.odb: $(SLIP_DIR)/stamps/6_1_finish.md5 | $(ECO_DIR)/6_1_f
 		grep '^eco_slip: \(found\|spare\|scan\|change\|route\|path\|after\|plan\|3_4\|synth\)' $$log; \
 	done
 
-# Checks of the slip ECO's layout
+# Checks of the slip ECO's layout. The floorplan check takes only the flip-flops that its row in
+# tb/pending names as left out of scan.
 slip-check-floorplan: slip-eco
-	python3 scripts/check_floorplan.py $(SLIP_DIR)
+	python3 scripts/check_floorplan.py $(SLIP_DIR) --pending $(PENDING) --row slip-check-floorplan
 slip-clock-report: slip-eco
 	@$(SLIP_MAKE) clock-report CLOCK_STAGE=6_1_finish
 slip-hold-table slip-hold-share slip-reset-removal: slip-eco
@@ -595,7 +620,8 @@ gds-layers-test:
 # Spare reach after the ECO, where used spare cells no longer count
 slip-spare-reach: slip-layout
 	python3 scripts/spare_reach.py $(SLIP_DIR)/6_1_finish.def $(addprefix --lef ,$(SPARE_REACH_LEFS)) \
-		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(SLIP_DIR)/reports/spare_reach.txt
+		--start $(BUILD_DIR)/6_1_finish.def --halo $(MACRO_HALO) --report $(SLIP_DIR)/reports/spare_reach.txt \
+		--pending $(PENDING) --row slip-spare-reach
 
 # Whole sign-off of the slip ECO
 signoff-slip: slip-eco

@@ -125,8 +125,12 @@ without the release bars and must end in SIGNOFF OPEN. It then builds the
 status ECO on release 3.0 and the slip ECO on the status ECO, and signs off
 each at both grades with their own configurations (``signoff/rtg_status.toml``,
 ``rtg_110_status.toml``, ``rtg_slip.toml`` and ``rtg_110_slip.toml``) and
-project checks. A project check with a row of its own in ``tb/pending`` is
-open, not failed.
+project checks. A project check is open, not failed, only when it reports
+OPEN itself, which the floorplan check and the spare reach do when every miss
+lies within the row of ``tb/pending`` that the Makefile names for them (the
+flip-flops that the row names, or at most its count of flip-flops at up to its
+reach). A check that passes while a row of its name stands fails, because the
+row must then go.
 
 A whole run of one configuration took 35 minutes in run 039, most of it
 DRC, and the release run of release 3.0 took 77 minutes from a clean

@@ -26,12 +26,31 @@ FIRST_STAGE = re.compile(r"first_stage")
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 
 failures = []
+opens = []
 
 
-def check(name, passed, detail):
-    print(f"check: {name:<28} {'ok  ' if passed else 'FAIL'} {detail}")
+def check(name, passed, detail, listed=False):
+    """Print an item. A miss made only of listed flip-flops is open, and any other miss fails."""
+    print(f"check: {name:<28} {'ok  ' if passed else 'open' if listed else 'FAIL'} {detail}")
     if not passed:
-        failures.append(name)
+        (opens if listed else failures).append(name)
+
+
+def read_listed(path, key, components):
+    """Instances that the row names, or none without a row."""
+    if not path.is_file():
+        print(f"check: {'inputs':<28} FAIL {path} is missing")
+        sys.exit(1)
+    rows = [line for line in path.read_text().splitlines() if line.split(" ", 1)[0] == key]
+    if not rows:
+        print(f"check_floorplan: {path} has no row {key}, so no miss is listed")
+        return set()
+    names = {word.strip(",.;:()") for word in rows[-1].split()[1:]} & set(components)
+    if len(rows) > 1 or not names:
+        print(f"check: {'inputs':<28} FAIL the row {key} of {path} must stand once and name an instance")
+        sys.exit(1)
+    print(f"check_floorplan: {path} lists {', '.join(sorted(names))} under {key}")
+    return names
 
 
 def read_settings(path):
@@ -290,7 +309,7 @@ def check_layers(design, settings):
     check("signal wires", not wires_above, f"{sum(design['net_layers'].values())} wire segments, none on met5")
 
 
-def check_scan(design, settings):
+def check_scan(design, settings, listed):
     components = design["components"]
     pins_of = collections.defaultdict(dict)
     loads = collections.defaultdict(list)
@@ -372,8 +391,11 @@ def check_scan(design, settings):
             faults.append(f"chain {index} does not reach scan_out[{index}]")
         chains.append(chain)
     stitched = sum(len(chain) for chain in chains)
+    unchained = set(flops) - {flop for chain in chains for flop in chain}
     check("scan chains", not faults and stitched == len(flops),
-          f"16 chains hold {stitched} of {len(flops)} scan flops" + (f": {faults[:2]}" if faults else ""))
+          f"16 chains hold {stitched} of {len(flops)} scan flops" + (f": {faults[:2]}" if faults else "") +
+          (f"; outside them: {', '.join(sorted(unchained)[:4])}" if unchained else ""),
+          listed=not faults and stitched == len(flops) - len(unchained) and unchained <= listed)
 
     per_domain = collections.defaultdict(list)
     mixed = []
@@ -404,7 +426,9 @@ def check_scan(design, settings):
                 reached.add(inst)
             elif pin == "A" and re.search(r"__(buf|clkbuf)", components[inst]["master"]):
                 queue.append(pins_of[inst].get("X"))
-    check("scan enable", len(reached) == len(flops), f"scan_en reaches SCE of {len(reached)} of {len(flops)} scan flops")
+    unreached = set(flops) - reached
+    check("scan enable", not unreached, f"scan_en reaches SCE of {len(reached)} of {len(flops)} scan flops" +
+          (f"; not: {', '.join(sorted(unreached)[:4])}" if unreached else ""), listed=unreached <= listed)
 
 
 def main():
@@ -412,7 +436,11 @@ def main():
     parser.add_argument("build", nargs="?", default="build/rtg", help="the flow's build folder")
     parser.add_argument("--def", dest="def_file", help="placed DEF, by default the build's 3_4_detail_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", type=Path, help="open items file whose row --row names flip-flops left out of scan")
+    parser.add_argument("--row", help="key of that row")
     arguments = parser.parse_args()
+    if bool(arguments.pending) != bool(arguments.row):
+        parser.error("--pending and --row go together")
 
     build = Path(arguments.build)
     def_file = Path(arguments.def_file) if arguments.def_file else build / "3_4_detail_place.def"
@@ -432,11 +460,15 @@ def main():
     check_macros(design, settings, sizes)
     check_pins(design, settings)
     check_layers(design, settings)
-    check_scan(design, settings)
+    listed = read_listed(arguments.pending, arguments.row, design["components"]) if arguments.row else set()
+    check_scan(design, settings, listed)
 
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed: {', '.join(failures)}")
         return 1
+    if opens:
+        print(f"check_floorplan: OPEN: {', '.join(opens)}, only for what {arguments.pending} lists as {arguments.row}")
+        return 0
     print("check_floorplan: every check passed")
     return 0
 

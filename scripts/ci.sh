@@ -61,7 +61,7 @@ run_step units-self-check make unit-self-check
 
 # Flow through the ECO, and checks of the layout
 run_step flow make eco
-run_step slack-gate python3 scripts/slack_gate.py build/rtg/reports/stages.txt
+run_step slack-gate make slack-gate
 run_step floorplan-check make check-floorplan
 run_step equiv make equiv
 run_step scan-sim make scan-sim
@@ -73,8 +73,9 @@ run_step signoff-early-110 signoff_verdict signoff/rtg_110.toml build/ci/early_1
 run_step eco-layout make eco-layout
 run_step eco-equiv make eco-equiv
 run_step eco-function signoff_verdict signoff/rtg_status.toml build/ci/eco_function --only lock,design,bench
-# The spare reach miss listed in tb/pending leaves the check open
-run_step spare-reach bash -c 'make spare-reach || { grep -q "^spare-reach " tb/pending && echo "spare-reach: open, listed in tb/pending"; }'
+# The spare reach check is open, and passes here, only while its miss lies within its row of
+# tb/pending
+run_step spare-reach make spare-reach
 run_step spare-reach-test make spare-reach-test
 
 # The slip ECO on the status ECO's routed layout, its equivalence with the twice-patched RTL,

@@ -4,6 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 read -r -a configs <<< "${SIGNOFF_CONFIGS:-signoff/rtg.toml signoff/rtg_110.toml}"
+pending=${PENDING:-tb/pending}
 failed=()
 
 # Checks of targets that the command does not measure
@@ -20,7 +21,7 @@ fi
 for config in "${configs[@]}"; do
     name=$(basename "$config" .toml)
     log=build/signoff_run_$name.log
-    if grep -q "^$name:" tb/pending; then
+    if grep -q "^$name:" "$pending"; then
         echo "signoff_all: $name has open rows in tb/pending, so it runs without the release bars"
         options=()
         for option in "$@"; do
@@ -34,18 +35,23 @@ for config in "${configs[@]}"; do
     fi
 done
 
-# Run the project's own checks. A check that fails with a row of its own in tb/pending is
-# open, not failed.
+# Run the project's own checks. A check is open only when it says OPEN itself, which it does
+# when every miss lies within what its row of tb/pending lists. A check that passes while a
+# row of its name stands fails too, because the row must then go.
 open_checks=()
+mkdir -p build/signoff
 for target in "${targets[@]}"; do
+    name=${target%% *}
+    log=build/signoff/check_$name.log
     echo "signoff_all: make $target"
-    if ! make $target; then
-        name=${target%% *}
-        if grep -q "^$name " tb/pending; then
-            open_checks+=("$name")
-        else
-            failed+=("$name")
-        fi
+    make $target 2>&1 | tee "$log"
+    if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+        failed+=("$name")
+    elif grep -Eq '^[a-z_]+: OPEN: ' "$log"; then
+        open_checks+=("$name")
+    elif grep -q "^$name " "$pending"; then
+        echo "signoff_all: $name passed, but $pending still lists it"
+        failed+=("$name")
     fi
 done
 

@@ -384,6 +384,20 @@ def write_report(path, def_path, limit, clusters, beyond, rooms):
         handle.write("\n".join(rows) + "\n")
 
 
+def read_listed(path, key):
+    """Count and farthest reach of the miss that the row lists, or None without a row."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    rows = [line for line in open(path).read().splitlines() if line.split(" ", 1)[0] == key]
+    if not rows:
+        say(f"{path} has no row {key}, so no miss is listed")
+        return None
+    match = re.search(r"([\d,]+) flip-flops .*?\b(\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) um", rows[-1])
+    if len(rows) > 1 or match is None:
+        fail(f"cannot read the row {key} of {path}: it must stand once and give 'N flip-flops' and 'A to B um'")
+    return int(match.group(1).replace(",", "")), float(match.group(3))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that every register of a placed DEF lies within a "
                                      "distance of a spare-cell cluster (instances spare_<cluster>_<part>).")
@@ -395,9 +409,14 @@ def main():
                         "beyond the limit, report the nearest room there for the widest spare cell")
     parser.add_argument("--halo", type=float, help="macro halo in um that the room survey counts as taken "
                         "(needed with --start)")
+    parser.add_argument("--pending", help="open items file whose row --row lists a miss of this check")
+    parser.add_argument("--row", help="key of that row, which must give 'N flip-flops' and 'A to B um'")
     args = parser.parse_args()
     if args.start and args.halo is None:
         parser.error("--start needs --halo")
+    if bool(args.pending) != bool(args.row):
+        parser.error("--pending and --row go together")
+    listed = read_listed(args.pending, args.row) if args.row else None
     started = time.monotonic()
 
     # Clear an old table so that a failed run leaves none behind
@@ -500,6 +519,16 @@ def main():
         say(f"wrote {args.report}")
     say(f"finished in {time.monotonic() - started:.1f} s")
 
+    if beyond and listed:
+        count, reach = listed
+        farthest = beyond[0][0]
+        # The row gives whole micrometres
+        if len(beyond) <= count and round(farthest) <= reach:
+            print(f"spare_reach: OPEN: {len(beyond)} registers beyond {args.limit:g} um, up to {farthest:.2f} um, "
+                  f"within the miss that {args.pending} lists as {args.row} ({count} flip-flops, up to {reach:g} um)")
+            return
+        say(f"the miss exceeds the one that {args.pending} lists as {args.row} ({count} flip-flops, up to "
+            f"{reach:g} um)")
     if beyond:
         fail(f"{len(beyond)} of {len(results)} registers lie beyond {args.limit:g} um of every spare cluster")
     print(f"spare_reach: PASS: {len(results)} registers within {args.limit:g} um of {len(clusters)} spare clusters")
