@@ -415,3 +415,12 @@ every mode and corner. Area is the standard-cell area in um2 without fill
      - 0
      - 0
      - 1,155,000
+   * - 045 listed misses: the slack gate, spare reach, floorplan check and make signoff cover only a row's own miss
+     - 4ff15fd
+     - routing (flow's timing of the release 3.0 layout)
+     - -0.209 (flow, 110 MHz)
+     - -15.60 (flow, 110 MHz)
+     - +0.068 (flow)
+     - 0
+     - 0
+     - 1,155,000
