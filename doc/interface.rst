@@ -448,10 +448,11 @@ begins 4 to 6 core cycles after the end of the ring cycle in which it was
 passed to the core.
 
 A frame is not accepted, and nothing is executed, if the core link is down
-when byte 7 arrives or if the last accepted access has not finished by then.
-An access has finished once it has executed and the reply of the access
-before it has left the node. Frames for this node must therefore start at
-least 15 bytes apart. An access that has
+when byte 7 arrives. A frame that starts less than 15 bytes after the previous
+frame for this node may also be refused, so frames for this node must start at
+least 15 bytes apart. An access has finished once the ring side has seen it
+execute, in a ring cycle that begins 2 to 5 ring cycles after the end of the
+core cycle in which it executes. An access that has
 not finished when reply byte 1 leaves is marked not accepted (this needs
 ``dac_sync`` edges closer than 100 cycles, or a core reset during the access).
 While ``rst_ring_n`` is low ``ring_out_valid`` is 0. ``ring_out_data`` is
@@ -717,7 +718,7 @@ loses at most 0.2 cycles, which the second buffered word covers, so a capture
 never pauses. An echo clock outside this tolerance can run the FIFO empty
 within a pulse, which discards the capture as below and ignores the rest of
 the pulse until ``echo_pulse`` rises again. It can also run the FIFO full,
-which loses samples without a discard.
+which loses samples and can later discard the capture.
 
 The calibration FIFO is an elastic buffer of 8 words. The core starts reading
 once it sees 2 words through its pointer synchronizer, when the buffer holds
