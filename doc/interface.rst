@@ -450,11 +450,13 @@ passed to the core.
 A frame is not accepted, and nothing is executed, if the core link is down
 when byte 7 arrives. A frame that starts less than 15 bytes after the previous
 frame for this node may also be refused, so frames for this node must start at
-least 15 bytes apart. An access has finished once the ring side has seen it
-execute, in a ring cycle that begins 2 to 5 ring cycles after the end of the
-core cycle in which it executes. An access that has
-not finished when reply byte 1 leaves is marked not accepted (this needs
-``dac_sync`` edges closer than 100 cycles, or a core reset during the access).
+least 15 bytes apart. An access has finished no earlier than the ring cycle
+that begins 2 ring cycles after the end of the core cycle in which it executes,
+and no later than the ring cycle that begins 5 ring cycles after that end or,
+if that is later, 22 ring cycles after byte 7 of the previous frame for this
+node arrived. An access that has not finished when reply byte 1 leaves is
+marked not accepted (this needs ``dac_sync`` edges closer than 100 cycles, or a
+core reset during the access).
 While ``rst_ring_n`` is low ``ring_out_valid`` is 0. ``ring_out_data`` is
 defined only while ``ring_out_valid`` is 1, and may be unknown after power-up
 until the first byte passes. The node takes bytes
